@@ -1,0 +1,572 @@
+Interface
+=========
+
+The switch tile exchanges 64-bit words with eight neighbours over point-to-point links and is configured in-band by cells addressed to it.
+This chapter specifies what is seen at the pins of ``switch_tile`` and ``port_partition`` and at the registers of the configuration unit.
+Every rule that a testbench needs is stated here once.
+Bit 0 is the least significant bit, and all counts wrap.
+
+Tile pins
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Width
+     - Direction
+     - Clock
+     - Description
+   * - ``core_clk``
+     - 1
+     - in
+     -
+     - Core clock, 1.0625 GHz (0.941 ns)
+   * - ``tx_clk``
+     - 1
+     - in
+     -
+     - Transmit clock, 781.25 MHz, shared by the eight transmit sides
+   * - ``p<n>_rx_clk``
+     - 1
+     - in
+     -
+     - Receive clock of port n, 781.25 MHz +/-100 ppm, asynchronous to all other clocks
+   * - ``core_rst_n``
+     - 1
+     - in
+     - async
+     - Core domain reset, active low, for the top and the core side of every partition
+   * - ``tx_rst_n``
+     - 1
+     - in
+     - async
+     - Transmit domain reset, active low, for the transmit side of every partition
+   * - ``p<n>_rx_rst_n``
+     - 1
+     - in
+     - async
+     - Receive domain reset of port n, active low
+   * - ``p<n>_rx_valid``, ``p<n>_rx_ctrl[1:0]``, ``p<n>_rx_data[63:0]``
+     - 67
+     - in
+     - ``p<n>_rx_clk``
+     - Receive link word of port n
+   * - ``p<n>_tx_valid``, ``p<n>_tx_ctrl[1:0]``, ``p<n>_tx_data[63:0]``
+     - 67
+     - out
+     - ``tx_clk``
+     - Transmit link word of port n
+   * - ``p<n>_tx_clk_out``
+     - 1
+     - out
+     - ``tx_clk``
+     - Transmit clock of port n, forwarded from the clock pin of port n's link output registers
+   * - ``test_mode``
+     - 1
+     - in
+     - static
+     - Forces every clock gate on and makes every reset synchronizer follow its pin
+   * - ``scan_en``
+     - 1
+     - in
+     - ``scan_clk``
+     - Scan shift enable
+   * - ``scan_in[35:0]``, ``scan_out[35:0]``
+     - 36
+     - in, out
+     - ``scan_clk``
+     - Scan chains, bits 4n to 4n+3 for partition n and bits 32 to 35 for the top
+
+Port n (0 to 3) sits on the north edge, west to east, and port n (4 to 7) on the south edge, west to east.
+The partition ``port_partition`` has the same link, clock, reset and test pins without the ``p<n>_`` prefix (``rx_clk``, ``rx_rst_n``, ``rx_valid``, ``tx_clk_out`` and so on), four scan chains (``scan_in[3:0]``, ``scan_out[3:0]``) and the core-side ports listed under `Partition to top`_.
+
+Link words
+----------
+
+A link word is ``valid``, ``ctrl[1:0]`` and ``data[63:0]``, one word per edge of the link's clock.
+With ``valid`` low the word is idle and ``ctrl`` and ``data`` are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ctrl``
+     - Word
+     - Use
+   * - 0
+     - Header
+     - Word 0 of a cell
+   * - 1
+     - Body
+     - Words 1 to 7 of a cell
+   * - 2
+     - Credit word
+     - Credit counts and the resynchronization exchange, only between cells
+   * - 3
+     - Link error
+     - Sent by a PHY that lost the line. Ends any cell in progress
+
+A cell is eight consecutive valid words, one header and seven body words, with no idle word between them.
+Credit words and idle words are sent only between cells.
+A transmitter sends a credit word whenever no cell is ready to start, so an idle link carries a repeated credit word.
+
+Header
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 63:62
+     - ``type``
+     - 0 data, 1 configuration request, 2 configuration response, 3 reserved (treated as a header error)
+   * - 61:60
+     - ``lane``
+     - Virtual lane of the cell on this link
+   * - 59
+     - ``credit_valid``
+     - The credit field below is meaningful
+   * - 58:57
+     - ``credit_lane``
+     - Lane whose count follows
+   * - 56:51
+     - ``credit_count``
+     - Freed count of ``credit_lane`` for the opposite direction of this link
+   * - 50:8
+     - type-specific
+     - See below
+   * - 7:0
+     - ``hcrc``
+     - CRC-8 over bits 63:8
+
+Data cell, bits 50:8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 50:35
+     - ``dest``
+     - Destination node
+   * - 34:19
+     - ``flow``
+     - Flow identifier, input to the flow hash
+   * - 18:8
+     - reserved
+     - Carried unchanged
+
+Configuration request or response, bits 50:8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 50:48
+     - ``hops``
+     - Hops still to go, 0 to 5
+   * - 47:45
+     - ``ret_hops``
+     - Entries in ``ret_route``, 0 to 5
+   * - 44:30
+     - ``route``
+     - Five 3-bit output ports, next hop in bits 32:30
+   * - 29:15
+     - ``ret_route``
+     - Five 3-bit ports, most recent ingress port in bits 17:15
+   * - 14:8
+     - ``tag``
+     - Chosen by the requester and returned unchanged
+
+The header CRC-8 uses the polynomial x^8 + x^2 + x + 1 with an initial value of zero, takes bits 63 down to 8 most significant bit first, and has no final inversion.
+A header whose CRC-8 fails, or whose ``type`` is 3, is a header error.
+
+Cell body and CRC-32
+~~~~~~~~~~~~~~~~~~~~
+
+Words 1 to 6 and bits 31:0 of word 7 are payload and are carried unchanged.
+Bits 63:32 of word 7 hold a CRC-32 over the cell as sent on that link.
+The CRC-32 uses the IEEE 802.3 polynomial 0x04C11DB7 with an initial value of all ones.
+It takes word 0 bits 63 down to 0, words 1 to 6 likewise, then word 7 bits 31 down to 0, most significant bit first and without reflection, and the result is inverted.
+Bit 31 of the result goes to bit 63 of word 7.
+A stomped CRC is the correct CRC inverted, which a receiver counts as a CRC error like any other mismatch.
+
+Every transmitter rewrites the credit field of each header, so it computes a fresh CRC-8 and a fresh CRC-32 for every cell it sends.
+A cell that is marked bad inside the tile leaves with a stomped CRC.
+
+Credit word
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 63:62
+     - ``kind``
+     - 0 ``CREDIT``, 1 ``NEED``, 2 ``REQUEST``, 3 ``ACK``
+   * - 61:60
+     - ``seq``
+     - Sequence number of a ``REQUEST`` or ``ACK``, zero otherwise
+   * - 59:36
+     - ``freed``
+     - Freed counts, 6 bits a lane, lane 3 in bits 59:54 down to lane 0 in bits 41:36
+   * - 35:12
+     - ``received``
+     - Received counts (``ACK`` only, zero otherwise), lane 3 in bits 35:30 down to lane 0 in bits 17:12
+   * - 11:8
+     - reserved
+     - Zero
+   * - 7:0
+     - ``ccrc``
+     - CRC-8 over bits 63:8, as for the header
+
+A credit word whose CRC-8 fails is dropped without changing any state.
+
+Credit flow control
+-------------------
+
+Credits are kept per link direction and per lane.
+For cells that port A sends to port B, A is the sender and B the receiver.
+All counts are 6 bits wide and wrap at 64.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Kept by
+     - Meaning
+   * - ``sent[l]``
+     - sender
+     - Cells started on lane l
+   * - ``seen_freed[l]``
+     - sender
+     - Latest freed count taken from the receiver
+   * - ``limit[l]``
+     - sender
+     - ``CREDIT_LIMIT`` register of the sender's port, 0 to 63
+   * - ``received[l]``
+     - receiver
+     - Cells whose header passed the header check, counted when the header is read from the receive FIFO
+   * - ``freed[l]``
+     - receiver
+     - Cells of lane l that have left the receiver, by transmission from the buffer or by discard
+   * - ``need``
+     - receiver
+     - The receiver has asked for a resynchronization
+   * - ``synced``, ``req_seq``
+     - sender
+     - The sender's counts are valid, and the sequence number of its open request
+
+The sender's outstanding count is ``(sent[l] - seen_freed[l]) mod 64`` and its available count is ``limit[l]`` minus the outstanding count, which can be negative after a limit is lowered.
+A cell may start on lane l only while the sender is synced and the available count of lane l is at least one.
+
+The receiver reports ``freed`` in the credit field of every header it sends, one lane per cell in the order 0, 1, 2, 3, and all four lanes in every credit word.
+The sender takes a freed count from a good header or a ``CREDIT`` word only while it is synced, and ignores header credit fields whose ``credit_valid`` is low.
+It takes a count only when ``(count - seen_freed[l]) mod 64`` is no larger than the outstanding count, so a stale count that was built before a newer one has no effect.
+
+Resynchronization
+~~~~~~~~~~~~~~~~~
+
+A reset that discards cells or credit state on either side of a link is followed by a resynchronization of that direction before the next cell is sent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Sender
+     - Receiver
+   * - Core reset ends
+     - Clears its counts, becomes unsynced, opens a request with a new ``seq``
+     - Clears its counts, sets ``need``
+   * - Transmit reset ends
+     - Becomes unsynced and opens a request, because cells in the transmit FIFO were lost after they were counted in ``sent``
+     -
+   * - Receive reset ends
+     -
+     - Sets ``need``, because cells in the receive FIFO were lost before they were counted in ``received``
+   * - Header error
+     -
+     - Sets ``need``, because the cell's lane is unknown
+   * - ``NEED`` received
+     - Becomes unsynced and opens a request with a new ``seq``, unless already unsynced
+     -
+   * - ``REQUEST`` received
+     -
+     - Clears ``need``, records ``seq`` and owes one ``ACK``
+   * - ``ACK`` received with the open ``seq``
+     - Sets ``sent`` to the ACK's ``received`` and ``seen_freed`` to its ``freed``, becomes synced
+     -
+
+While ``need`` is set the receiver sends ``NEED`` in place of ``CREDIT`` and sends headers with ``credit_valid`` low.
+An unsynced sender starts no cell, sends ``REQUEST`` with its ``seq`` as its credit word, and takes no freed count except from an ``ACK`` that carries its ``seq``.
+A receiver that owes an ``ACK`` sends it as its next credit word, ahead of any cell not yet started, with its current ``received`` and ``freed`` counts.
+Because the sender stops before its first ``REQUEST``, ``received`` no longer changes once the receiver has read that ``REQUEST``, and the ACK's counts give the receiver's true occupancy.
+The link is in order, so a lost or corrupted credit word costs only time.
+
+Receive path
+------------
+
+A receive side writes every valid word of its link into the receive FIFO and reads it in the core domain.
+It ignores its link while its receive domain or the core domain is in reset, because both sides of the FIFO are held in reset while either domain is.
+
+The core side releases a cell into the top at its port's slot once at least four of the cell's words are visible in the core domain, which is enough for the cell to stream into the top without a gap at any receive clock up to the nominal period (derivation in the specification).
+A cell is not released while an earlier cell of the same port is still streaming.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition at the header
+     - Action
+     - Credit
+   * - Header error
+     - Discard the cell, count ``HEADER_ERRORS``, set ``need``
+     - none, resynchronization repairs it
+   * - Data cell, route found
+     - Forward to the output port and lane
+     - freed when the cell leaves the buffer
+   * - Data cell, no route
+     - Discard, count ``DISCARDS``
+     - freed at once
+   * - Request with ``hops`` = 0, no request pending at this port
+     - Hold until its CRC-32 is checked, then execute (see `Configuration`_)
+     - freed at once
+   * - Request with ``hops`` = 0, a request already pending
+     - Discard, count ``DISCARDS``
+     - freed at once
+   * - Request with ``hops`` from 1 to 5 and ``ret_hops`` below 5
+     - Forward to port ``route[2:0]``
+     - freed when the cell leaves the buffer
+   * - Response with ``hops`` from 1 to 5
+     - Forward to port ``route[2:0]``
+     - freed when the cell leaves the buffer
+   * - Any other configuration header
+     - Discard, count ``DISCARDS``
+     - freed at once
+
+A forwarded request leaves with ``hops`` decremented, ``route`` shifted right by three bits, the ingress port shifted into ``ret_route`` from the right and ``ret_hops`` incremented.
+A forwarded response leaves with ``hops`` decremented and ``route`` shifted right by three bits.
+Every forwarded cell leaves on the lane that the ingress port's ``LANE_MAP`` gives for its arrival lane, and its header carries that lane.
+
+A data cell goes down when ``((dest ^ ROUTE_PREFIX) & ROUTE_MASK) == 0``.
+It then takes entry ``(dest >> ROUTE_SHIFT) & 7`` of ``DOWN_TABLE``.
+Otherwise it goes up and takes entry ``h`` of ``UP_TABLE``, where ``h = flow[2:0] ^ flow[5:3] ^ flow[8:6] ^ flow[11:9] ^ flow[14:12] ^ {2'b0, flow[15]}``.
+An entry whose valid bit is low means no route.
+
+A body word that fails the cell's CRC-32 leaves the cell as it is and marks it bad, and the mark travels with the cell through the buffer, so the transmitting port stomps the CRC.
+A bad CRC-32 increments ``CRC_ERRORS`` whatever the cell's type.
+
+Truncated cells
+~~~~~~~~~~~~~~~
+
+A cell ends early when, before its word 7, the link delivers an idle word, a header, a credit word or a link error, or when a word that the top is due to receive is not yet in the FIFO.
+A truncated cell that has not been released is discarded and its credit freed at once.
+A truncated cell that is already streaming into the top is completed with zero words and marked bad, so it leaves every output with a stomped CRC and its credit is freed when it leaves the buffer.
+Body words after a truncation are dropped up to the next header, a header that ended a cell starts the next one, and a credit word that ended a cell is applied.
+A truncated request is never executed and counts in ``DISCARDS``.
+
+Transmit path
+-------------
+
+The lane scheduler of each port decides once per slot period, one cycle before the port's dequeue slot.
+It grants in round-robin order among the lanes whose queue is ready, whose available credit is at least one and for which the transmit FIFO has room for a whole cell, counting words still to arrive.
+A pending configuration response on its lane takes precedence over the queues, under the same credit and room rules.
+A grant for a queue that turns out empty receives no cell and changes no count.
+
+``sent`` is incremented when a cell's header is written to the transmit FIFO.
+The FIFO holds 32 words.
+A cell starts on the link once four of its words are in the FIFO, which keeps the cell free of gaps for any ``tx_clk`` up to 1.3 times the core clock frequency (derivation in the specification).
+When no cell can start, the port sends a credit word.
+
+Configuration
+-------------
+
+A request executed at this tile carries its operation in word 1.
+Words 2 to 6 and bits 31:0 of word 7 are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word 1 bits
+     - Request
+     - Response
+   * - 63:56
+     - ``op``: 1 read, 2 write
+     - ``status``: 0 done, 1 unknown or read-only address, 2 unknown ``op``
+   * - 55:44
+     - ``addr``
+     - ``addr``, copied
+   * - 43:32
+     - zero
+     - zero
+   * - 31:0
+     - write data
+     - the register's value after the operation
+
+A request is executed only after its word 7 has passed the CRC-32 check.
+A request that fails it changes no register, counts in ``CRC_ERRORS`` and gets no response.
+The response is a cell of type 2 on the ingress port and on the request's arrival lane, with ``hops`` set to the request's ``ret_hops``, ``route`` to its ``ret_route``, ``ret_hops`` and ``ret_route`` zero, the request's ``tag``, zero words 2 to 6 and a zero payload in word 7.
+Each port holds one pending request or response at a time, from the request's header until the response starts on the link.
+
+Requests from different ports are executed one at a time, each exactly once and as a whole, in an order that is free.
+A write takes effect for every header routed from the cycle after it executes, and a cell keeps the route and lane it took at its header.
+The response to a write that lowers a ``CREDIT_LIMIT`` is sent only once that port's available count on that lane is no longer negative.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - Bits
+     - Reset
+     - Description
+   * - 0x000
+     - ``ROUTE_PREFIX``
+     - 15:0
+     - 0
+     - Node prefix of the subtree below this tile
+   * - 0x001
+     - ``ROUTE_MASK``
+     - 15:0
+     - 0
+     - Bits of ``dest`` compared with the prefix
+   * - 0x002
+     - ``ROUTE_SHIFT``
+     - 3:0
+     - 0
+     - Position of the down digit in ``dest``
+   * - 0x003
+     - ``DOWN_TABLE``
+     - 31:0
+     - 0
+     - Entry d in bits 4d+3:4d, as valid (bit 3) and port (bits 2:0)
+   * - 0x004
+     - ``UP_TABLE``
+     - 31:0
+     - 0
+     - Entry h in bits 4h+3:4h, as for ``DOWN_TABLE``
+   * - 0x010 + p
+     - ``LANE_MAP`` of port p
+     - 7:0
+     - 0xE4
+     - Output lane for arrival lane l in bits 2l+1:2l
+   * - 0x020 + 4p + l
+     - ``CREDIT_LIMIT`` of port p, lane l
+     - 5:0
+     - 16
+     - Cells that port p may have outstanding downstream on lane l
+   * - 0x040 + p
+     - ``HEADER_ERRORS`` of port p
+     - 15:0
+     - 0
+     - Read-only, wrapping
+   * - 0x048 + p
+     - ``CRC_ERRORS`` of port p
+     - 15:0
+     - 0
+     - Read-only, wrapping
+   * - 0x050 + p
+     - ``DISCARDS`` of port p
+     - 15:0
+     - 0
+     - Read-only, wrapping, cells discarded for any reason but a header or CRC-32 error
+
+Unused register bits read as zero and ignore writes.
+With the reset limits of 16 cells on each of the 32 input lanes, the 512-cell buffer cannot overflow.
+
+Resets
+------
+
+Each clock domain has its own reset, which is synchronized in its domain (assertion asynchronous, release synchronous).
+While a domain is in reset, no port of that domain accepts a transfer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What is cleared
+     - Seen at the pins
+   * - ``core_rst_n``
+     - The buffer, every queue, the free list, the configuration registers and counters, and the core side of every partition. Both sides of every receive and transmit FIFO are held.
+     - Links send idle words while held, then every port resynchronizes both directions
+   * - ``tx_rst_n``
+     - Every transmit FIFO and link output register. Cells in the FIFOs are lost.
+     - Transmit links are idle while held, then every port resynchronizes its sending direction
+   * - ``p<n>_rx_rst_n``
+     - Port n's receive FIFO and input register. Cells in them are lost, and a cell streaming into the top is completed and marked bad.
+     - Port n asks for resynchronization with ``NEED``
+
+Cells already in the buffer and queues survive a transmit or receive reset.
+After a reset ends, the first link word on the first following edge is accepted.
+
+Partition to top
+----------------
+
+All ports below are in the core domain and driven from registers.
+Cycle c is the cycle in which ``in_slot`` is high for the partition, once every eight cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction at the partition
+     - Description
+   * - ``in_valid``, ``in_first``, ``in_data[63:0]``
+     - 66
+     - out
+     - Cell word, word 0 in cycle c+2 and word k in cycle c+2+k. The header is rewritten as forwarded. Word 7 carries the payload in bits 31:0 and the bad mark in bit 32, with bits 63:33 zero
+   * - ``in_port[2:0]``, ``in_lane[1:0]``, ``in_src_lane[1:0]``
+     - 7
+     - out
+     - With word 0, the output port, the output lane and the arrival lane
+   * - ``in_slot``
+     - 1
+     - in
+     - Slot marker
+   * - ``dq_valid``, ``dq_lane[1:0]``
+     - 3
+     - out
+     - Dequeue request for this port's queue on a lane, in cycle c+1
+   * - ``qr_ready[3:0]``
+     - 4
+     - in
+     - This port's four queues are not empty, already showing a dequeue requested in the previous slot period
+   * - ``eg_valid``, ``eg_first``, ``eg_data[63:0]``
+     - 66
+     - in
+     - Dequeued cell, word 0 in cycle c+5 and word k in cycle c+5+k, in the stored form of ``in_data``
+   * - ``cr_valid``, ``cr_lane[1:0]``
+     - 3
+     - in
+     - A cell that arrived on this port on that lane has left the buffer
+   * - ``cfg_req_valid``, ``cfg_req_write``, ``cfg_req_addr[11:0]``, ``cfg_req_data[31:0]``
+     - 46
+     - out
+     - Request to execute, held until ``cfg_rsp_valid``
+   * - ``cfg_rsp_valid``, ``cfg_rsp_status[7:0]``, ``cfg_rsp_data[31:0]``
+     - 41
+     - in
+     - Completion, one cycle
+   * - ``cfg_wr_valid``, ``cfg_wr_addr[11:0]``, ``cfg_wr_data[31:0]``
+     - 45
+     - in
+     - Every register write, broadcast to the eight partitions for their own copies
+   * - ``cfg_credit_negative[3:0]``
+     - 4
+     - out
+     - The available count of a lane is negative
+   * - ``cfg_header_error``, ``cfg_crc_error``, ``cfg_discard``
+     - 3
+     - out
+     - One-cycle events for the counters
+   * - ``cfg_port_id[2:0]``
+     - 3
+     - in
+     - This partition's port number, tied in the top
