@@ -109,6 +109,8 @@ With ``valid`` low the word is idle and ``ctrl`` and ``data`` are ignored.
 A cell is eight consecutive valid words, one header and seven body words, with no idle word between them.
 Credit words and idle words are sent only between cells.
 A transmitter sends a credit word whenever no cell is ready to start, so an idle link carries a repeated credit word.
+A receive side can accept on average at most one valid word per core cycle, which always holds at the nominal link clock.
+A link driven faster than the core clock (as in the rate test) must fill the gaps between cells with idle words.
 
 Header
 ~~~~~~
@@ -225,9 +227,10 @@ Credit word
      - Zero
    * - 7:0
      - ``ccrc``
-     - CRC-8 over bits 63:8, as for the header
+     - CRC-8 over bits 63:8, as for the header but with an initial value of all ones
 
 A credit word whose CRC-8 fails is dropped without changing any state.
+The different initial value makes a header whose ``ctrl`` is corrupted to 2 fail as a credit word.
 
 Credit flow control
 -------------------
@@ -294,6 +297,9 @@ A reset that discards cells or credit state on either side of a link is followed
    * - Header error
      -
      - Sets ``need``, because the cell's lane is unknown
+   * - Body word outside a cell, or link error
+     -
+     - Sets ``need``, because a cell whose header was lost may have been counted in ``sent``
    * - ``NEED`` received
      - Becomes unsynced and opens a request with a new ``seq``, unless already unsynced
      -
@@ -365,7 +371,7 @@ A bad CRC-32 increments ``CRC_ERRORS`` whatever the cell's type.
 Truncated cells
 ~~~~~~~~~~~~~~~
 
-A cell ends early when, before its word 7, the link delivers an idle word, a header, a credit word or a link error, or when a word that the top is due to receive is not yet in the FIFO.
+A cell ends early when, before its word 7, the link delivers an idle word, a header, a credit word or a link error, or when a word that the top is due to receive is not yet in the receive path.
 A truncated cell that has not been released is discarded and its credit freed at once.
 A truncated cell that is already streaming into the top is completed with zero words and marked bad, so it leaves every output with a stomped CRC and its credit is freed when it leaves the buffer.
 Body words after a truncation are dropped up to the next header, a header that ended a cell starts the next one, and a credit word that ended a cell is applied.

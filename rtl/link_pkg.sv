@@ -53,6 +53,20 @@ package link_pkg;
     return crc;
   endfunction
 
+  // credit words start from all ones, so a header with a corrupted ctrl never passes as a credit word
+  function automatic logic [7:0] crc8_credit(input logic [55:0] data);
+    logic [7:0] crc;
+    logic feedback;
+    crc = 8'hFF;
+    for (int i = 55; i >= 0; i--) begin
+      feedback = crc[7] ^ data[i];
+      crc = {crc[6:0], 1'b0};
+      if (feedback)
+        crc = crc ^ 8'h07;
+    end
+    return crc;
+  endfunction
+
   // IEEE 802.3 polynomial, msb first, no reflection
   function automatic logic [31:0] crc32_step64(input logic [31:0] state, input logic [63:0] data);
     logic [31:0] crc;

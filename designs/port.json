@@ -1,0 +1,97 @@
+{
+  "top": "port_partition",
+  "files": [
+    "rtl/link_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/async_fifo.sv",
+    "rtl/port_receive.sv",
+    "rtl/port_transmit.sv",
+    "rtl/port_partition.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "tx_clk",
+      "period_ns": 1.28,
+      "target_ns": 1.28
+    },
+    {
+      "port": "rx_clk",
+      "period_ns": 1.2798,
+      "target_ns": 1.2798
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "tx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "tile_tb",
+    "files": [
+      "rtl/sram_2p_128x64.sv",
+      "rtl/sram_1p_256x32.sv",
+      "rtl/queue_manager.sv",
+      "rtl/free_list.sv",
+      "rtl/buffer_bank.sv",
+      "rtl/config_unit.sv",
+      "rtl/switch_tile.sv",
+      "tb/tile_model.sv",
+      "tb/tile_tb.sv"
+    ],
+    "inc": [],
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_port0",
+    "plusargs": [
+      "+test=workload",
+      "+test=rate",
+      "+test=latency",
+      "+test=reset_core",
+      "+test=reset_tx",
+      "+test=reset_rx",
+      "+test=errors",
+      "+test=config",
+      "+test=hotspot",
+      "+test=bursts",
+      "+test=idle",
+      "+test=routing"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/tile_model.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/port/setup.tcl",
+    "sdc": [
+      "constraints/port_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,154 @@
+Design review
+=============
+
+The plan of the tile was reviewed before design work by reviewers who had no part in it and who read only the requirements and the plan.
+Every finding was shown with a concrete failing case, and the table gives its resolution in this design.
+The first review looked at ordinary operation (O), at limits, errors and mode changes (L), and at budgets (B).
+A second review of the revised plan covered configuration, link clocking, resets and error checks (S).
+The last column names the run, test or check that covers each case.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - O1
+     - A transmit FIFO of 16 words holds two cells. A third can be requested only after the core sees the first cell's last read through the pointer synchronizers and waits for its slot, so the link idles two words in every two cells (91% of line rate, about 409 Gb/s in the rate run against 544).
+     - serious
+     - Transmit FIFO of 32 words (four cells)
+     - ``workload``, ``rate``
+   * - O2
+     - With one credit word per received cell and credit words only between cells, a port loaded both ways needs nine word times for every eight. Cells run at 44.4 Gb/s or the upstream starves.
+     - serious
+     - Every header carries one lane's count, and a credit word is sent only when no cell is ready
+     - ``workload``
+   * - O3
+     - A configuration request is consumed and never freed, so its credit never returns and the lane blocks after as many requests as its limit. A response sent outside the credit gate can overfill the neighbour.
+     - serious
+     - A cell that leaves the receive path without entering the buffer returns its credit at once, and responses are credited cells that pass the lane scheduler
+     - ``config``
+   * - O4
+     - A single-cell queue is dequeued at slot d, but its flag falls in the output partition only at d+2. At d+1 the scheduler asks again, and either reserves a credit and eight FIFO words for good or sends the stale head twice and frees its address twice.
+     - serious
+     - The scheduler decides once per slot period, in the cycle before its dequeue slot, from flags that show its previous dequeue. A request that finds its queue empty gets no cell and reserves nothing.
+     - ``bursts``, ``model/queue.m``
+   * - O5
+     - In the rate run the port clocks are faster than the core, and a cell started on its first word runs dry and leaves a gap inside the cell.
+     - minor
+     - A cell starts on the link once four words are in the FIFO, gap-free for ``tx_clk`` up to 1.3 times the core clock
+     - ``rate``
+   * - L1
+     - A credit word in a crossing FIFO is lost when that domain alone is reset, and a core reset restarts the counts while cells are still downstream (a count restarted at 16 with 10 cells downstream allows 26). Credits are lost or duplicated for good.
+     - serious
+     - Absolute wrapping counts per lane, repeated while idle, and a resynchronization exchange after any reset that discards cells or credit state
+     - ``reset_core``, ``reset_tx``, ``reset_rx``, ``model/credit.m``
+   * - L2
+     - The receive FIFO's write pointer is reset alone from 13 to 0 while the read pointer is 10. Three Gray bits change at once, and even a clean 0 shows 22 words in a 16-word FIFO, so stale cells are forwarded again with credits that were never spent. The transmit FIFO fails the same way on a transmit reset.
+     - serious
+     - Both sides of each crossing FIFO are held in reset while either domain is. The port ignores its link until both are out, and a cell already streaming into the top is completed with filler words and marked bad.
+     - ``reset_core``, ``reset_tx``, ``reset_rx``, each with an access in the first cycle after the reset
+   * - L3
+     - Twenty configuration requests on a lane whose limit is 16 block the lane after the sixteenth, and a response outside the credit gate leaves the sender above its limit.
+     - serious
+     - As O3, with one pending response per port. A request that arrives while one is pending is discarded, counted and its credit returned.
+     - ``config``
+   * - L4
+     - With a 16-word transmit FIFO and a first-word start, about 85% of cells have a gap at ``tx_clk`` 0.90 ns. With a whole-cell start the output reaches 363 Gb/s against 544, and 91% of line rate at 1.28 ns.
+     - serious
+     - As O1 and O5, 32 words and a four-word start threshold
+     - ``rate``, ``workload``
+   * - L5
+     - A bit error turns a header's lane from 2 into 0. The cell is forwarded and marked, its free returns a lane-0 credit, and the neighbour's lane 0 stays one above its limit and lane 2 one below.
+     - serious
+     - A CRC-8 check of the header before routing. A bad header discards the cell before allocation, is counted and starts a resynchronization. A bad CRC-32 with a good header is forwarded and stomped.
+     - ``errors``, headers and bodies corrupted separately
+   * - L6
+     - At depth 24 the pointers count modulo 48, the wrap from 47 to 0 changes three Gray bits, and a torn capture shows 20 words where 4 exist.
+     - minor
+     - Even depths only, with a Gray sequence that wraps in one bit
+     - ``tests/depth_sweep.sh``
+   * - L7
+     - A limit lowered from 16 to 8 while 16 cells are downstream is acknowledged at once. The host gives the 8 cells to another input, and the neighbour must hold 520 cells in 512.
+     - minor
+     - The response to a lowered limit is sent only once the available count is no longer negative
+     - ``config``
+   * - L8
+     - Queue state is clock-gated by enqueue and dequeue, so a synchronous core reset never reaches it. After reset a queue looks non-empty and a buffer slot ends up holding two cells.
+     - minor
+     - ``clock_gate`` is forced on while its domain's reset is asserted
+     - ``reset_core``
+   * - B1
+     - Four macros around one pin channel stack two per side, 67.2 µm per macro row and 134.4 µm for both against a 76 µm band. A 42 µm free-list macro opposite a regfile leaves 0.4 µm of gap.
+     - serious
+     - Banks one macro high as two facing pairs, each with its own channel, a stated 8.8 µm gap, and both 256x32 macros in one row at the west end
+     - Floorplan check in CI
+   * - B2
+     - About 1,120 nets cross the middle of the band, and the gap's M4 and the band's M6 give about 840 usable tracks after straps and the kit's 0.25 adjustment.
+     - serious
+     - Crossbar buses also run on M6 over the inner halves of the partitions, which stop at M5, and the M6 strap pitch is stated for both regions
+     - Global route of the tile, overflow reported in ``runs/``
+   * - B3
+     - At FF each regfile write input is 16 to 26 ps short of hold at zero skew. Two to five hold buffers on each of 2,592 inputs come to 12% to 16% of the top's cell area against 10%.
+     - serious
+     - Every regfile write clock early by at least 30 ps at FF in the skew schedule, write mask tied inside the wrapper, hold buffers budgeted by count
+     - Hold-buffer script on the routed tile
+   * - B4
+     - A leaf clock gate after the partition's port buffer and 72 µm of wire takes 93 to 105 ps of transmit latency against an 80 ps share, and 150 to 162 ps of core latency against 160 ps.
+     - minor
+     - Shares moved to 230 ps top and 120 ps partition for ``tx_clk``, and 380 ps and 200 ps for ``core_clk``
+     - Insertion-delay script
+   * - B5
+     - The cell limits of 46,000 and 38,000 are twice the estimates, so the size check lets synthesis overrun the estimate by as much again before it fails.
+     - minor
+     - Not adopted. The limit is a ceiling by design, because synthesis settings alone move the count by half. The planned sizes stay 23,000 and 19,000 and are reported against the measured counts.
+     - Planned and measured cell counts in the README
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - S1
+     - Every tile consumed the configuration requests it received, so a request could never pass a leaf to reach a spine, and spine tiles could not be configured.
+     - serious
+     - Configuration headers carry a hop route (``hops``, ``route``, ``ret_hops``, ``ret_route``). A request is executed only at ``hops`` = 0 and forwarded through the buffer otherwise, and the response returns along the recorded ingress ports.
+     - ``config``, ``routing``
+   * - S2
+     - Links between tiles had no forwarded clock, and the receive and transmit windows signed off at each tile did not fit together.
+     - serious
+     - Each port has a forwarded clock output ``p<n>_tx_clk_out`` that clocks the neighbour's receive side. It is constrained in the SDC against the link outputs.
+     - Sign-off timing of the tile
+   * - S3
+     - A reset of the neighbour cuts a cell short, and the tile had no rule for the remainder.
+     - serious
+     - Truncation rules. A cell not yet released is discarded with its credit freed, a cell already streaming is filled and marked bad, and body words are dropped up to the next header.
+     - ``errors`` at every word position, ``reset_tx`` at the neighbour
+   * - S4
+     - The top's IR drop analysis left out the current drawn by the partitions.
+     - serious
+     - Each hardened instance draws its own sign-off run's power at the top by default, and the tile's IR report must show a total current that includes all eight instances
+     - Sign-off run of the tile
+   * - S5
+     - Credit words had no error check, so a corrupted count could release credit for cells that were never freed.
+     - serious
+     - A CRC-8 over each credit word, and a failing word is dropped without changing any state
+     - ``errors`` with the buffer full
+   * - S6
+     - A configuration request with a bad CRC-32 could be executed, because it was acted on before its last word arrived.
+     - serious
+     - A request is held until its word 7 passes the CRC-32 check. Otherwise it is discarded and counted, its credit is returned and no register changes.
+     - ``config``

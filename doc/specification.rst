@@ -1,0 +1,585 @@
+Specification
+=============
+
+The Bradano-SMB switch tile is an eight-port, output-queued shared-buffer switch for a lossless, cut-through cluster fabric.
+Cells of 64 bytes arrive on eight 64-bit links at 781.25 MHz, are striped word by word into eight SRAM banks at 1.0625 GHz, are linked into 32 output queues and leave on the output links under hop-by-hop credit flow control.
+The chip carries 24 copies of the tile as a two-level fat tree of 16 leaves and 8 spines.
+
+The tile is built in ASAP7 at two levels.
+The port partition ``port_partition`` is hardened once and placed eight times (``u_port0`` to ``u_port7``).
+The top ``switch_tile`` holds the crossbars, the shared buffer, the queue manager and the configuration unit, with 38 SRAM macros.
+Every pin, word format and rule seen from outside is specified in :doc:`interface`.
+The queue manager is specified in :doc:`queue_manager` and the protocol models in :doc:`models`.
+
+Function
+--------
+
+Each port receives and sends one 64-bit word per link clock.
+A cell is eight words, a header and seven body words, and carries a CRC-32 in the upper half of word 7.
+A cell travels on one of four virtual lanes, and the sender may start a cell on a lane only while it holds a credit for that lane.
+Credits are kept as absolute, wrapping counts of cells freed per lane, so a lost or repeated credit message costs nothing.
+The receiver reports its counts in the header of every cell it sends back and, when it has no cell to send, in credit words.
+The scheme is the multi-lane back-pressure of *ATLAS I: A Single-chip ATM switch for NOWs* (sections 3.1 and 3.2), with counts in place of single credit tokens.
+
+All cells that arrive at the tile share one buffer of 512 cells.
+The buffer is divided into 32 logical queues, one for each output port and lane, as in the shared cell buffer of *ATLAS I* (section 2).
+Output queueing avoids the head-of-line blocking of input queues, and a shared buffer needs fewer cells than one partitioned by output (*The Folded Hypercube ATM Switches*, sections 2.1.2 and 4.5).
+A cell is enqueued on its first word, so it can leave the tile before its last word has arrived.
+
+Routing is up/down routing on the fat tree.
+A cell whose destination lies below the tile goes down by a table indexed with one digit of the destination.
+Any other cell goes up, and a hash of its flow identifier picks one of the up ports, so that a flow keeps its order while flows spread over the spines.
+Every forwarded cell may change lane by the ingress port's lane map.
+
+The tile has no configuration pins.
+A host configures every tile in-band with configuration request cells that carry an explicit hop route of up to five output ports.
+A tile executes a request only when its hop count has reached zero and forwards it through the buffer otherwise.
+The response returns along the ingress ports that the request recorded on its way, so spine tiles can be reached as well as leaves.
+The routing rule, the header fields and the registers are given in :doc:`interface`.
+
+Partition
+---------
+
+The partition contains one port's receive side, transmit side and credit state, together with its copy of the routing registers.
+It has three clock domains (``rx_clk``, ``tx_clk`` and ``core_clk``) and no macros.
+Receive logic runs from the west half of the outer edge (link pins) to the west half of the inner edge (``in_*``), and transmit logic from the east half of the inner edge (``eg_*``) to the east half of the outer edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Contents
+   * - Link input
+     - ``rx_clk``
+     - Input register and the write side of the receive FIFO
+   * - Receive FIFO
+     - ``rx_clk``, ``core_clk``
+     - ``RX_FIFO_DEPTH`` entries of 66 bits (``ctrl`` and ``data``), Gray pointers through ``sync_2ff``
+   * - Receive core side
+     - ``core_clk``
+     - Core-side buffer, header CRC-8 check, CRC-32 check, header parse, up/down routing with the flow hash, lane map, release at the slot
+   * - Credit state
+     - ``core_clk``
+     - Sender and receiver counts of the link, resynchronization
+   * - Configuration port
+     - ``core_clk``
+     - Pending request or response, copies of the routing registers and lane maps written over ``cfg_wr_*``
+   * - Lane scheduler
+     - ``core_clk``
+     - Round robin over ready lanes with credit and transmit FIFO room
+   * - Transmit FIFO
+     - ``core_clk``, ``tx_clk``
+     - 32 words, Gray pointers through ``sync_2ff``
+   * - Link output
+     - ``tx_clk``
+     - Header credit field, CRC-8, CRC-32 insert or stomp, credit words, output register, forwarded clock
+
+``RX_FIFO_DEPTH`` is the design's size parameter.
+It is planned at 16 and accepted at every even depth from 8 to 24, with a Gray sequence that wraps in one bit at any even depth.
+Throughput does not depend on it.
+
+The receive FIFO has no back-pressure.
+Every valid link word is written into it, and the core side reads at most one word per core cycle.
+A link may therefore carry valid words at no more than the core clock rate on average.
+This always holds at 781.25 MHz.
+When the port clocks run faster than the core (the ``rate`` run), the gaps between cells must be idle words, because credit words in every gap would fill the FIFO faster than it drains.
+
+A cell is released into the top at its port's slot once four of its words are visible in the core domain, and its header has been checked and routed by then.
+The core side moves words out of the FIFO into its own buffer as soon as they are visible, and streams a released cell from that buffer one word per core cycle.
+The buffer belongs to the core domain and is cleared only by a core reset.
+A cell in it whose tail was lost to a receive reset is handled as a truncated cell.
+
+The lane scheduler decides once per slot period, in the cycle before its port's dequeue slot, from queue-ready flags that already show its previous dequeue.
+A cell starts on the link once four of its words are in the transmit FIFO.
+Configuration responses are credited cells and pass the lane scheduler like any other.
+The credit counts, the resynchronization exchange and every rule at the link are given in :doc:`interface`.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Contents
+   * - Write crossbar
+     - Eight input registers, per bank an 8:1 select by slot and a bank write register
+   * - Shared buffer
+     - Eight banks of four ``sram_2p_128x64``, 512 cells
+   * - Read crossbar
+     - Per bank a 4:1 depth select, per output an 8:1 select by slot into the output register
+   * - Queue manager
+     - 32 queues with head pointer, head descriptor and tail pointer in flops, link memory of four ``sram_2p_128x64``
+   * - Free list
+     - FIFO of 9-bit cell addresses, three to a word, over two ``sram_1p_256x32`` with flop caches at head and tail
+   * - Configuration
+     - Executes requests from any port one at a time, holds the registers and counters, broadcasts every write to the partitions
+   * - Address rings
+     - One write and one read address register per bank, loaded from the previous bank
+
+The link memory holds one 64-bit entry per cell, with the next cell's address and that cell's descriptor (input port, input lane, flags).
+An enqueue is therefore one write and a dequeue one read.
+A cell's address is freed after its word 7 has been read, and one credit for its input lane goes back to its input partition on ``cr_*``.
+
+All SRAMs, clock gates and synchronizers are used through wrappers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper
+     - Cell
+     - Use
+   * - ``sram_2p_128x64``
+     - ``fakeregfile_128x64``
+     - Banks and link memory, write mask tied inside
+   * - ``sram_1p_256x32``
+     - ``fakeram7_256x32``
+     - Free list
+   * - ``clock_gate``
+     - ICG
+     - Leaf gates of wide register groups
+   * - ``sync_2ff``
+     - Two flops
+     - FIFO pointers and single-bit crossings
+   * - ``reset_sync``
+     - Asynchronous flops
+     - One per domain and level
+
+Core pipeline
+-------------
+
+The core slot counter t runs modulo 8.
+In cycle t input p writes bank (p + t) mod 8 and output q reads bank (q + t) mod 8, so no two ports ever meet in a bank.
+Word k of every cell is stored in bank k at row a, where a is the cell's 9-bit address (a[8:7] selects the macro in the bank and a[6:0] its row).
+Input p therefore starts a cell only when (p + t) mod 8 = 0, and output q starts reading one only when (q + t) mod 8 = 0.
+At most one cell starts, one is enqueued, one is dequeued and one is freed in any cycle, so the queue manager and the free list need one operation of each kind per cycle.
+
+Addresses follow the cell around the banks.
+Bank b's address register is loaded from bank b-1's one cycle earlier.
+A new address enters only at bank 0 (allocation for writes, dequeue for reads) and leaves at bank 7, where a read address is freed.
+Write data does not ride the ring, since each input's word fans out to all eight banks through the write crossbar.
+
+The write side is the input register, the bank write register and the macro write, so word 0 is written two cycles after it enters the top and every read follows its write by at least three cycles.
+The queue-head loop takes two cycles, from the link memory read to the head register and from the 32-way queue select back to the link memory address.
+A queue belongs to one output, whose dequeues are eight cycles apart, so the loop never stalls.
+
+A cell's first word must go from leaving its input partition to arriving in an idle output's partition within 16 core cycles, slot wait included, without contention.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Core cycles
+   * - Partition p output register to the top's input register
+     - 1
+   * - Enqueue, queue state and queue-ready flag updated
+     - 1
+   * - Queue-ready flag registered in partition q
+     - 1
+   * - Lane scheduler registers a dequeue request
+     - 1
+   * - Dequeue at output q's slot, head address into the read address
+     - 1, plus a slot wait of 0 to 7
+   * - Read address at bank 0's macros
+     - 1
+   * - Macro read, four-deep bank select, eight-way output select, output register
+     - 1
+   * - Output register to partition q's input register
+     - 1
+   * - Total
+     - 8 plus the wait, at most 15
+
+The read path is fixed at one cycle and the queue-head loop at two, because both lie inside this budget.
+The cycle offsets of ``in_slot``, ``dq_*`` and ``eg_*`` at the partition boundary are given in :doc:`interface`.
+
+Derived sizes
+-------------
+
+The derivations below use the core period Tc = 0.941 ns and the link period Tr = 1.28 ns.
+A value crossing a ``sync_2ff`` can be caught one edge later than the edge after its write, so the delay from a FIFO write to its visibility on the other side varies by one period of the reading clock and is at most three of them.
+
+Receive release threshold
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A cell is released when k of its words are visible, and word j is then read j core cycles later.
+In the worst case word k-1 became visible with the shortest delay and every later word becomes visible with the longest, one core cycle more.
+Word j is then visible (j - k + 1)·Tr + Tc after the release and is needed j·Tc after it.
+The condition
+
+.. code-block:: text
+
+   (j - k + 1)·Tr + Tc <= j·Tc        for j = k .. 7
+
+is tightest at j = 7 because Tr > Tc, and gives
+
+.. code-block:: text
+
+   k >= 8 - 6·Tc/Tr = 8 - 4.41 = 3.59
+
+The threshold is four words.
+With k = 4 word 7 is visible 0.53 ns before it is needed, and the condition holds for any receive period up to 6·Tc/4 = 1.41 ns, far beyond the 100 ppm tolerance.
+With a receive clock faster than the core the condition holds for any k.
+
+Receive path occupancy
+~~~~~~~~~~~~~~~~~~~~~~
+
+The receive FIFO and the core-side buffer together must hold every word that arrives while a cell waits for its release and its slot.
+The bound rests on the following assumptions.
+
+* A word is visible in the core domain at most V = 3·Tc after its FIFO write.
+* The release uses the count at the start of the slot cycle c, and the slot comes at most W = 7·Tc after the fourth word is visible.
+* Word 0 leaves the storage at the end of cycle c+1, d = 2·Tc after the start of cycle c, to be on ``in_data`` in cycle c+2.
+* The core side reads one word per cycle from the FIFO, and idle gaps carry no valid words when the link is faster than the core.
+
+The longest time from the FIFO write of a cell's word 0 to its leaving the storage is
+
+.. code-block:: text
+
+   D = (k - 1)·Tr + V + W + d = 3·Tr + 12·Tc
+
+and the storage must hold N, the number of valid words written within D of that word 0.
+From then on the cell drains one word per core cycle, which is no slower than the link's average word rate, and the next cell is ready only after this one is released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Link
+     - D
+     - N
+   * - Back-to-back cells
+     - 1.28 ns, one cell per 10.24 ns
+     - 15.13 ns
+     - 12 words
+   * - ``rate`` run
+     - 0.8 ns, cells at least 7.2 ns apart, one per 8 core cycles on average
+     - 13.69 ns
+     - 16 words
+
+The FIFO alone holds the bound from a depth of 16.
+At ``RX_FIFO_DEPTH`` 8 the core-side buffer must take the rest, which is at least 8 words (one cell).
+With exactly 8 words the FIFO reaches its full depth in the ``rate`` run.
+The design's core-side buffer holds three cells (24 words), which covers the bound at every accepted depth.
+Every core cycle added to V or d raises N by one word at 781.25 MHz and by up to two words in the ``rate`` run, and must be checked against this sum.
+
+Transmit FIFO and start threshold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The start threshold is the receive threshold with the clocks exchanged.
+The transmit FIFO is written one word per core cycle and read one word per ``tx_clk`` period Tt, with one ``tx_clk`` period of synchronizer uncertainty, so a cell started at k words stays gap-free when
+
+.. code-block:: text
+
+   k >= 8 - 6·Tt/Tc
+
+For ``tx_clk`` up to 1.3 times the core frequency (Tt >= 0.724 ns) this gives k >= 3.38, so the threshold is four words.
+Four words suffice up to 1.5 times the core frequency.
+At the nominal ``tx_clk`` the link is slower than the core and any k would do.
+
+The FIFO depth is set by the request loop.
+Once the link has read a cell, its room reaches the core after at most 3·Tc, the lane scheduler's next decision comes within 7·Tc, and word 3 of the new cell is written 10·Tc after the decision (dequeue request in c+1, word 0 at the partition in c+5, word 3 through the input register into the FIFO at the end of c+9).
+The tx side sees it 3·Tt later.
+The loop therefore takes
+
+.. code-block:: text
+
+   L = 20·Tc + 3·Tt = 18.82 + 3.84 = 22.66 ns
+
+and the cells still in the FIFO must cover it at the link's full rate of one cell per 8·Tt = 10.24 ns.
+With C cells of room, C - 1 cells remain when room for one opens, so C >= 1 + L/(8·Tt) = 3.21.
+The FIFO holds four cells (32 words), with 8.06 ns to spare.
+A FIFO of two cells would leave the link idle for up to 12 ns on every refill.
+
+Credit counts and limits
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Counts are 6 bits wide and wrap at 64.
+A limit is at most 63, so the outstanding count of a lane is always below 64 and its difference of two counts is unambiguous.
+
+The reset limit is 16 cells per lane.
+A tile has 32 input lanes (eight ports of four lanes), and 32 × 16 = 512 cells is exactly the buffer, so the buffer cannot overflow with every neighbour at its reset limits.
+A host that raises a limit must lower others so that the limits held by the neighbours for a tile's 32 input lanes never exceed 512 in sum.
+
+A lane running alone at the full link rate needs credit for one credit loop.
+The estimate below follows one cell through two neighbouring tiles without contention, with the credit field filled as the reverse header leaves its port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - ns
+   * - Three cells ahead in the sender's transmit FIFO
+     - 30.7
+   * - Start threshold, synchronizer and output register
+     - 7.9
+   * - Link and receive input register
+     - 1.3
+   * - Receive storage, release and slot wait (D)
+     - 15.1
+   * - Top, from ``in_data`` to the free after word 7 is read (21 cycles)
+     - 19.8
+   * - Credit return to the input partition
+     - 1.9
+   * - Wait for a reverse header that carries the lane (four cells)
+     - 41.0
+   * - Reverse link, receive and header check
+     - 5.0
+   * - Total
+     - 122.7
+
+Sixteen cells cover 163.8 ns of link time, so a single lane can keep its link busy with about 40 ns to spare.
+This is the sizing rule of *ATLAS I* (section 3.1), where the buffer space a link needs is its throughput times the round-trip time of data and credits.
+
+Floorplan
+---------
+
+The average ASAP7 cell is taken as 0.135 µm², from an assumed fifth of the cells being scan flops of 0.36 µm² (``SDFHx1``) and the rest averaging 0.078 µm².
+The row height is 0.27 µm.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Size
+   * - Partition cell area
+     - 23,000 × 0.135 µm²
+     - 3,105 µm²
+   * - Partition core
+     - 3,105 µm² at 58%
+     - 76.0 × 70.2 µm (260 rows)
+   * - Partition outline
+     - core plus about 1 µm each side
+     - 78 × 72 µm
+   * - Tile width
+     - 4 × 78 + 3 × 12 µm channels, plus edge
+     - 350 µm
+   * - Band between the partition rows
+     - 2 × 33.6 µm macro rows + 8.8 µm gap
+     - 76 µm
+   * - Tile height
+     - 2 × 72 + 76 µm
+     - 220 µm (1.59:1)
+
+Four partitions sit in the north row and four in the south row, the south row mirrored about X so that link pins face the south edge.
+Port n (0 to 3) is north and port n (4 to 7) south, each row numbered west to east.
+The configuration unit and the clock and reset roots sit at the west edge, with ``core_clk``, ``tx_clk``, the two tile-wide resets and the test pins.
+
+The band holds two rows of macros one macro high (33.6 µm) facing an 8.8 µm gap.
+A ``fakeregfile_128x64`` is 8.36 × 33.6 µm with every pin on one edge in M4.
+A bank is four macros in a row as two facing pairs (MY, channel, R0), and each pair's channel holds the bank's write register and depth select.
+A bank is therefore 33.44 µm plus two channels wide.
+Banks 0 to 3 run west to east in the north row and banks 4 to 7 east to west in the south row, so bank 3 faces bank 4 and bank 7 faces bank 0, and the address ring is closed and short.
+The queue manager's link macros sit as a pair at the west end of each row, beside banks 0 and 7.
+The two ``fakeram7_256x32`` (8.36 × 42 µm) sit as a pair in the north row, west of the link pair.
+They reach 8.4 µm into the gap, so the south row starts east of them and leaves the gap there free of macros.
+The north row then holds 20 macros (167.2 µm) and ten channels, and the south row 18 macros and nine channels, and with 12 µm channels both rows end about 287 µm from the west end.
+The input and output registers sit in the middle gap under their partitions, next to both macro rows, because the one-cycle read path ends in the output registers.
+
+Utilization by the project's measure (standard-cell area of both levels plus SRAM area over the tile's core) comes to about 50% for 350 × 220 µm at the planned counts (27,400 µm² of cells and 10,810 µm² of SRAM).
+The required 54% at RTL freeze needs a smaller outline.
+Narrowing the channels between partitions to 4 µm gives 326 × 220 µm and 54% at the same counts.
+The outline limit is fixed at RTL freeze from the synthesized areas.
+
+Routing across the band
+~~~~~~~~~~~~~~~~~~~~~~~
+
+About 1,120 nets cross any north-south cut through the middle of the band: 512 write data nets (eight inputs of 64 bits fanned out to all banks), 512 read data nets (eight banks of 64 bits to all outputs) and roughly 100 nets of control.
+The macros block M1 to M4, and the horizontal layers are M4 (48 nm pitch) and M6 (64 nm pitch).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Layer
+     - Tracks
+     - Usable
+   * - Middle gap, 8.8 µm
+     - M4
+     - 183
+     - 137
+   * - Band, 76 µm
+     - M6
+     - 1,187
+     - 732
+   * - Inner halves of both partition rows, 2 × 36 µm
+     - M6
+     - 1,125
+     - 694
+   * - Total
+     -
+     -
+     - 1,563
+
+Usable tracks allow for the M6 straps and for the 0.25 routing adjustment of the kit's global router.
+M6 straps are pairs 0.288 µm wide at a pitch of 4.32 µm over the band and over the partitions, which take about 12 of every 67 tracks.
+The band alone gives 869 usable tracks, fewer than the nets that must cross it.
+The crossbar buses therefore also run on M6 over the inner halves of the partitions, which stop at M5, and the crossing then uses 72% of the usable tracks.
+Power straps are M5 over the macros' M4 supply pins and M6 and M7 over the whole tile.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Enters
+     - Insertion cap
+     - Top share
+     - Partition share
+   * - ``core_clk``
+     - 0.941 ns
+     - West edge, middle
+     - 600 ps
+     - 380 ps
+     - 200 ps
+   * - ``tx_clk``
+     - 1.28 ns
+     - West edge
+     - 350 ps
+     - 230 ps
+     - 120 ps
+   * - ``p<n>_rx_clk``
+     - 1.28 ns ±100 ppm
+     - Partition n's outer edge
+     - 350 ps
+     - pin to partition pin
+     - 120 ps
+   * - ``scan_clk``
+     - 10 ns
+     - Every clock pin, shift only
+     -
+     -
+     -
+
+Setup uncertainty is 30 ps on the core clock and 40 ps on the port clocks, and hold uncertainty is 10 ps.
+OCV is 5%, and 10% on the SRAMs, whose Liberty is typical only.
+The insertion cap runs from the tile pin to any sink, partitions included.
+The core shares leave 20 ps of the cap unallocated, and the ``tx_clk`` shares use all of it because its trunk runs from the west edge to the east partitions.
+The receive clock enters at its own partition's pin, so its top share is only the wire to that pin and the partition's 120 ps leaves most of its cap unused.
+
+The core tree is a trunk along the middle gap with taps to the partitions' inner edges, and the top balances each partition's internal latency from its timing view.
+Unscheduled core skew is at most 100 ps across the tile.
+
+Intentional offsets are kept in one skew schedule, each with its reason, and are applied after the tree is built.
+Every achieved arrival must lie within 15 ps of the schedule.
+The first entry moves every regfile's write clock early by at least 30 ps at FF.
+The macros need 50 ps of hold on their write inputs, and at FF each write input falls 16 to 26 ps short at zero skew.
+The 36 regfiles have 2,592 such inputs (64 data, 7 address and the enable each, with the write mask tied), and two hold buffers on each would exceed the top's hold-buffer budget.
+Read clocks are moved early only as far as the one-cycle read path needs, because every picosecond moves hold onto the crossbar and queue-manager paths that feed the macros.
+
+Clock gates (``clock_gate``) sit at the leaves of every wide register group and never near the root, because a root gate adds its delay to the insertion cap.
+A gate is forced on while its domain's reset is asserted, so synchronous resets reach gated registers, and while ``test_mode`` is high.
+
+Power
+-----
+
+Static IR drop is at most 2.5% per rail from the tile's supply pins, shared as 1.0% in the partition and 1.5% at the top because the drops of the two levels add.
+At the nominal 0.7 V this is 7.0 mV and 10.5 mV.
+Each ``fakeregfile_128x64`` is taken as drawing 1.5 mW (2.1 mA) and each ``fakeram7_256x32`` 0.8 mW (1.1 mA), so the 38 macros draw 55.6 mW (79 mA).
+At the top each partition instance draws the power of its own sign-off run, and the tile's IR report must include the current of all eight instances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Partition
+     - Top
+   * - IR drop
+     - 1.0%
+     - 1.5%
+   * - Hold buffers, of cell area
+     - under 8%
+     - under 10%
+   * - SLVT, of cells
+     - at most 28%
+     - at most 28%
+
+The hold-buffer budgets are tracked by count.
+At the planned areas 8% of the partition is about 248 µm² and 10% of the top's own cells about 256 µm², which is about 4,300 and 4,400 of the smallest hold buffer (``HB1xp67``, 0.058 µm²).
+The regfile write inputs alone would use more than the top's count at zero skew, which is why the skew schedule moves the write clocks.
+LVT cells are unrestricted.
+
+Idle standard-cell power, with all links up and idle, must be at most 15% of full load.
+An idle link still carries a repeated credit word, so the receive input registers, FIFO writes and pointer synchronizers keep running, but their data does not change.
+Everything that moves cells (input and output registers, bank write registers, address rings, queue state, transmit FIFO entries) is gated at its leaves and stops when no cell moves.
+The figure is the power from the ``idle`` run's activity over the power from the ``workload`` run's.
+
+Scan
+----
+
+ASAP7's scan flop has no asynchronous reset and only an inverted output.
+All logic therefore uses synchronous resets from one ``reset_sync`` per domain, whose flops are the only asynchronous ones and are kept off the chains, and every chain inverts.
+
+Chains never cross clock domains.
+Each partition has one ``rx_clk`` chain, one ``tx_clk`` chain and two ``core_clk`` chains, 32 in all, and the top has four core chains.
+Each of the 36 chains has its own tile pin pair (``scan_in[35:0]``, ``scan_out[35:0]``), bits 4n to 4n+3 for partition n and bits 32 to 35 for the top.
+In the ``shift`` mode the tester's 100 MHz clock is applied at every clock pin, so the tile needs no clock multiplexers.
+``test_mode`` forces every clock gate on and makes every reset synchronizer follow its pin.
+
+Resets
+------
+
+Each clock domain has its own reset, asserted asynchronously at the pin and released through the domain's ``reset_sync``.
+A domain can be reset alone, and no port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Discards
+   * - ``core_rst_n``
+     - Top and the core side of every partition
+     - The buffer, every queue and the free list, configuration registers and counters, the core-side buffers and all credit state
+   * - ``tx_rst_n``
+     - Transmit side of every partition
+     - The transmit FIFOs and link output registers, with the cells in them
+   * - ``p<n>_rx_rst_n``
+     - Receive side of partition n
+     - Port n's input register and receive FIFO, with the words in them
+
+Both sides of each crossing FIFO are held in reset while either of its domains is in reset, because a pointer reset on one side alone would show stale words as new.
+A reset that discards cells or credit state is followed by a resynchronization of the affected link directions.
+What each reset does at the pins, including the truncation of a cell already streaming into the top, is given in :doc:`interface`.
+
+Verification
+------------
+
+The self-checking testbench sees only the tile's pins and uses a SystemVerilog reference model as its scoreboard.
+Its runs are planned as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Coverage
+   * - ``workload``
+     - Sustained line rate on every port in both directions, activity for power
+   * - ``rate``
+     - Port clocks at 1.25 GHz with each link paced to one cell per 8 core cycles, prints ``FIGURE core_gbps`` (limit 544)
+   * - ``latency``
+     - Every input, output and slot phase without contention
+   * - ``reset_core``, ``reset_tx``, ``reset_rx``
+     - Each reset alone in mid-traffic, an access in the first cycle after it ends, then a lossless transfer using every lane's full credit
+   * - ``errors``
+     - Header and body CRC errors, truncation at every word position, credit-word errors with the buffer full
+   * - ``config``
+     - Reads and writes through hop routes, more requests than a lane's credit, lowered limits, bad request CRC-32
+   * - ``hotspot``
+     - Contention for one output, lossless and in lane order
+   * - ``bursts``
+     - Single-cell bursts to one output
+   * - ``idle``
+     - All links up and idle, activity for idle power
+   * - ``routing``
+     - Up/down routing, flow hash and lane maps
+
+The 16-cycle budget runs between partition boundaries, which the testbench cannot see.
+``tests/latency_probe`` checks it in the hierarchy over every input, output and slot phase.
+``tests/depth_sweep.sh`` runs the testbench at ``RX_FIFO_DEPTH`` 8, 16 and 24.
+The floorplan check in CI, the global route of the tile, the hold-buffer script on the routed tile and the insertion-delay script hold the implementation to the sizes and budgets above.
+The link credit protocol with its resynchronization is checked in ``model/credit.m`` and the queue-manager pipeline in ``model/queue.m``, as described in :doc:`models`.
