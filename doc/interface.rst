@@ -567,7 +567,7 @@ Cycle c is the cycle in which ``in_slot`` is high for the partition, once every 
    * - ``cfg_credit_negative[3:0]``
      - 4
      - out
-     - The available count of a lane is negative
+     - The available count of a lane is negative, reflecting a ``CREDIT_LIMIT`` write from at most the sixth cycle after its ``cfg_wr_valid``
    * - ``cfg_header_error``, ``cfg_crc_error``, ``cfg_discard``
      - 3
      - out
