@@ -297,7 +297,7 @@ A reset that discards cells or credit state on either side of a link is followed
    * - Header error
      -
      - Sets ``need``, because the cell's lane is unknown
-   * - Body word outside a cell, or link error
+   * - Body word or link error outside a cell
      -
      - Sets ``need``, because a cell whose header was lost may have been counted in ``sent``
    * - ``NEED`` received
