@@ -311,8 +311,11 @@ A reset that discards cells or credit state on either side of a link is followed
      -
 
 While ``need`` is set the receiver sends ``NEED`` in place of ``CREDIT`` and sends headers with ``credit_valid`` low.
-An unsynced sender starts no cell, sends ``REQUEST`` with its ``seq`` as its credit word, and takes no freed count except from an ``ACK`` that carries its ``seq``.
+An unsynced sender starts no new cell and takes no freed count except from an ``ACK`` that carries its ``seq``.
+Cells that it granted before it became unsynced are still sent, and its first ``REQUEST`` follows every cell counted in ``sent``, so ``REQUEST`` waits until the transmit FIFO and the path into it are empty.
+From then on it sends ``REQUEST`` with its ``seq`` as its credit word.
 A receiver that owes an ``ACK`` sends it as its next credit word, ahead of any cell not yet started, with its current ``received`` and ``freed`` counts.
+When a port has several credit words to send, the kinds rank ``ACK``, ``REQUEST``, ``NEED``, ``CREDIT``, and a credit word may be repeated on later idle words.
 Because the sender stops before its first ``REQUEST``, ``received`` no longer changes once the receiver has read that ``REQUEST``, and the ACK's counts give the receiver's true occupancy.
 The link is in order, so a lost or corrupted credit word costs only time.
 
@@ -366,14 +369,15 @@ Otherwise it goes up and takes entry ``h`` of ``UP_TABLE``, where ``h = flow[2:0
 An entry whose valid bit is low means no route.
 
 A body word that fails the cell's CRC-32 leaves the cell as it is and marks it bad, and the mark travels with the cell through the buffer, so the transmitting port stomps the CRC.
-A bad CRC-32 increments ``CRC_ERRORS`` whatever the cell's type.
+A bad CRC-32 increments ``CRC_ERRORS`` whatever the cell's type, also for a cell discarded at its header, which then counts in ``DISCARDS`` as well.
+A cell cut short before word 7 never counts as a CRC error.
 
 Truncated cells
 ~~~~~~~~~~~~~~~
 
 A cell ends early when, before its word 7, the link delivers an idle word, a header, a credit word or a link error, or when a word that the top is due to receive is not yet in the receive path.
 A truncated cell that has not been released is discarded and its credit freed at once.
-A truncated cell that is already streaming into the top is completed with zero words and marked bad, so it leaves every output with a stomped CRC and its credit is freed when it leaves the buffer.
+A truncated cell that is already streaming into the top keeps the words it has, is completed with zero words and marked bad, so it leaves its output with a stomped CRC and its credit is freed when it leaves the buffer.
 Body words after a truncation are dropped up to the next header, a header that ended a cell starts the next one, and a credit word that ended a cell is applied.
 A truncated request is never executed and counts in ``DISCARDS``.
 
@@ -417,6 +421,7 @@ Words 2 to 6 and bits 31:0 of word 7 are ignored.
 
 A request is executed only after its word 7 has passed the CRC-32 check.
 A request that fails it changes no register, counts in ``CRC_ERRORS`` and gets no response.
+A request with an ``op`` other than read or write is answered by the partition with status 2 and data zero and never reaches the configuration unit.
 The response is a cell of type 2 on the ingress port and on the request's arrival lane, with ``hops`` set to the request's ``ret_hops``, ``route`` to its ``ret_route``, ``ret_hops`` and ``ret_route`` zero, the request's ``tag``, zero words 2 to 6 and a zero payload in word 7.
 Each port holds one pending request or response at a time, from the request's header until the response starts on the link.
 

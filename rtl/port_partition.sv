@@ -1,0 +1,225 @@
+module port_partition #(
+  parameter int RX_FIFO_DEPTH = 16
+) (
+  input  logic core_clk,
+  input  logic tx_clk,
+  input  logic rx_clk,
+  input  logic core_rst_n,
+  input  logic tx_rst_n,
+  input  logic rx_rst_n,
+  input  logic test_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic scan_en,
+  input  logic [3:0] scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [3:0] scan_out,
+  input  logic rx_valid,
+  input  logic [1:0] rx_ctrl,
+  input  logic [63:0] rx_data,
+  output logic tx_valid,
+  output logic [1:0] tx_ctrl,
+  output logic [63:0] tx_data,
+  output logic tx_clk_out,
+  output logic in_valid,
+  output logic in_first,
+  output logic [63:0] in_data,
+  output logic [2:0] in_port,
+  output logic [1:0] in_lane,
+  output logic [1:0] in_src_lane,
+  input  logic in_slot,
+  output logic dq_valid,
+  output logic [1:0] dq_lane,
+  input  logic [3:0] qr_ready,
+  input  logic eg_valid,
+  input  logic eg_first,
+  input  logic [63:0] eg_data,
+  input  logic cr_valid,
+  input  logic [1:0] cr_lane,
+  output logic cfg_req_valid,
+  output logic cfg_req_write,
+  output logic [11:0] cfg_req_addr,
+  output logic [31:0] cfg_req_data,
+  input  logic cfg_rsp_valid,
+  input  logic [7:0] cfg_rsp_status,
+  input  logic [31:0] cfg_rsp_data,
+  input  logic cfg_wr_valid,
+  input  logic [11:0] cfg_wr_addr,
+  input  logic [31:0] cfg_wr_data,
+  output logic [3:0] cfg_credit_negative,
+  output logic cfg_header_error,
+  output logic cfg_crc_error,
+  output logic cfg_discard,
+  input  logic [2:0] cfg_port_id
+);
+
+  // scan chains are stitched after synthesis
+  assign scan_out = 4'd0;
+
+  assign tx_clk_out = tx_clk;
+
+  // reset synchronizers
+  logic core_rst_n_sync;
+  logic rx_domain_rst_n;
+  logic rx_fifo_rst_n;
+  logic tx_domain_rst_n;
+  logic tx_fifo_rst_n;
+  logic rx_reset_in;
+  logic tx_reset_in;
+
+  // Each crossing FIFO is held while either of its domains is in reset.
+  assign rx_reset_in = rx_rst_n & core_rst_n;
+  assign tx_reset_in = tx_rst_n & core_rst_n;
+
+  reset_sync u_core_reset (
+    .clk(core_clk),
+    .rst_n_in(core_rst_n),
+    .test_mode(test_mode),
+    .rst_n(core_rst_n_sync)
+  );
+
+  reset_sync u_rx_reset (
+    .clk(rx_clk),
+    .rst_n_in(rx_reset_in),
+    .test_mode(test_mode),
+    .rst_n(rx_domain_rst_n)
+  );
+
+  reset_sync u_rx_fifo_reset (
+    .clk(core_clk),
+    .rst_n_in(rx_reset_in),
+    .test_mode(test_mode),
+    .rst_n(rx_fifo_rst_n)
+  );
+
+  reset_sync u_tx_reset (
+    .clk(tx_clk),
+    .rst_n_in(tx_reset_in),
+    .test_mode(test_mode),
+    .rst_n(tx_domain_rst_n)
+  );
+
+  reset_sync u_tx_fifo_reset (
+    .clk(core_clk),
+    .rst_n_in(tx_reset_in),
+    .test_mode(test_mode),
+    .rst_n(tx_fifo_rst_n)
+  );
+
+  // receive to transmit
+  logic [23:0] own_received;
+  logic [23:0] own_freed;
+  logic own_need;
+  logic ack_owed;
+  logic [1:0] ack_seq;
+  logic ack_sent;
+  logic peer_header_valid;
+  logic [1:0] peer_header_lane;
+  logic [5:0] peer_header_count;
+  logic peer_word_valid;
+  logic [1:0] peer_word_kind;
+  logic [1:0] peer_word_seq;
+  logic [23:0] peer_word_freed;
+  logic [23:0] peer_word_received;
+  logic response_valid;
+  logic [63:0] response_header;
+  logic [63:0] response_word1;
+  logic response_taken;
+
+  port_receive #(
+    .RX_FIFO_DEPTH(RX_FIFO_DEPTH)
+  ) u_receive (
+    .rx_clk(rx_clk),
+    .rx_rst_n(rx_domain_rst_n),
+    .rx_valid(rx_valid),
+    .rx_ctrl(rx_ctrl),
+    .rx_data(rx_data),
+    .clk(core_clk),
+    .rst_n(core_rst_n_sync),
+    .fifo_rst_n(rx_fifo_rst_n),
+    .test_mode(test_mode),
+    .port_id(cfg_port_id),
+    .slot(in_slot),
+    .in_valid(in_valid),
+    .in_first(in_first),
+    .in_data(in_data),
+    .in_port(in_port),
+    .in_lane(in_lane),
+    .in_src_lane(in_src_lane),
+    .cr_valid(cr_valid),
+    .cr_lane(cr_lane),
+    .cfg_req_valid(cfg_req_valid),
+    .cfg_req_write(cfg_req_write),
+    .cfg_req_addr(cfg_req_addr),
+    .cfg_req_data(cfg_req_data),
+    .cfg_rsp_valid(cfg_rsp_valid),
+    .cfg_rsp_status(cfg_rsp_status),
+    .cfg_rsp_data(cfg_rsp_data),
+    .cfg_wr_valid(cfg_wr_valid),
+    .cfg_wr_addr(cfg_wr_addr),
+    .cfg_wr_data(cfg_wr_data),
+    .cfg_header_error(cfg_header_error),
+    .cfg_crc_error(cfg_crc_error),
+    .cfg_discard(cfg_discard),
+    .own_received(own_received),
+    .own_freed(own_freed),
+    .own_need(own_need),
+    .ack_owed(ack_owed),
+    .ack_seq(ack_seq),
+    .ack_sent(ack_sent),
+    .peer_header_valid(peer_header_valid),
+    .peer_header_lane(peer_header_lane),
+    .peer_header_count(peer_header_count),
+    .peer_word_valid(peer_word_valid),
+    .peer_word_kind(peer_word_kind),
+    .peer_word_seq(peer_word_seq),
+    .peer_word_freed(peer_word_freed),
+    .peer_word_received(peer_word_received),
+    .response_valid(response_valid),
+    .response_header(response_header),
+    .response_word1(response_word1),
+    .response_taken(response_taken)
+  );
+
+  port_transmit u_transmit (
+    .clk(core_clk),
+    .rst_n(core_rst_n_sync),
+    .fifo_rst_n(tx_fifo_rst_n),
+    .test_mode(test_mode),
+    .tx_clk(tx_clk),
+    .tx_rst_n(tx_domain_rst_n),
+    .port_id(cfg_port_id),
+    .slot(in_slot),
+    .dq_valid(dq_valid),
+    .dq_lane(dq_lane),
+    .qr_ready(qr_ready),
+    .eg_valid(eg_valid),
+    .eg_first(eg_first),
+    .eg_data(eg_data),
+    .cfg_wr_valid(cfg_wr_valid),
+    .cfg_wr_addr(cfg_wr_addr),
+    .cfg_wr_data(cfg_wr_data),
+    .cfg_credit_negative(cfg_credit_negative),
+    .own_received(own_received),
+    .own_freed(own_freed),
+    .own_need(own_need),
+    .ack_owed(ack_owed),
+    .ack_seq(ack_seq),
+    .ack_sent(ack_sent),
+    .peer_header_valid(peer_header_valid),
+    .peer_header_lane(peer_header_lane),
+    .peer_header_count(peer_header_count),
+    .peer_word_valid(peer_word_valid),
+    .peer_word_kind(peer_word_kind),
+    .peer_word_seq(peer_word_seq),
+    .peer_word_freed(peer_word_freed),
+    .peer_word_received(peer_word_received),
+    .response_valid(response_valid),
+    .response_header(response_header),
+    .response_word1(response_word1),
+    .response_taken(response_taken),
+    .tx_valid(tx_valid),
+    .tx_ctrl(tx_ctrl),
+    .tx_data(tx_data)
+  );
+
+endmodule
