@@ -6,7 +6,12 @@
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
     "rtl/async_fifo.sv",
+    "rtl/receive_cell_buffer.sv",
+    "rtl/receive_tables.sv",
     "rtl/port_receive.sv",
+    "rtl/transmit_credit.sv",
+    "rtl/transmit_egress.sv",
+    "rtl/transmit_link.sv",
     "rtl/port_transmit.sv",
     "rtl/port_partition.sv"
   ],
@@ -54,6 +59,9 @@
       "rtl/free_list.sv",
       "rtl/buffer_bank.sv",
       "rtl/config_unit.sv",
+      "rtl/tile_egress.sv",
+      "rtl/tile_ingress.sv",
+      "rtl/tile_schedule.sv",
       "rtl/switch_tile.sv",
       "tb/tile_model.sv",
       "tb/tile_tb.sv"
