@@ -198,7 +198,8 @@ It takes word 0 bits 63 down to 0, words 1 to 6 likewise, then word 7 bits 31 do
 Bit 31 of the result goes to bit 63 of word 7.
 A stomped CRC is the correct CRC inverted, which a receiver counts as a CRC error like any other mismatch.
 
-Every transmitter rewrites the credit field of each header, so it computes a fresh CRC-8 and a fresh CRC-32 for every cell it sends.
+Every transmitter fills the credit field of each header as the header leaves on the link, from the same counts that its credit words carry, so it computes a fresh CRC-8 and a fresh CRC-32 for every cell it sends.
+Counts therefore never step back on a link, whether they arrive in headers or in credit words.
 A cell that is marked bad inside the tile leaves with a stomped CRC.
 
 Credit word
@@ -286,7 +287,7 @@ A reset that discards cells or credit state on either side of a link is followed
      - Sender
      - Receiver
    * - Core reset ends
-     - Clears its counts, becomes unsynced, opens a request with a new ``seq``
+     - Clears its counts and sets ``req_seq`` to 0, becomes unsynced and opens a request after the quiet period
      - Clears its counts, sets ``need``
    * - Transmit reset ends
      - Becomes unsynced and opens a request, because cells in the transmit FIFO were lost after they were counted in ``sent``
@@ -301,15 +302,18 @@ A reset that discards cells or credit state on either side of a link is followed
      -
      - Sets ``need``, because a cell whose header was lost may have been counted in ``sent``
    * - ``NEED`` received
-     - Becomes unsynced and opens a request with a new ``seq``, unless already unsynced
+     - Becomes unsynced and opens a request, unless already unsynced
      -
    * - ``REQUEST`` received
      -
      - Clears ``need``, records ``seq`` and owes one ``ACK``
    * - ``ACK`` received with the open ``seq``
-     - Sets ``sent`` to the ACK's ``received`` and ``seen_freed`` to its ``freed``, becomes synced
+     - Sets ``sent`` to the ACK's ``received`` and ``seen_freed`` to its ``freed``, becomes synced and increments ``req_seq``
      -
 
+A request carries the current ``req_seq``, which advances only when the sender becomes synced, so a duplicate ``ACK`` of a finished exchange never matches a later request.
+For 256 core cycles after its core reset ends (the quiet period), a port sends only idle words and ignores its receive link, so that every word sent before the reset has left both directions of the link.
+The period is about three times the longest round trip of a link with a receive FIFO of 24 words and a transmit FIFO of 32 words.
 While ``need`` is set the receiver sends ``NEED`` in place of ``CREDIT`` and sends headers with ``credit_valid`` low.
 An unsynced sender starts no new cell and takes no freed count except from an ``ACK`` that carries its ``seq``.
 Cells that it granted before it became unsynced are still sent, and its first ``REQUEST`` follows every cell counted in ``sent``, so ``REQUEST`` waits until the transmit FIFO and the path into it are empty.
@@ -504,8 +508,8 @@ While a domain is in reset, no port of that domain accepts a transfer.
      - What is cleared
      - Seen at the pins
    * - ``core_rst_n``
-     - The buffer, every queue, the free list, the configuration registers and counters, and the core side of every partition. Both sides of every receive and transmit FIFO are held.
-     - Links send idle words while held, then every port resynchronizes both directions
+     - The buffer, every queue, the free list, the configuration registers and counters, and the core side of every partition. Both sides of every receive and transmit FIFO are held, also through the quiet period of 256 core cycles after the reset ends.
+     - Links send idle words while held and through the quiet period, then every port resynchronizes both directions
    * - ``tx_rst_n``
      - Every transmit FIFO and link output register. Cells in the FIFOs are lost.
      - Transmit links are idle while held, then every port resynchronizes its sending direction
@@ -514,7 +518,7 @@ While a domain is in reset, no port of that domain accepts a transfer.
      - Port n asks for resynchronization with ``NEED``
 
 Cells already in the buffer and queues survive a transmit or receive reset.
-After a reset ends, the first link word on the first following edge is accepted.
+After a transmit or receive reset ends, the first link word on the first following edge is accepted, and after a core reset the first word after the quiet period.
 
 Partition to top
 ----------------
