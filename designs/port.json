@@ -64,6 +64,9 @@
       "rtl/tile_schedule.sv",
       "rtl/switch_tile.sv",
       "tb/tile_model.sv",
+      "tb/neighbour_pkg.sv",
+      "tb/tile_tests.sv",
+      "tb/link_neighbour.sv",
       "tb/tile_tb.sv"
     ],
     "inc": [],

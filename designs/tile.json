@@ -134,6 +134,9 @@
     "top": "tile_tb",
     "files": [
       "tb/tile_model.sv",
+      "tb/neighbour_pkg.sv",
+      "tb/tile_tests.sv",
+      "tb/link_neighbour.sv",
       "tb/tile_tb.sv"
     ],
     "inc": [],

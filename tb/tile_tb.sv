@@ -1,0 +1,172 @@
+`timescale 1ns/1ps
+
+module tile_tb;
+  import tile_model::*;
+  import neighbour_pkg::*;
+  import tile_tests::*;
+
+  // clocks and resets
+  logic core_clk = 1'b0;
+  logic tx_clk = 1'b0;
+  logic [PORTS-1:0] rx_clk = '0;
+  logic core_rst_n;
+  logic tx_rst_n;
+  logic [PORTS-1:0] rx_rst_n;
+  logic clocks_ready = 1'b0;
+
+  // links
+  logic [PORTS-1:0] rx_valid;
+  logic [1:0] rx_ctrl [PORTS];
+  logic [63:0] rx_data [PORTS];
+  logic [PORTS-1:0] tx_valid;
+  logic [1:0] tx_ctrl [PORTS];
+  logic [63:0] tx_data [PORTS];
+  logic [PORTS-1:0] tx_clk_out;
+  logic [35:0] scan_out;
+
+  assign core_rst_n = core_reset_n;
+  assign tx_rst_n = tx_reset_n;
+  assign rx_rst_n = rx_reset_n;
+
+  initial begin
+    core_cycle = 0;
+    core_reset_n = 1'b1;
+    tx_reset_n = 1'b1;
+    rx_reset_n = '1;
+    core_period = 0.941;
+    void'($value$plusargs("period_ns=%f", core_period));
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    tx_period = 1.28;
+    // receive clocks from the fastest allowed (plus 100 ppm) down to 88 ppm slower, one per port
+    for (int p = 0; p < PORTS; p++)
+      rx_period[p] = 1.2798 + 0.000016 * p;
+    if (test_name == "rate") begin
+      tx_period = 0.8;
+      for (int p = 0; p < PORTS; p++)
+        rx_period[p] = 0.8;
+    end
+    clocks_ready = 1'b1;
+  end
+
+  // edges placed on an exact real-valued grid, so the mean period is exact at 1 ps resolution
+  initial begin
+    realtime edge_time;
+    wait (clocks_ready);
+    edge_time = 0.25;
+    forever begin
+      #(edge_time - $realtime);
+      core_clk = ~core_clk;
+      edge_time += core_period / 2.0;
+    end
+  end
+
+  initial begin
+    realtime edge_time;
+    wait (clocks_ready);
+    edge_time = 0.4;
+    forever begin
+      #(edge_time - $realtime);
+      tx_clk = ~tx_clk;
+      edge_time += tx_period / 2.0;
+    end
+  end
+
+  for (genvar p = 0; p < PORTS; p++) begin : receive_clock
+    initial begin
+      realtime edge_time;
+      wait (clocks_ready);
+      edge_time = 0.1 + 0.13 * p;
+      forever begin
+        #(edge_time - $realtime);
+        rx_clk[p] = ~rx_clk[p];
+        edge_time += rx_period[p] / 2.0;
+      end
+    end
+  end
+
+  always @(posedge core_clk)
+    core_cycle++;
+
+  // design under test
+  switch_tile dut (
+    .core_clk(core_clk),
+    .tx_clk(tx_clk),
+    .core_rst_n(core_rst_n),
+    .tx_rst_n(tx_rst_n),
+    .test_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in(36'h0),
+    .scan_out(scan_out),
+    .p0_rx_clk(rx_clk[0]), .p0_rx_rst_n(rx_rst_n[0]),
+    .p0_rx_valid(rx_valid[0]), .p0_rx_ctrl(rx_ctrl[0]), .p0_rx_data(rx_data[0]),
+    .p0_tx_valid(tx_valid[0]), .p0_tx_ctrl(tx_ctrl[0]), .p0_tx_data(tx_data[0]), .p0_tx_clk_out(tx_clk_out[0]),
+    .p1_rx_clk(rx_clk[1]), .p1_rx_rst_n(rx_rst_n[1]),
+    .p1_rx_valid(rx_valid[1]), .p1_rx_ctrl(rx_ctrl[1]), .p1_rx_data(rx_data[1]),
+    .p1_tx_valid(tx_valid[1]), .p1_tx_ctrl(tx_ctrl[1]), .p1_tx_data(tx_data[1]), .p1_tx_clk_out(tx_clk_out[1]),
+    .p2_rx_clk(rx_clk[2]), .p2_rx_rst_n(rx_rst_n[2]),
+    .p2_rx_valid(rx_valid[2]), .p2_rx_ctrl(rx_ctrl[2]), .p2_rx_data(rx_data[2]),
+    .p2_tx_valid(tx_valid[2]), .p2_tx_ctrl(tx_ctrl[2]), .p2_tx_data(tx_data[2]), .p2_tx_clk_out(tx_clk_out[2]),
+    .p3_rx_clk(rx_clk[3]), .p3_rx_rst_n(rx_rst_n[3]),
+    .p3_rx_valid(rx_valid[3]), .p3_rx_ctrl(rx_ctrl[3]), .p3_rx_data(rx_data[3]),
+    .p3_tx_valid(tx_valid[3]), .p3_tx_ctrl(tx_ctrl[3]), .p3_tx_data(tx_data[3]), .p3_tx_clk_out(tx_clk_out[3]),
+    .p4_rx_clk(rx_clk[4]), .p4_rx_rst_n(rx_rst_n[4]),
+    .p4_rx_valid(rx_valid[4]), .p4_rx_ctrl(rx_ctrl[4]), .p4_rx_data(rx_data[4]),
+    .p4_tx_valid(tx_valid[4]), .p4_tx_ctrl(tx_ctrl[4]), .p4_tx_data(tx_data[4]), .p4_tx_clk_out(tx_clk_out[4]),
+    .p5_rx_clk(rx_clk[5]), .p5_rx_rst_n(rx_rst_n[5]),
+    .p5_rx_valid(rx_valid[5]), .p5_rx_ctrl(rx_ctrl[5]), .p5_rx_data(rx_data[5]),
+    .p5_tx_valid(tx_valid[5]), .p5_tx_ctrl(tx_ctrl[5]), .p5_tx_data(tx_data[5]), .p5_tx_clk_out(tx_clk_out[5]),
+    .p6_rx_clk(rx_clk[6]), .p6_rx_rst_n(rx_rst_n[6]),
+    .p6_rx_valid(rx_valid[6]), .p6_rx_ctrl(rx_ctrl[6]), .p6_rx_data(rx_data[6]),
+    .p6_tx_valid(tx_valid[6]), .p6_tx_ctrl(tx_ctrl[6]), .p6_tx_data(tx_data[6]), .p6_tx_clk_out(tx_clk_out[6]),
+    .p7_rx_clk(rx_clk[7]), .p7_rx_rst_n(rx_rst_n[7]),
+    .p7_rx_valid(rx_valid[7]), .p7_rx_ctrl(rx_ctrl[7]), .p7_rx_data(rx_data[7]),
+    .p7_tx_valid(tx_valid[7]), .p7_tx_ctrl(tx_ctrl[7]), .p7_tx_data(tx_data[7]), .p7_tx_clk_out(tx_clk_out[7])
+  );
+
+  // link neighbours
+  for (genvar p = 0; p < PORTS; p++) begin : neighbour
+    link_neighbour #(.PORT(p)) u_neighbour (
+      .rx_clk(rx_clk[p]),
+      .tx_clk(tx_clk_out[p]),
+      .core_clk(core_clk),
+      .core_rst_n(core_rst_n),
+      .tx_rst_n(tx_rst_n),
+      .rx_rst_n(rx_rst_n[p]),
+      .rx_valid(rx_valid[p]),
+      .rx_ctrl(rx_ctrl[p]),
+      .rx_data(rx_data[p]),
+      .tx_valid(tx_valid[p]),
+      .tx_ctrl(tx_ctrl[p]),
+      .tx_data(tx_data[p])
+    );
+  end
+
+  // links must be idle once a reset has acted
+  int core_reset_age;
+  int tx_reset_age;
+  logic busy_in_reset = 1'b0;
+  always @(posedge tx_clk) begin
+    core_reset_age = core_rst_n ? 0 : core_reset_age + 1;
+    tx_reset_age = tx_rst_n ? 0 : tx_reset_age + 1;
+    if (core_rst_n && tx_rst_n)
+      busy_in_reset = 1'b0;
+    if ((core_reset_age > 16 || tx_reset_age > 16) && tx_valid != '0 && !busy_in_reset) begin
+      busy_in_reset = 1'b1;
+      scoreboard::fail($sformatf("transmit links %b not idle while a reset is held", tx_valid));
+    end
+  end
+
+  // watchdog
+  initial begin
+    #15000;
+    scoreboard::fail("watchdog expired");
+    tile_test::finish_run();
+  end
+
+  initial begin
+    wait (clocks_ready);
+    tile_test::run();
+  end
+
+endmodule

@@ -1,0 +1,893 @@
+`timescale 1ns/1ps
+
+package tile_tests;
+  import tile_model::*;
+  import neighbour_pkg::*;
+
+  string test_name;
+  real core_period;
+  real tx_period;
+  real rx_period [PORTS];
+  logic core_reset_n;
+  logic tx_reset_n;
+  logic [PORTS-1:0] rx_reset_n;
+  int tag_counter;
+
+  class tile_test;
+
+    static task wait_core(int cycles);
+      longint target;
+      target = core_cycle + cycles;
+      wait (core_cycle >= target);
+    endtask
+
+    static function void finish_run();
+      if (errors == 0) begin
+        $display("%0t test %s done, %0d cells tracked", $realtime, test_name, next_id - 1);
+        $display("BENCH PASS");
+      end else begin
+        $display("%0t test %s: %0d errors", $realtime, test_name, errors);
+        $display("BENCH FAIL");
+      end
+      $finish;
+    endfunction
+
+    // configuration access
+    static function queued_t request_item(int lane, int op, logic [11:0] address, logic [31:0] data, int tag);
+      queued_t item;
+      item.words = '0;
+      item.words[0] = config_header(TYPE_REQUEST, 2'(lane), 3'd0, 3'd0, 15'h0, 15'h0, 7'(tag));
+      item.words[1] = {8'(op), address, 12'h0, data};
+      for (int k = 2; k < 7; k++)
+        item.words[k] = {16'h0, scoreboard::next_random(), 16'(scoreboard::next_random())};
+      item.words[7] = {32'h0, scoreboard::next_random()};
+      item.header_broken = 1'b0;
+      item.body_broken = 1'b0;
+      item.type_reserved = 1'b0;
+      item.cut_at = 8;
+      item.cut = CUT_NONE;
+      return item;
+    endfunction
+
+    static function int new_tag();
+      tag_counter = (tag_counter + 1) % 128;
+      return tag_counter;
+    endfunction
+
+    static task await_response(int port, int lane, int tag, int op, logic [11:0] address, logic [31:0] data,
+                                  logic check_value, output logic [7:0] status, output logic [31:0] value);
+      int waited;
+      int index;
+      cell_t response;
+      logic [7:0] expected_status;
+      waited = 0;
+      index = -1;
+      status = 8'hff;
+      value = '0;
+      while (index < 0 && waited < 1500) begin
+        wait_core(1);
+        waited++;
+        foreach (responses[port][i])
+          if (index < 0 && responses[port][i][0][14:8] == 7'(tag))
+            index = i;
+      end
+      if (index < 0) begin
+        scoreboard::fail($sformatf("no response on port %0d to tag %0d (op %0d address %h)", port, tag, op, address));
+        return;
+      end
+      response = responses[port][index];
+      responses[port].delete(index);
+      expected_status = response_status(8'(op), address);
+      status = response[1][63:56];
+      value = response[1][31:0];
+      if (response[0][63:62] != TYPE_RESPONSE || response[0][61:60] != 2'(lane) || response[0][50:8] != {3'd0, 3'd0, 15'h0, 15'h0, 7'(tag)})
+        scoreboard::fail($sformatf("port %0d response header %h to tag %0d on lane %0d", port, response[0], tag, lane));
+      if (status != expected_status || response[1][55:44] != address || response[1][43:32] != 12'h0)
+        scoreboard::fail($sformatf("port %0d response word 1 %h, expected status %0d address %h", port, response[1], expected_status, address));
+      if (expected_status == 8'd2 && value != 32'h0)
+        scoreboard::fail($sformatf("port %0d unknown op answered with data %h", port, value));
+      if (check_value && expected_status == 8'd0 && value != data)
+        scoreboard::fail($sformatf("port %0d register %h reads %h, expected %h", port, address, value, data));
+      for (int k = 2; k < 7; k++)
+        if (response[k] != 64'h0)
+          scoreboard::fail($sformatf("port %0d response word %0d is %h", port, k, response[k]));
+      if (response[7][31:0] != 32'h0)
+        scoreboard::fail($sformatf("port %0d response payload %h", port, response[7][31:0]));
+    endtask
+
+    // one request and its response, the model updated on success
+    static task access(int port, int lane, int op, logic [11:0] address, logic [31:0] data, output logic [31:0] value);
+      int tag;
+      logic [7:0] status;
+      logic [31:0] expected;
+      tag = new_tag();
+      expected = op == 2 ? data : scoreboard::register_value(address);
+      if (op == 2)
+        case (address) inside
+          12'h000, 12'h001: expected = {16'h0, data[15:0]};
+          12'h002: expected = {28'h0, data[3:0]};
+          [12'h010:12'h017]: expected = {24'h0, data[7:0]};
+          [12'h020:12'h03f]: expected = {26'h0, data[5:0]};
+          default: ;
+        endcase
+      links::queue_item(port, request_item(lane, op, address, data, tag));
+      await_response(port, lane, tag, op, address, expected, 1'b1, status, value);
+      if (status == 8'd0 && op == 2)
+        scoreboard::register_write(address, data);
+    endtask
+
+    static task write_register(int port, logic [11:0] address, logic [31:0] data);
+      logic [31:0] value;
+      access(port, 0, 2, address, data, value);
+    endtask
+
+    // writes to different registers from ports 0 to 4 at once
+    static task write_parallel(logic [11:0] addresses [5], logic [31:0] values [5]);
+      int tags [5];
+      logic [7:0] status;
+      logic [31:0] value;
+      for (int p = 0; p < 5; p++) begin
+        tags[p] = new_tag();
+        links::queue_item(p, request_item(0, 2, addresses[p], values[p], tags[p]));
+      end
+      for (int p = 0; p < 5; p++) begin
+        await_response(p, 0, tags[p], 2, addresses[p], values[p], 1'b1, status, value);
+        scoreboard::register_write(addresses[p], values[p]);
+      end
+    endtask
+
+    // every destination goes down, port in dest[2:0]
+    static task configure_identity();
+      write_register(0, 12'h003, 32'hfedcba98);
+    endtask
+
+    // start from reset with all links synchronized
+    static task initialize();
+      scoreboard::reset_registers();
+      scoreboard::reset_scoreboard();
+      links::reset_controls();
+      tag_counter = 0;
+
+      // the reset pins start high, so the asynchronous assertion sees a falling edge
+      #1;
+      core_reset_n = 1'b0;
+      tx_reset_n = 1'b0;
+      rx_reset_n = '0;
+      wait_core(24);
+      #0.2;
+      core_reset_n = 1'b1;
+      tx_reset_n = 1'b1;
+      rx_reset_n = '1;
+      for (int p = 0; p < PORTS; p++)
+        monitor[p] = 1'b1;
+      for (int waited = 0; waited < 2000; waited++) begin
+        logic all_synced;
+        all_synced = 1'b1;
+        for (int p = 0; p < PORTS; p++)
+          all_synced = all_synced && synced[p] && !need[p] && credit_words_seen[p] > 8;
+        if (all_synced)
+          break;
+        wait_core(1);
+      end
+      for (int p = 0; p < PORTS; p++)
+        if (!synced[p] || need[p])
+          scoreboard::fail($sformatf("port %0d link did not synchronize after reset", p));
+    endtask
+
+    static function logic [15:0] destination(int out_port);
+      return {13'(scoreboard::next_random()), 3'(out_port)};
+    endfunction
+
+    static function void send_data(int port, int lane, int out_port);
+      links::queue_cell(port, scoreboard::new_data_cell(port, 2'(lane), destination(out_port), 16'(scoreboard::next_random())));
+    endfunction
+
+    static function logic traffic_done();
+      for (int p = 0; p < PORTS; p++)
+        if (links::queued(p) > 0)
+          return 1'b0;
+      return scoreboard::undelivered(1'b0) == 0;
+    endfunction
+
+    static task drain(int limit_cycles);
+      int waited;
+      waited = 0;
+      while (!traffic_done() && waited < limit_cycles) begin
+        wait_core(16);
+        waited += 16;
+      end
+      wait_core(60);
+    endtask
+
+    // every credit returned in both directions
+    static task check_credit_balance();
+      logic balanced;
+      for (int waited = 0; waited < 600; waited += 8) begin
+        balanced = 1'b1;
+        for (int p = 0; p < PORTS; p++)
+          for (int l = 0; l < LANES; l++)
+            if (links::outstanding(p, l) != 0 || held[p][l] != 0)
+              balanced = 1'b0;
+        if (balanced)
+          break;
+        wait_core(8);
+      end
+      for (int p = 0; p < PORTS; p++)
+        for (int l = 0; l < LANES; l++) begin
+          if (links::outstanding(p, l) != 0)
+            scoreboard::fail($sformatf("port %0d lane %0d: %0d credits never returned (sent %0d, freed %0d)", p, l, links::outstanding(p, l), sent[p][l],
+                           seen_freed[p][l]));
+          if (held[p][l] != 0)
+            scoreboard::fail($sformatf("neighbour %0d lane %0d still holds %0d cells", p, l, held[p][l]));
+        end
+    endtask
+
+    // the error counters of every port against the model, one request per port at a time
+    static task check_counters(logic check_crc);
+      int tags [PORTS];
+      logic [7:0] status;
+      logic [31:0] value;
+      logic [31:0] expected [PORTS];
+      for (int group = 0; group < 3; group++) begin
+        logic [11:0] base;
+        base = group == 0 ? 12'h040 : group == 1 ? 12'h048 : 12'h050;
+        if (group == 1 && !check_crc)
+          continue;
+        for (int p = 0; p < PORTS; p++) begin
+          expected[p] = group == 0 ? header_errors[p] : group == 1 ? crc_errors[p] : discards[p];
+          expected[p][31:16] = '0;
+          tags[p] = new_tag();
+          links::queue_item(p, request_item(1, 1, 12'(base + p), 32'h0, tags[p]));
+        end
+        for (int p = 0; p < PORTS; p++)
+          await_response(p, 1, tags[p], 1, 12'(base + p), expected[p], 1'b1, status, value);
+      end
+    endtask
+
+    static task conclude(logic counters);
+      drain(6000);
+      void'(scoreboard::undelivered(1'b1));
+      scoreboard::check_lane_map_epochs();
+      check_credit_balance();
+      if (counters)
+        check_counters(1'b1);
+    endtask
+
+    // arrival times of the cells delivered to one port, in order
+    static function void arrivals(int port, ref realtime times [$]);
+      times.delete();
+      for (int id = 1; id < next_id; id++)
+        if (records[id].delivered != 0 && records[id].arrival_port == port)
+          times.push_back(records[id].arrival_time);
+      times.sort();
+    endfunction
+
+    // CREDIT_LIMIT of every lane, each port writing its own four
+    static task set_credit_limits(int limit);
+      int tags [PORTS];
+      logic [7:0] status;
+      logic [31:0] value;
+      // a raised limit is checked from the request on, a lowered one from its response
+      for (int l = 0; l < LANES; l++) begin
+        for (int p = 0; p < PORTS; p++) begin
+          if (limit > check_limit[p][l])
+            check_limit[p][l] = limit;
+          tags[p] = new_tag();
+          links::queue_item(p, request_item(l, 2, 12'(12'h020 + 4 * p + l), 32'(limit), tags[p]));
+        end
+        for (int p = 0; p < PORTS; p++) begin
+          await_response(p, l, tags[p], 2, 12'(12'h020 + 4 * p + l), 32'(limit), 1'b1, status, value);
+          scoreboard::register_write(12'(12'h020 + 4 * p + l), 32'(limit));
+          check_limit[p][l] = limit;
+        end
+      end
+    endtask
+
+    // sixteen cells of every input lane held in the buffer behind outputs limited to one cell a lane
+    static task full_credit_transfer();
+      logic filled;
+      set_credit_limits(1);
+
+      // the responses must be freed before the outputs stop freeing
+      wait_core(30);
+      for (int p = 0; p < PORTS; p++)
+        frozen[p] = 1'b1;
+      for (int i = 0; i < 17; i++)
+        for (int p = 0; p < PORTS; p++)
+          for (int l = 0; l < LANES; l++)
+            send_data(p, l, (p + 1) % PORTS);
+      for (int waited = 0; waited < 3000; waited += 16) begin
+        filled = 1'b1;
+        for (int p = 0; p < PORTS; p++)
+          for (int l = 0; l < LANES; l++)
+            if (pending[p][l].size() != 0 || held[p][l] != 1 || links::outstanding(p, l) != 16)
+              filled = 1'b0;
+        if (filled)
+          break;
+        wait_core(16);
+      end
+      wait_core(60);
+      for (int p = 0; p < PORTS; p++)
+        for (int l = 0; l < LANES; l++) begin
+          if (pending[p][l].size() != 0 || links::outstanding(p, l) != 16)
+            scoreboard::fail($sformatf("full credit: port %0d lane %0d has %0d cells queued and %0d outstanding, expected 0 and 16", p, l,
+                                       pending[p][l].size(), links::outstanding(p, l)));
+          if (held[p][l] != 1)
+            scoreboard::fail($sformatf("full credit: neighbour %0d lane %0d holds %0d cells, expected 1", p, l, held[p][l]));
+        end
+      for (int p = 0; p < PORTS; p++)
+        frozen[p] = 1'b0;
+      set_credit_limits(16);
+      drain(4000);
+    endtask
+
+    // steady traffic on every port toward rotating outputs
+    static function void background_traffic(int cells);
+      for (int i = 0; i < cells; i++)
+        for (int p = 0; p < PORTS; p++)
+          send_data(p, i % LANES, (p + 1 + i / 4) % PORTS);
+    endfunction
+
+    // tests
+    static task run_workload();
+      realtime times [$];
+      real busy;
+      real lowest;
+      initialize();
+      configure_identity();
+      for (int i = 0; i < 96; i++)
+        for (int p = 0; p < PORTS; p++)
+          send_data(p, i % LANES, (p + (i < 48 ? 3 : 5)) % PORTS);
+      drain(8000);
+      lowest = 1.0;
+      for (int q = 0; q < PORTS; q++) begin
+        arrivals(q, times);
+        if (times.size() < 90) begin
+          scoreboard::fail($sformatf("workload: only %0d cells reached port %0d", times.size(), q));
+          continue;
+        end
+        busy = (times.size() - 21) * 8.0 * tx_period / (times[times.size() - 11] - times[10]);
+        if (busy < lowest)
+          lowest = busy;
+      end
+      $display("FIGURE link_busy_pct %.2f", lowest * 100.0);
+      if (lowest < 0.96)
+        scoreboard::fail($sformatf("workload: a transmit link carried cells only %.1f%% of the time", lowest * 100.0));
+      conclude(1'b1);
+    endtask
+
+    static task run_rate();
+      realtime times [$];
+      real slots;
+      real total;
+      initialize();
+      configure_identity();
+      idle_forbidden = 1'b0;
+      for (int p = 0; p < PORTS; p++)
+        paced[p] = 1'b1;
+      for (int i = 0; i < 100; i++)
+        for (int p = 0; p < PORTS; p++)
+          send_data(p, i % LANES, (p + 3) % PORTS);
+      drain(8000);
+      total = 0.0;
+      for (int q = 0; q < PORTS; q++) begin
+        arrivals(q, times);
+        if (times.size() != 100) begin
+          scoreboard::fail($sformatf("rate: %0d cells reached port %0d", times.size(), q));
+          continue;
+        end
+        slots = $floor((times[80] - times[20]) / (8.0 * core_period) + 0.5);
+        if (slots > 61.0)
+          scoreboard::fail($sformatf("rate: port %0d took %0.0f slot periods for 60 cells", q, slots));
+        total += 60.0 * 512.0 / (slots * 8.0 * core_period);
+      end
+      $display("FIGURE core_gbps %.1f", total);
+      conclude(1'b0);
+    endtask
+
+    // every input, output and arrival phase of the slot schedule on an idle tile
+    static task run_latency();
+      real worst;
+      real best;
+      real latency;
+      int first_id;
+      int ids [PORTS];
+      int push_phase [PORTS];
+      int delay [PORTS];
+      bit covered [PORTS][PORTS][8];
+      int missing;
+      initialize();
+      configure_identity();
+      first_id = next_id;
+      for (int p = 0; p < PORTS; p++) begin
+        delay[p] = 1;
+        for (int q = 0; q < PORTS; q++)
+          for (int phase = 0; phase < 8; phase++)
+            covered[p][q][phase] = 1'b0;
+      end
+      missing = 512;
+      for (int round = 0; round < 120 && missing > 0; round++) begin
+        for (int p = 0; p < PORTS; p++) begin
+          int q;
+          q = (p + round) % PORTS;
+          push_phase[p] = -1;
+          for (int phase = 0; phase < 8; phase++)
+            if (!covered[p][q][(phase + round) % 8] && push_phase[p] < 0)
+              push_phase[p] = ((phase + round) % 8 - delay[p] + 8) % 8;
+        end
+
+        // the header leaves on the first receive edge after the push
+        while (core_cycle % 8 != 0)
+          wait_core(1);
+        for (int phase = 0; phase < 8; phase++) begin
+          for (int p = 0; p < PORTS; p++)
+            if (push_phase[p] == phase) begin
+              ids[p] = next_id;
+              send_data(p, round % LANES, (p + round) % PORTS);
+            end
+          wait_core(1);
+        end
+        wait_core(20);
+        for (int p = 0; p < PORTS; p++) begin
+          int q;
+          int phase;
+          if (push_phase[p] < 0 || records[ids[p]].sent_time == 0)
+            continue;
+          q = (p + round) % PORTS;
+          phase = int'(records[ids[p]].sent_cycle % 8);
+          delay[p] = (phase - push_phase[p] + 8) % 8;
+          if (!covered[p][q][phase])
+            missing--;
+          covered[p][q][phase] = 1'b1;
+        end
+      end
+      drain(2000);
+      worst = 0.0;
+      best = 1000.0;
+      for (int id = first_id; id < next_id; id++)
+        if (records[id].delivered != 0) begin
+          latency = records[id].arrival_time - records[id].sent_time;
+          if (latency > worst)
+            worst = latency;
+          if (latency < best)
+            best = latency;
+        end
+      $display("latency: %0d cells, %0d of 512 input, output and phase combinations missing", next_id - first_id, missing);
+      $display("FIGURE latency_max_ns %.2f", worst);
+      $display("FIGURE latency_min_ns %.2f", best);
+      if (missing > 0)
+        scoreboard::fail($sformatf("latency: %0d combinations of input, output and slot phase not reached", missing));
+      // an idle tile that takes 100 ns has held a cell back
+      if (worst > 100.0)
+        scoreboard::fail($sformatf("latency: %.1f ns pin to pin on an idle tile", worst));
+      conclude(1'b0);
+    endtask
+
+    static task arm_request(int port, int lane, int op, logic [11:0] address, logic [31:0] data, output int tag);
+      tag = new_tag();
+      fire_cell[port] = request_item(lane, op, address, data, tag);
+    endtask
+
+    static task run_reset_core();
+      int tags [PORTS];
+      realtime released;
+      initialize();
+      configure_identity();
+      background_traffic(40);
+      wait_core(200);
+      for (int p = 0; p < PORTS; p++) begin
+        paused[p] = 1'b1;
+        reset_window[p] = 1'b1;
+      end
+      #0.3;
+      core_reset_n = 1'b0;
+      wait_core(40);
+      scoreboard::reset_registers();
+      arm_request(0, 0, 2, 12'h003, 32'hfedcba98, tags[0]);
+      for (int p = 1; p < PORTS; p++)
+        arm_request(p, p % LANES, 1, 12'(12'h010 + p), 32'h0, tags[p]);
+      for (int p = 0; p < PORTS; p++)
+        fire_on[p] = 1;
+      #0.37;
+      released = $realtime;
+      core_reset_n = 1'b1;
+      $display("%0t core reset released", $realtime);
+      scoreboard::allow_loss(-1, released - 0.001);
+      wait_core(30);
+      for (int p = 0; p < PORTS; p++)
+        reset_window[p] = 1'b0;
+      for (int p = 0; p < PORTS; p++) begin
+        logic [7:0] status;
+        logic [31:0] value;
+        if (p == 0)
+          await_response(0, 0, tags[0], 2, 12'h003, 32'hfedcba98, 1'b1, status, value);
+        else
+          await_response(p, p % LANES, tags[p], 1, 12'(12'h010 + p), 32'he4, 1'b1, status, value);
+      end
+      scoreboard::register_write(12'h003, 32'hfedcba98);
+      drain(3000);
+      for (int p = 0; p < PORTS; p++)
+        paused[p] = 1'b0;
+      full_credit_transfer();
+      conclude(1'b1);
+    endtask
+
+    static task run_reset_tx();
+      realtime released;
+      int lost [PORTS];
+      initialize();
+      configure_identity();
+      background_traffic(48);
+      wait_core(200);
+      for (int p = 0; p < PORTS; p++) begin
+        reset_window[p] = 1'b1;
+        paused[p] = 1'b1;
+      end
+      #0.3;
+      tx_reset_n = 1'b0;
+      wait_core(30);
+      for (int p = 0; p < PORTS; p++) begin
+        fire_cell[p].words = scoreboard::new_data_cell(p, 2'(p % LANES), destination((p + 2) % PORTS), 16'(scoreboard::next_random()));
+        fire_cell[p].header_broken = 1'b0;
+        fire_cell[p].body_broken = 1'b0;
+        fire_cell[p].type_reserved = 1'b0;
+        fire_cell[p].cut_at = 8;
+        fire_cell[p].cut = CUT_NONE;
+      end
+      wait_core(10);
+      for (int p = 0; p < PORTS; p++)
+        fire_on[p] = 2;
+      #0.41;
+      released = $realtime;
+      tx_reset_n = 1'b1;
+      $display("%0t transmit reset released", $realtime);
+      scoreboard::allow_loss(-1, released - 0.001);
+      for (int p = 0; p < PORTS; p++)
+        paused[p] = 1'b0;
+      wait_core(30);
+      for (int p = 0; p < PORTS; p++)
+        reset_window[p] = 1'b0;
+      drain(4000);
+      for (int p = 0; p < PORTS; p++)
+        lost[p] = 0;
+      for (int id = 1; id < next_id; id++)
+        if (records[id].fate == FATE_EITHER && records[id].delivered == 0)
+          lost[records[id].out_port]++;
+      for (int p = 0; p < PORTS; p++)
+        if (lost[p] > 5)
+          scoreboard::fail($sformatf("transmit reset lost %0d cells toward port %0d, beyond the transmit FIFO and the link", lost[p], p));
+      full_credit_transfer();
+      conclude(1'b1);
+    endtask
+
+    static task run_reset_rx();
+      realtime released;
+      localparam int PORT = 5;
+      initialize();
+      configure_identity();
+      background_traffic(40);
+      wait_core(200);
+      #0.3;
+      rx_reset_n[PORT] = 1'b0;
+      paused[PORT] = 1'b1;
+      wait_core(28);
+      fire_cell[PORT].words = scoreboard::new_data_cell(PORT, 2'd1, destination(2), 16'(scoreboard::next_random()));
+      fire_cell[PORT].header_broken = 1'b0;
+      fire_cell[PORT].body_broken = 1'b0;
+      fire_cell[PORT].type_reserved = 1'b0;
+      fire_cell[PORT].cut_at = 8;
+      fire_cell[PORT].cut = CUT_NONE;
+      wait_core(14);
+      fire_on[PORT] = 3;
+      #0.29;
+      released = $realtime;
+      rx_reset_n[PORT] = 1'b1;
+      $display("%0t receive reset of port %0d released", $realtime, PORT);
+      scoreboard::allow_loss_from(PORT, released - 0.001);
+      scoreboard::lost_may_be_bad(PORT, released - 0.001);
+      paused[PORT] = 1'b0;
+      drain(4000);
+      if (needs_seen[PORT] == 0)
+        scoreboard::fail("receive reset: the tile never sent NEED");
+      full_credit_transfer();
+      conclude(1'b1);
+    endtask
+
+    static function queued_t data_item(int port, int lane, int out_port);
+      queued_t item;
+      item.words = scoreboard::new_data_cell(port, 2'(lane), destination(out_port), 16'(scoreboard::next_random()));
+      item.header_broken = 1'b0;
+      item.body_broken = 1'b0;
+      item.type_reserved = 1'b0;
+      item.cut_at = 8;
+      item.cut = CUT_NONE;
+      return item;
+    endfunction
+
+    static task run_errors();
+      queued_t item;
+      int truncated_first;
+      int missing;
+      logic [31:0] value;
+      initialize();
+      configure_identity();
+
+      // header errors on port 1, body errors on port 2
+      for (int i = 0; i < 12; i++) begin
+        send_data(1, i % LANES, 4);
+        send_data(2, i % LANES, 5);
+        if (i == 3 || i == 8) begin
+          item = data_item(1, i % LANES, 4);
+          item.header_broken = i == 3;
+          item.type_reserved = i == 8;
+          links::queue_item(1, item);
+        end
+        if (i % 4 == 1) begin
+          item = data_item(2, i % LANES, 5);
+          item.body_broken = 1'b1;
+          links::queue_item(2, item);
+        end
+      end
+      drain(3000);
+      if (needs_seen[1] == 0)
+        scoreboard::fail("header error: the tile never sent NEED");
+
+      // corrupted credit words while the neighbour holds a full lane
+      frozen[3] = 1'b1;
+      for (int i = 0; i < 20; i++)
+        send_data(4, 1, 3);
+      wait_core(250);
+      corrupt_credit[3] = 1'b1;
+      wait_core(200);
+      if (held[3][1] != 16)
+        scoreboard::fail($sformatf("corrupt credit: neighbour 3 holds %0d cells on lane 1, expected 16", held[3][1]));
+      corrupt_credit[3] = 1'b0;
+      frozen[3] = 1'b0;
+      drain(3000);
+
+      // cells cut by a neighbour reset at every word, and by link errors
+      truncated_first = next_id;
+      for (int k = 1; k < 8; k++) begin
+        item = data_item(6, k % LANES, 7);
+        item.cut_at = k;
+        item.cut = CUT_RESET;
+        links::queue_item(6, item);
+        send_data(6, (k + 1) % LANES, 7);
+        drain(1500);
+      end
+      for (int k = 2; k < 8; k += 2) begin
+        item = data_item(7, k % LANES, 6);
+        item.cut_at = k;
+        item.cut = k == 4 ? CUT_IDLE : CUT_ERROR;
+        links::queue_item(7, item);
+        send_data(7, (k + 1) % LANES, 6);
+        drain(1500);
+      end
+      link_error_between[7] = 3;
+      send_data(7, 0, 6);
+      drain(1500);
+
+      // a truncated cell either arrives filled and stomped or counts as a discard
+      missing = 0;
+      for (int id = truncated_first; id < next_id; id++)
+        if (records[id].truncated_at < 8 && records[id].delivered == 0) begin
+          missing++;
+          discards[records[id].in_port]++;
+        end
+      $display("truncated cells not delivered: %0d of 10", missing);
+      conclude(1'b1);
+    endtask
+
+    static task run_config();
+      logic [31:0] value;
+      logic [7:0] status;
+      int tag;
+      int tags [2];
+      queued_t item;
+      realtime response_time;
+      initialize();
+      configure_identity();
+
+      // more requests than the lane's credit limit
+      send_limit[0][2] = 3;
+      for (int i = 0; i < 6; i++)
+        access(0, 2, 1, 12'(12'h020 + i), 32'h0, value);
+      send_limit[0][2] = 16;
+
+      // unknown, read-only and bad operations
+      access(3, 0, 1, 12'h7ff, 32'h0, value);
+      access(3, 0, 2, 12'h041, 32'h1234, value);
+      access(3, 0, 3, 12'h000, 32'h0, value);
+      access(3, 0, 2, 12'h001, 32'hffff_0f0f, value);
+      write_register(3, 12'h001, 32'h0);
+
+      // a second request while the first is pending is discarded
+      tag = new_tag();
+      links::queue_item(4, request_item(1, 1, 12'h014, 32'h0, tag));
+      tags[0] = new_tag();
+      links::queue_item(4, request_item(1, 1, 12'h015, 32'h0, tags[0]));
+      discards[4]++;
+      await_response(4, 1, tag, 1, 12'h014, 32'he4, 1'b1, status, value);
+      wait_core(150);
+      if (responses[4].size() != 0)
+        scoreboard::fail("a request that arrived while one was pending was answered");
+      responses[4].delete();
+
+      // two writes to one register at once from different ports
+      tags[0] = new_tag();
+      tags[1] = new_tag();
+      links::queue_item(1, request_item(3, 2, 12'h004, 32'h1111_9999, tags[0]));
+      links::queue_item(6, request_item(0, 2, 12'h004, 32'h2222_aaaa, tags[1]));
+      await_response(1, 3, tags[0], 2, 12'h004, 32'h1111_9999, 1'b1, status, value);
+      await_response(6, 0, tags[1], 2, 12'h004, 32'h2222_aaaa, 1'b1, status, value);
+      tag = new_tag();
+      links::queue_item(2, request_item(0, 1, 12'h004, 32'h0, tag));
+      await_response(2, 0, tag, 1, 12'h004, 32'h0, 1'b0, status, value);
+      if (value != 32'h1111_9999 && value != 32'h2222_aaaa)
+        scoreboard::fail($sformatf("UP_TABLE after two writes is %h", value));
+      scoreboard::register_write(12'h004, value);
+
+      // a request with a bad crc-32 changes nothing
+      tag = new_tag();
+      item = request_item(2, 2, 12'h012, 32'h1b, tag);
+      item.body_broken = 1'b1;
+      links::queue_item(5, item);
+      crc_errors[5]++;
+      wait_core(200);
+      foreach (responses[5][i])
+        if (responses[5][i][0][14:8] == 7'(tag))
+          scoreboard::fail("a request with a bad crc-32 was answered");
+      access(5, 0, 1, 12'h012, 32'h0, value);
+
+      // a lowered limit is answered once the count is no longer negative
+      frozen[5] = 1'b1;
+      for (int i = 0; i < 16; i++)
+        send_data(0, 0, 5);
+      wait_core(300);
+      tag = new_tag();
+      links::queue_item(1, request_item(0, 2, 12'h034, 32'h8, tag));
+      wait_core(300);
+      if (responses[1].size() != 0)
+        scoreboard::fail($sformatf("lowered limit answered while neighbour 5 holds %0d cells", held[5][0]));
+      frozen[5] = 1'b0;
+      await_response(1, 0, tag, 2, 12'h034, 32'h8, 1'b1, status, value);
+      if (held[5][0] > 8)
+        scoreboard::fail($sformatf("lowered limit answered while neighbour 5 holds %0d cells on lane 0", held[5][0]));
+      scoreboard::register_write(12'h034, 32'h8);
+      check_limit[5][0] = 8;
+      frozen[5] = 1'b1;
+      for (int i = 0; i < 12; i++)
+        send_data(2, 0, 5);
+      wait_core(400);
+      if (held[5][0] != 8)
+        scoreboard::fail($sformatf("limit 8: neighbour 5 holds %0d cells on lane 0", held[5][0]));
+      frozen[5] = 1'b0;
+      drain(2000);
+      write_register(1, 12'h034, 32'h10);
+      check_limit[5][0] = 16;
+
+      // a lane map change and a rewrite of the route table under traffic
+      for (int i = 0; i < 28; i++)
+        for (int p = 3; p < 5; p++)
+          send_data(p, i % LANES, 1);
+      wait_core(150);
+      lane_map_changing[4] = 1'b1;
+      old_lane_map[4] = lane_map[4];
+      lane_map[4] = 8'h1b;
+      wait_core(60);
+      tags[0] = new_tag();
+      links::queue_item(0, request_item(1, 2, 12'h014, 32'h1b, tags[0]));
+      tags[1] = new_tag();
+      links::queue_item(6, request_item(2, 2, 12'h003, 32'hfedcba98, tags[1]));
+      await_response(0, 1, tags[0], 2, 12'h014, 32'h1b, 1'b1, status, value);
+      await_response(6, 2, tags[1], 2, 12'h003, 32'hfedcba98, 1'b1, status, value);
+      lane_map_changing[4] = 1'b0;
+      drain(3000);
+      write_register(0, 12'h014, 32'he4);
+
+      // multi-hop: a request forwarded out of port 5, its response forwarded back to port 2
+      links::queue_cell(2, scoreboard::new_forwarded_config(2, TYPE_REQUEST, 2'd3, 3'd1, 3'd0, 15'o00005, 15'o00000));
+      links::queue_cell(5, scoreboard::new_forwarded_config(5, TYPE_RESPONSE, 2'd2, 3'd1, 3'd0, 15'o00002, 15'o00000));
+      links::queue_cell(7, scoreboard::new_forwarded_config(7, TYPE_REQUEST, 2'd1, 3'd2, 3'd1, 15'o00043, 15'o00006));
+      links::queue_cell(3, scoreboard::new_forwarded_config(3, TYPE_REQUEST, 2'd0, 3'd1, 3'd5, 15'o00001, 15'o12345));
+      links::queue_cell(3, scoreboard::new_forwarded_config(3, TYPE_RESPONSE, 2'd0, 3'd0, 3'd0, 15'o00000, 15'o00000));
+      links::queue_cell(3, scoreboard::new_forwarded_config(3, TYPE_REQUEST, 2'd0, 3'd6, 3'd0, 15'o00001, 15'o00000));
+      conclude(1'b1);
+    endtask
+
+    static task run_hotspot();
+      initialize();
+      configure_identity();
+      free_delay[3] = 20;
+      for (int i = 0; i < 12; i++)
+        for (int p = 0; p < PORTS; p++)
+          send_data(p, (i + p) % LANES, 3);
+      conclude(1'b1);
+    endtask
+
+    static task run_bursts();
+      initialize();
+      configure_identity();
+      for (int i = 0; i < 48; i++) begin
+        send_data(i % PORTS, (i / PORTS) % LANES, 6);
+        if (i % 6 == 5)
+          send_data(i % PORTS, (i / PORTS) % LANES, 6);
+        wait_core(9 + (i * 7) % 23);
+      end
+      conclude(1'b1);
+    endtask
+
+    static task run_idle();
+      int changes [PORTS];
+      initialize();
+      wait_core(50);
+      for (int p = 0; p < PORTS; p++) begin
+        changes[p] = credit_changes[p];
+        non_credit_words[p] = 0;
+      end
+      $display("FIGURE idle_start_ns %.1f", $realtime);
+      wait_core(400);
+      $display("FIGURE idle_end_ns %.1f", $realtime);
+      for (int p = 0; p < PORTS; p++) begin
+        if (non_credit_words[p] != 0)
+          scoreboard::fail($sformatf("idle: port %0d sent %0d words that were not credit words", p, non_credit_words[p]));
+        if (credit_changes[p] != changes[p])
+          scoreboard::fail($sformatf("idle: port %0d credit counts changed on an idle link", p));
+        if (credit_words_seen[p] < 250)
+          scoreboard::fail($sformatf("idle: port %0d sent only %0d credit words", p, credit_words_seen[p]));
+      end
+      conclude(1'b0);
+    endtask
+
+    static task run_routing();
+      int reached [PORTS];
+      logic [3:0] entry;
+      initialize();
+      write_parallel('{12'h000, 12'h001, 12'h002, 12'h003, 12'h004}, '{32'h0a50, 32'hfff0, 32'h1, 32'h3fbe_0d8a, 32'hbad9_cf0e});
+      for (int p = 0; p < PORTS; p++)
+        reached[p] = 0;
+      for (int i = 0; i < 24; i++)
+        for (int p = 0; p < PORTS; p++) begin
+          logic [15:0] dest;
+          logic [15:0] flow;
+          flow = 16'(scoreboard::next_random());
+          dest = i % 2 == 0 ? {12'h0a5, 4'(scoreboard::next_random())} : 16'(scoreboard::next_random());
+          if (i % 2 == 1 && dest[15:4] == 12'h0a5)
+            dest[15] = ~dest[15];
+          links::queue_cell(p, scoreboard::new_data_cell(p, 2'(i % LANES), dest, flow));
+        end
+      drain(4000);
+      for (int id = 1; id < next_id; id++)
+        if (records[id].delivered != 0 && records[id].header[50:39] != 12'h0a5)
+          reached[records[id].arrival_port]++;
+      for (int h = 0; h < 8; h++) begin
+        entry = up_table[4 * h +: 4];
+        if (entry[3] && reached[entry[2:0]] == 0)
+          scoreboard::fail($sformatf("routing: no up cell reached port %0d", entry[2:0]));
+      end
+      conclude(1'b1);
+    endtask
+
+    static task run();
+      $display("test %s, core %.4f ns, tx %.4f ns, rx %.4f ns", test_name, core_period, tx_period, rx_period[0]);
+      case (test_name)
+        "workload": run_workload();
+        "rate": run_rate();
+        "latency": run_latency();
+        "reset_core": run_reset_core();
+        "reset_tx": run_reset_tx();
+        "reset_rx": run_reset_rx();
+        "errors": run_errors();
+        "config": run_config();
+        "hotspot": run_hotspot();
+        "bursts": run_bursts();
+        "idle": run_idle();
+        "routing": run_routing();
+        default: scoreboard::fail($sformatf("unknown test %s", test_name));
+      endcase
+      finish_run();
+    endtask
+
+  endclass
+
+endpackage
