@@ -63,12 +63,10 @@ module port_partition #(
   logic rx_fifo_rst_n;
   logic tx_domain_rst_n;
   logic tx_fifo_rst_n;
+  logic quiet_rst_n;
+  logic [7:0] quiet_count;
   logic rx_reset_in;
   logic tx_reset_in;
-
-  // Each crossing FIFO is held while either of its domains is in reset.
-  assign rx_reset_in = rx_rst_n & core_rst_n;
-  assign tx_reset_in = tx_rst_n & core_rst_n;
 
   reset_sync u_core_reset (
     .clk(core_clk),
@@ -76,6 +74,25 @@ module port_partition #(
     .test_mode(test_mode),
     .rst_n(core_rst_n_sync)
   );
+
+  // quiet period after a core reset
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n_sync) begin
+      quiet_count <= 8'd0;
+      quiet_rst_n <= 1'b0;
+    end else if (!quiet_rst_n) begin
+      quiet_count <= quiet_count + 8'd1;
+      quiet_rst_n <= quiet_count == 8'd255;
+    end
+  end
+
+  // Each crossing FIFO is held while either of its domains is in reset. The
+  // core domain counts as in reset through the quiet period, so that words
+  // sent before a core reset have left the link in both directions before
+  // the port talks or listens again. test_mode masks the quiet register,
+  // which sits on a scan chain, so that shifting never toggles these resets.
+  assign rx_reset_in = rx_rst_n & (quiet_rst_n | test_mode);
+  assign tx_reset_in = tx_rst_n & (quiet_rst_n | test_mode);
 
   reset_sync u_rx_reset (
     .clk(rx_clk),

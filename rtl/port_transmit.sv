@@ -198,8 +198,6 @@ module port_transmit
     .word_lane(word_lane),
     .word_response(word_response),
     .word_data(word_data),
-    .own_freed(own_freed),
-    .own_need(own_need),
     .write_valid(fifo_write),
     .write_data(fifo_data),
     .header_valid(header_written),
@@ -325,6 +323,7 @@ module port_transmit
   logic snapshot_loaded;
   logic snapshot_ack;
   logic [63:0] snapshot_word;
+  logic snapshot_need;
   logic handshake_idle;
   logic ack_return;
   logic snapshot_load;
@@ -361,7 +360,10 @@ module port_transmit
   assign snapshot_load = handshake_idle
                       && !ack_return
                       && !ack_sent
-                      && (!snapshot_loaded || credit_kind == KIND_ACK || credit_fields != snapshot_word[63:8]);
+                      && (!snapshot_loaded
+                          || credit_kind == KIND_ACK
+                          || credit_fields != snapshot_word[63:8]
+                          || own_need != snapshot_need);
 
   clock_gate u_snapshot_gate (
     .clk(clk),
@@ -370,8 +372,11 @@ module port_transmit
     .gated_clk(snapshot_clk)
   );
 
+  // The link side fills the header credit fields from this snapshot too, and
+  // takes credit_valid from the need bit that travels with it.
   always_ff @(posedge snapshot_clk) begin
     snapshot_word <= {credit_fields, crc8_credit(credit_fields)};
+    snapshot_need <= own_need;
   end
 
   always_ff @(posedge clk) begin
@@ -420,6 +425,7 @@ module port_transmit
     .test_mode(test_mode),
     .snapshot_toggle(snapshot_toggle),
     .snapshot_word(snapshot_word),
+    .snapshot_need(snapshot_need),
     .snapshot_done_toggle(snapshot_done_toggle),
     .read_count(read_count),
     .read_data(read_data),

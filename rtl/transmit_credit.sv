@@ -102,10 +102,12 @@ module transmit_credit
                  && request_open;
   assign open_request = reset_ended | (synced & need_seen);
 
+  // The sequence number advances when an exchange completes, never when a
+  // request opens, so a duplicate ACK of a finished exchange cannot match.
   always_ff @(posedge clk) begin
     if (!rst_n)
       request_seq <= 2'd0;
-    else if (open_request)
+    else if (ack_seen)
       request_seq <= request_seq + 2'd1;
   end
 

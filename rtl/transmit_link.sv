@@ -6,6 +6,7 @@ module transmit_link
   input  logic test_mode,
   input  logic snapshot_toggle,
   input  logic [63:0] snapshot_word,
+  input  logic snapshot_need,
   output logic snapshot_done_toggle,
   input  logic [5:0] read_count,
   input  logic [65:0] read_data,
@@ -21,7 +22,8 @@ module transmit_link
   logic capture;
   logic credit_clk;
   logic [63:0] credit_word;
-  logic credit_valid;
+  logic credit_need;
+  logic credit_held;
   logic ack_pending;
   logic ack_commit;
 
@@ -42,17 +44,18 @@ module transmit_link
 
   always_ff @(posedge credit_clk) begin
     credit_word <= snapshot_word;
+    credit_need <= snapshot_need;
   end
 
   always_ff @(posedge tx_clk) begin
     if (!tx_rst_n) begin
       snapshot_taken <= 1'b0;
-      credit_valid <= 1'b0;
+      credit_held <= 1'b0;
       ack_pending <= 1'b0;
     end else begin
       if (capture) begin
         snapshot_taken <= snapshot_synced;
-        credit_valid <= 1'b1;
+        credit_held <= 1'b1;
       end
       if (capture)
         ack_pending <= snapshot_word[63:62] == KIND_ACK;
@@ -70,7 +73,7 @@ module transmit_link
       snapshot_done_toggle <= !snapshot_done_toggle;
   end
 
-  // cell or credit word
+  // fifo read
   logic cell_active;
   logic [2:0] cell_index;
   logic cell_start;
@@ -78,7 +81,6 @@ module transmit_link
 
   assign cell_start = !cell_active && !ack_pending && read_count >= 6'd4;
   assign cell_word = cell_active && read_count != 6'd0;
-  assign ack_commit = !cell_active && ack_pending;
   assign read_pop = tx_rst_n && (cell_start || cell_word);
 
   always_ff @(posedge tx_clk) begin
@@ -94,17 +96,103 @@ module transmit_link
     end
   end
 
+  // header credit field
+  logic read_header;
+  logic [1:0] credit_lane;
+  logic [55:0] header_fields;
+
+  assign read_header = read_data[65:64] == CTRL_HEADER;
+
+  always_ff @(posedge tx_clk) begin
+    if (!tx_rst_n)
+      credit_lane <= 2'd0;
+    else if (read_pop && read_header)
+      credit_lane <= credit_lane + 2'd1;
+  end
+
+  // The header is filled one cycle before it enters the output register, and
+  // no credit word can enter in between, so header and credit word counts
+  // leave in the order they were taken from the snapshot.
+  assign header_fields = {read_data[63:60], !credit_need, credit_lane, credit_word[36 + 6 * credit_lane +: 6], read_data[50:8]};
+
+  // read register
+  logic pop_valid;
+  logic pop_last;
+  logic [1:0] pop_ctrl;
+  logic [63:0] pop_data;
+  logic pop_clk;
+
+  always_ff @(posedge tx_clk) begin
+    if (!tx_rst_n)
+      pop_valid <= 1'b0;
+    else
+      pop_valid <= read_pop;
+  end
+
+  clock_gate u_pop_gate (
+    .clk(tx_clk),
+    .enable(read_pop | !tx_rst_n),
+    .test_mode(test_mode),
+    .gated_clk(pop_clk)
+  );
+
+  always_ff @(posedge pop_clk) begin
+    pop_last <= cell_word && cell_index == 3'd7;
+    pop_ctrl <= read_data[65:64];
+    pop_data <= read_header ? {header_fields, 8'd0} : read_data[63:0];
+  end
+
+  // hcrc and cell crc-32, stomped when the bad mark is set
+  logic pop_header;
+  logic [7:0] header_crc;
+  logic [31:0] crc_state;
+  logic [31:0] crc_final;
+  logic [31:0] crc_next;
+  logic [63:0] sent_word;
+  logic crc_clk;
+
+  assign pop_header = pop_ctrl == CTRL_HEADER;
+  assign header_crc = crc8(pop_data[63:8]);
+  assign crc_final = ~crc32_step32(crc_state, pop_data[31:0]) ^ {32{pop_data[32]}};
+
+  always_comb begin
+    sent_word = pop_data;
+    if (pop_header)
+      sent_word = {pop_data[63:8], header_crc};
+    else if (pop_last)
+      sent_word = {crc_final, pop_data[31:0]};
+  end
+
+  // The header enters the crc-32 with a zero hcrc, and the hcrc's own term is
+  // added in parallel. The crc is linear, so the sum is the same, and the
+  // crc-8 stays off the long path.
+  assign crc_next = crc32_step64(pop_header ? CRC32_INIT : crc_state, pop_data)
+                  ^ (pop_header ? crc32_step64(32'd0, {56'd0, header_crc}) : 32'd0);
+
+  clock_gate u_crc_gate (
+    .clk(tx_clk),
+    .enable(pop_valid | !tx_rst_n),
+    .test_mode(test_mode),
+    .gated_clk(crc_clk)
+  );
+
+  always_ff @(posedge crc_clk) begin
+    crc_state <= crc_next;
+  end
+
   // link output register
+  assign ack_commit = !pop_valid && !cell_active && ack_pending;
+
   always_ff @(posedge tx_clk) begin
     if (!tx_rst_n) begin
       tx_valid <= 1'b0;
       tx_ctrl <= CTRL_HEADER;
       tx_data <= 64'd0;
-    end else if (read_pop) begin
+    end else if (pop_valid) begin
       tx_valid <= 1'b1;
-      tx_ctrl <= read_data[65:64];
-      tx_data <= read_data[63:0];
-    end else if (!cell_active && credit_valid) begin
+      tx_ctrl <= pop_ctrl;
+      tx_data <= sent_word;
+    end else if (!cell_active && credit_held) begin
       tx_valid <= 1'b1;
       tx_ctrl <= CTRL_CREDIT;
       tx_data <= credit_word;
