@@ -312,7 +312,8 @@ A reset that discards cells or credit state on either side of a link is followed
      -
 
 A request carries the current ``req_seq``, which advances only when the sender becomes synced, so a duplicate ``ACK`` of a finished exchange never matches a later request.
-For 256 core cycles after its core reset ends (the quiet period), a port sends only idle words and ignores its receive link, so that every word sent before the reset has left both directions of the link.
+After its core reset ends, a port sends only idle words and ignores its receive link for a quiet period, so that every word sent before the reset has left both directions of the link.
+The quiet period lasts at least 256 core cycles from the rising edge of ``core_rst_n``, and the port accepts link words again from 264 core cycles after that edge (the difference covers the reset synchronizers).
 The period is about three times the longest round trip of a link with a receive FIFO of 24 words and a transmit FIFO of 32 words.
 While ``need`` is set the receiver sends ``NEED`` in place of ``CREDIT`` and sends headers with ``credit_valid`` low.
 An unsynced sender starts no new cell and takes no freed count except from an ``ACK`` that carries its ``seq``.
@@ -508,7 +509,7 @@ While a domain is in reset, no port of that domain accepts a transfer.
      - What is cleared
      - Seen at the pins
    * - ``core_rst_n``
-     - The buffer, every queue, the free list, the configuration registers and counters, and the core side of every partition. Both sides of every receive and transmit FIFO are held, also through the quiet period of 256 core cycles after the reset ends.
+     - The buffer, every queue, the free list, the configuration registers and counters, and the core side of every partition. Both sides of every receive and transmit FIFO are held, also through the quiet period after the reset ends.
      - Links send idle words while held and through the quiet period, then every port resynchronizes both directions
    * - ``tx_rst_n``
      - Every transmit FIFO and link output register. Cells in the FIFOs are lost.
@@ -518,7 +519,7 @@ While a domain is in reset, no port of that domain accepts a transfer.
      - Port n asks for resynchronization with ``NEED``
 
 Cells already in the buffer and queues survive a transmit or receive reset.
-After a transmit or receive reset ends, the first link word on the first following edge is accepted, and after a core reset the first word after the quiet period.
+After a transmit or receive reset ends, the first link word on the first following edge is accepted, and after a core reset the first word 264 core cycles after ``core_rst_n`` rises.
 
 Partition to top
 ----------------

@@ -18,6 +18,7 @@ module link_neighbour #(
 );
   import tile_model::*;
   import neighbour_pkg::*;
+  import tile_tests::*;
 
   // sender state, toward the tile
   queued_t current;
@@ -26,12 +27,15 @@ module link_neighbour #(
   int lane_pointer;
   int credit_lane;
   logic [1:0] request_seq;
-  int tokens;
-  int token_cycles;
+  int pace_cycles;
   int word_tokens;
   int reset_cycles;
   logic [1:0] ack_seq;
   logic owe_ack;
+  queued_t header_item;
+  logic header_pending;
+  logic stray_pending;
+  logic receive_was_released;
 
   // receiver state, from the tile
   cell_t incoming;
@@ -42,6 +46,8 @@ module link_neighbour #(
   longint free_due [LANES][$];
   logic link_up;
   int header_credit_lane;
+  logic core_held;
+  logic transmit_held;
 
   function automatic logic [23:0] freed_field();
     logic [23:0] field;
@@ -84,10 +90,10 @@ module link_neighbour #(
   endfunction
 
   // own reset ends: both directions resynchronize
+  // the sequence is kept across it, because this reset has no quiet period to drain an old ACK
   function automatic void leave_own_reset();
     in_reset[PORT] = 0;
     synced[PORT] = 1'b0;
-    request_seq = request_seq + 2'd1;
     owe_ack = 1'b0;
     need[PORT] = 1'b1;
     receiving = 1'b0;
@@ -125,14 +131,57 @@ module link_neighbour #(
     sent[PORT][lane] = (sent[PORT][lane] + 1) & 63;
     if (links::outstanding(PORT, lane) > send_limit[PORT][lane])
       scoreboard::fail($sformatf("neighbour %0d lane %0d exceeded its limit", PORT, lane));
-    scoreboard::cell_sent(PORT, item.words, item.header_broken || item.type_reserved, item.body_broken, item.cut_at, $realtime);
+    header_item = item;
+    header_pending = 1'b1;
     in_cell = 1'b1;
     word_index = 1;
     return item.words[0];
   endfunction
 
   function automatic logic can_send(int lane);
-    return synced[PORT] && !owe_ack && send_limit[PORT][lane] - links::outstanding(PORT, lane) >= 1;
+    return synced[PORT] && !owe_ack && replay[PORT].size() == 0 && send_limit[PORT][lane] - links::outstanding(PORT, lane) >= 1;
+  endfunction
+
+  function automatic logic tile_accepting();
+    return core_rst_n && rx_rst_n && quiet_left[PORT] == 0;
+  endfunction
+
+  // the tile must answer with NEED from this transmit cycle on, until it accepts a REQUEST
+  function automatic void expect_need(int margin);
+    if (!tile_need_expected[PORT] || tile_need_from[PORT] > tx_cycle + margin)
+      tile_need_from[PORT] = tx_cycle + margin;
+    tile_need_expected[PORT] = 1'b1;
+  endfunction
+
+  // the word on the pins now is the one the tile samples at this edge
+  function automatic void word_landed();
+    logic accepted;
+    logic broken;
+    accepted = tile_accepting();
+    if (header_pending && rx_valid && rx_ctrl == CTRL_HEADER) begin
+      header_pending = 1'b0;
+      broken = header_item.header_broken || header_item.type_reserved;
+      scoreboard::cell_sent(PORT, header_item.words, broken, header_item.body_broken, header_item.cut_at, !accepted, $realtime);
+      if (accepted && broken)
+        expect_need(64);
+      if (accepted && !broken)
+        cells_after_quiet[PORT][header_item.words[0][61:60]]++;
+    end
+    if (stray_pending && rx_valid && (rx_ctrl == CTRL_BODY || rx_ctrl == CTRL_ERROR)) begin
+      stray_pending = 1'b0;
+      if (accepted)
+        expect_need(64);
+    end
+    if (!accepted || !rx_valid || rx_ctrl != CTRL_CREDIT)
+      return;
+    if (rx_data[63:62] == KIND_REQUEST) begin
+      tile_ack_allowed[PORT] = rx_data[61:60];
+      if (tile_need_expected[PORT])
+        need_cleared_by[PORT] = rx_data[61:60];
+      tile_need_expected[PORT] = 1'b0;
+    end
+    if (rx_data[63:62] == KIND_ACK && tile_state[PORT] == TILE_OPEN && rx_data[61:60] == tile_seq[PORT])
+      tile_ack_sent[PORT] = 1'b1;
   endfunction
 
   function automatic logic can_start(int lane);
@@ -143,12 +192,20 @@ module link_neighbour #(
     logic [23:0] field;
     logic [63:0] word;
     if (owe_ack) begin
-      drive(1'b1, CTRL_CREDIT, credit_word(KIND_ACK, ack_seq, freed_field(), received_field()));
+      word = credit_word(KIND_ACK, ack_seq, freed_field(), received_field());
+      last_ack_word[PORT] = word;
+      drive(1'b1, CTRL_CREDIT, word);
       owe_ack = 1'b0;
       return;
     end
+    if (replay[PORT].size() > 0) begin
+      drive(1'b1, CTRL_CREDIT, replay[PORT].pop_front());
+      return;
+    end
     if (!synced[PORT]) begin
-      drive(1'b1, CTRL_CREDIT, credit_word(KIND_REQUEST, request_seq, freed_field(), 24'h0));
+      word = credit_word(KIND_REQUEST, request_seq, freed_field(), 24'h0);
+      last_request_word[PORT] = word;
+      drive(1'b1, CTRL_CREDIT, word);
       return;
     end
     if (need[PORT]) begin
@@ -178,17 +235,39 @@ module link_neighbour #(
     lane_pointer = 0;
     credit_lane = 0;
     request_seq = 2'd0;
-    tokens = 1;
-    token_cycles = 0;
+    pace_cycles = 0;
     word_tokens = 0;
     reset_cycles = 0;
     owe_ack = 1'b0;
+    header_pending = 1'b0;
+    stray_pending = 1'b0;
+    receive_was_released = 1'b1;
+    quiet_left[PORT] = 0;
     leave_own_reset();
   end
 
   always @(posedge rx_clk) begin
+    word_landed();
     fire_seen <= fire_count;
-    if (reset_cycles > 0) begin
+    if (force_request[PORT]) begin
+      force_request[PORT] = 1'b0;
+      synced[PORT] = 1'b0;
+    end
+    if (rx_rst_n && !receive_was_released && core_rst_n)
+      expect_need(64);
+    receive_was_released = rx_rst_n;
+
+    // the neighbour releases the receive reset itself just after this edge, so the armed header is sampled on the next one,
+    // because the simulator misses an edge on one bit of the receive reset vector
+    if (fire_on[PORT] == 3 && !in_cell) begin
+      fire_on[PORT] = 0;
+      if (!can_send(fire_cell[PORT].words[0][61:60]))
+        scoreboard::fail($sformatf("port %0d: the armed cell could not start when the reset ended", PORT));
+      drive(1'b1, CTRL_HEADER, start_cell(fire_cell[PORT]));
+      fork
+        #0.2 rx_reset_n[PORT] = 1'b1;
+      join_none
+    end else if (reset_cycles > 0) begin
       drive(1'b0, 2'd0, 64'h0);
       reset_cycles--;
       if (reset_cycles == 0)
@@ -212,50 +291,85 @@ module link_neighbour #(
       end
     end else if (link_error_between[PORT] > 0) begin
       drive(1'b1, CTRL_ERROR, 64'h0);
+      stray_pending = 1'b1;
       link_error_between[PORT]--;
+    end else if (stray_body_between[PORT] > 0) begin
+      drive(1'b1, CTRL_BODY, {scoreboard::next_random(), scoreboard::next_random()});
+      stray_pending = 1'b1;
+      stray_body_between[PORT]--;
     end else begin
       int chosen;
       chosen = -1;
-      if (!owe_ack && synced[PORT] && !paused[PORT] && (!paced[PORT] || (tokens > 0 && word_tokens >= 8)))
+      if (!paused[PORT] && (!paced[PORT] || pace_cycles >= 8))
         for (int i = 0; i < LANES; i++)
           if (chosen < 0 && can_start((lane_pointer + i) % LANES))
             chosen = (lane_pointer + i) % LANES;
       if (chosen >= 0) begin
         lane_pointer = (chosen + 1) % LANES;
         if (paced[PORT])
-          tokens--;
+          pace_cycles = 0;
         drive(1'b1, CTRL_HEADER, start_cell(pending[PORT][chosen].pop_front()));
-      end else if (paced[PORT] && word_tokens < 9)
+      end else if (paced[PORT] && (word_tokens < 9 || (links::queued(PORT) > 0 && synced[PORT] && !owe_ack && replay[PORT].size() == 0)))
+        // a paced link fills the gaps between cells with idle words, and credit words return once its cells are out
         drive(1'b0, 2'd0, 64'h0);
       else
         send_credit_word();
     end
   end
 
-  // a cell whose header is on the first edge after a reset of the tile ends
-  always @(posedge core_rst_n or posedge tx_rst_n or posedge rx_rst_n) begin
-    if ((fire_on[PORT] == 1 && core_rst_n && $realtime > 0) || (fire_on[PORT] == 2 && tx_rst_n) || (fire_on[PORT] == 3 && rx_rst_n)) begin
-      fire_on[PORT] = 0;
-      if (in_cell || !can_send(fire_cell[PORT].words[0][61:60])) begin
-        scoreboard::fail($sformatf("port %0d: the armed cell could not start when the reset ended (in a cell %0d, synced %0d)", PORT, in_cell,
-                                   synced[PORT]));
-        links::queue_item(PORT, fire_cell[PORT]);
-      end else begin
-        fire_header = start_cell(fire_cell[PORT]);
-        fire_count++;
-      end
+  // a cell whose header is on the first edge after a reset of the tile ends, or after the quiet period of a core reset
+  function automatic void fire();
+    fire_on[PORT] = 0;
+    if (in_cell || !can_send(fire_cell[PORT].words[0][61:60])) begin
+      scoreboard::fail($sformatf("port %0d: the armed cell could not start when the reset ended (in a cell %0d, synced %0d)", PORT, in_cell,
+                                 synced[PORT]));
+      links::queue_item(PORT, fire_cell[PORT]);
+    end else begin
+      fire_header = start_cell(fire_cell[PORT]);
+      fire_count++;
     end
-  end
+  endfunction
 
-  // pacing at one cell per slot period and one valid word per core cycle
+  always @(posedge tx_rst_n)
+    if (fire_on[PORT] == 2)
+      fire();
+
+  always @(posedge core_clk)
+    if (!core_rst_n)
+      quiet_left[PORT] = 264;
+    else if (quiet_left[PORT] > 0) begin
+      quiet_left[PORT]--;
+      if (quiet_left[PORT] == 0 && fire_on[PORT] == 1)
+        fire();
+    end
+
+  // resets of the tile as they act on its side of the link
+  function automatic void tile_core_reset();
+    tile_state[PORT] = TILE_WAIT_REQUEST;
+    tile_seq[PORT] = 2'd0;
+    tile_ack_sent[PORT] = 1'b0;
+    tile_ack_allowed[PORT] = -1;
+    tile_need_expected[PORT] = 1'b1;
+    tile_need_from[PORT] = tx_cycle;
+    check_first_ack[PORT] = 1'b1;
+    for (int l = 0; l < LANES; l++) begin
+      cells_after_quiet[PORT][l] = 0;
+      count_seen[PORT][l] = 1'b0;
+    end
+  endfunction
+
+  function automatic void tile_transmit_reset();
+    tile_state[PORT] = TILE_WAIT_REQUEST;
+    tile_ack_sent[PORT] = 1'b0;
+  endfunction
+
+
+  // pacing at one cell start per slot period and at most one valid word per core cycle
   always @(posedge core_clk) begin
     if (word_tokens < 16)
       word_tokens++;
-    token_cycles++;
-    if (token_cycles == 8) begin
-      token_cycles = 0;
-      tokens = 1;
-    end
+    if (pace_cycles < 8)
+      pace_cycles++;
   end
 
   // receiver
@@ -264,6 +378,8 @@ module link_neighbour #(
     tx_cycle = 0;
     link_up = 1'b0;
     header_credit_lane = -1;
+    core_held = 1'b0;
+    transmit_held = 1'b0;
   end
 
   function automatic void take_freed(int lane, int count);
@@ -349,16 +465,14 @@ module link_neighbour #(
             take_freed(l, word[36 + 6 * l +: 6]);
       KIND_NEED: begin
         needs_seen[PORT]++;
-        if (synced[PORT]) begin
-          synced[PORT] = 1'b0;
-          request_seq = request_seq + 2'd1;
+        synced[PORT] = 1'b0;
+      end
+      KIND_REQUEST:
+        if (!silent[PORT]) begin
+          need[PORT] = 1'b0;
+          ack_seq = word[61:60];
+          owe_ack = 1'b1;
         end
-      end
-      KIND_REQUEST: begin
-        need[PORT] = 1'b0;
-        ack_seq = word[61:60];
-        owe_ack = 1'b1;
-      end
       KIND_ACK:
         if (!synced[PORT] && word[61:60] == request_seq) begin
           for (int l = 0; l < LANES; l++) begin
@@ -366,13 +480,97 @@ module link_neighbour #(
             int ack_freed;
             ack_received = word[12 + 6 * l +: 6];
             ack_freed = word[36 + 6 * l +: 6];
-            if (((ack_received - ack_freed) & 63) > 16)
+            if (((ack_received - ack_freed) & 63) > send_limit[PORT][l])
               scoreboard::fail($sformatf("port %0d ack lane %0d holds %0d cells", PORT, l, (ack_received - ack_freed) & 63));
             sent[PORT][l] = ack_received;
             seen_freed[PORT][l] = ack_freed;
           end
           synced[PORT] = 1'b1;
+          request_seq = request_seq + 2'd1;
         end
+    endcase
+  endfunction
+
+  // freed counts must never step back on the link; a step back shows as an advance of half the count range or more
+  function automatic void count_order(int lane, logic [5:0] count, string where);
+    if (count_seen[PORT][lane] && 6'(count - last_count[PORT][lane]) >= 6'd32)
+      scoreboard::fail($sformatf("port %0d lane %0d freed count %0d in a %s after %0d: stepped back", PORT, lane, count, where,
+                                 last_count[PORT][lane]));
+    count_seen[PORT][lane] = 1'b1;
+    last_count[PORT][lane] = count;
+  endfunction
+
+  function automatic void credit_offered(string where);
+    if (tile_need_expected[PORT] && tx_cycle >= tile_need_from[PORT]) begin
+      scoreboard::fail($sformatf("port %0d sent credit in a %s while its need was set", PORT, where));
+      tile_need_expected[PORT] = 1'b0;
+    end
+  endfunction
+
+  // the tile's request took the ACK once it starts a cell or sends a lower kind
+  function automatic void tile_progress(string what);
+    if (tile_state[PORT] == TILE_WAIT_REQUEST && what == "cell")
+      scoreboard::fail($sformatf("port %0d started a cell after a reset before sending REQUEST", PORT));
+    if (tile_state[PORT] != TILE_OPEN)
+      return;
+    if (!tile_ack_sent[PORT]) begin
+      scoreboard::fail($sformatf("port %0d sent a %s while its REQUEST seq %0d was not answered", PORT, what, tile_seq[PORT]));
+      tile_state[PORT] = TILE_WAIT_REQUEST;
+      return;
+    end
+    tile_state[PORT] = TILE_SYNCED;
+    tile_seq[PORT] = tile_seq[PORT] + 2'd1;
+  endfunction
+
+  function automatic void tile_request(logic [1:0] seq);
+    if (tile_state[PORT] == TILE_OPEN && seq == tile_seq[PORT])
+      return;
+    if (tile_state[PORT] == TILE_OPEN && tile_ack_sent[PORT])
+      tile_seq[PORT] = tile_seq[PORT] + 2'd1;
+    if (seq != tile_seq[PORT])
+      scoreboard::fail($sformatf("port %0d REQUEST seq %0d, expected %0d", PORT, seq, tile_seq[PORT]));
+    tile_state[PORT] = TILE_OPEN;
+    tile_seq[PORT] = seq;
+    tile_ack_sent[PORT] = 1'b0;
+    tile_request_seqs[PORT].push_back(seq);
+  endfunction
+
+  function automatic void tile_ack(logic [63:0] word);
+    if (tile_ack_allowed[PORT] != int'(word[61:60]))
+      scoreboard::fail($sformatf("port %0d ACK seq %0d answers no REQUEST it accepted (last %0d)", PORT, word[61:60], tile_ack_allowed[PORT]));
+    if (!check_first_ack[PORT])
+      return;
+    check_first_ack[PORT] = 1'b0;
+    for (int l = 0; l < LANES; l++)
+      if (word[12 + 6 * l +: 6] != 6'(cells_after_quiet[PORT][l]) || word[36 + 6 * l +: 6] > word[12 + 6 * l +: 6])
+        scoreboard::fail($sformatf("port %0d first ACK after a core reset, lane %0d: received %0d freed %0d, expected received %0d", PORT, l,
+                                   word[12 + 6 * l +: 6], word[36 + 6 * l +: 6], cells_after_quiet[PORT][l]));
+  endfunction
+
+  // protocol seen in every valid word of the tile
+  function automatic void observe(logic [1:0] ctrl, logic [63:0] word);
+    if (ctrl == CTRL_HEADER) begin
+      tile_progress("cell");
+      if (word[59]) begin
+        credit_offered("header");
+        count_order(word[58:57], word[56:51], "header");
+      end
+    end
+    if (ctrl != CTRL_CREDIT || !credit_crc_good(word))
+      return;
+    for (int l = 0; l < LANES; l++)
+      count_order(l, word[36 + 6 * l +: 6], "credit word");
+    case (word[63:62])
+      KIND_CREDIT: begin
+        credit_offered("CREDIT word");
+        tile_progress("CREDIT word");
+      end
+      KIND_NEED:
+        tile_progress("NEED word");
+      KIND_REQUEST:
+        tile_request(word[61:60]);
+      KIND_ACK:
+        tile_ack(word);
     endcase
   endfunction
 
@@ -407,6 +605,16 @@ module link_neighbour #(
           freed[PORT][l] = (freed[PORT][l] + 1) & 63;
           held[PORT][l]--;
         end
+    if (monitor[PORT] && tx_valid)
+      observe(tx_ctrl, tx_data);
+
+    // a reset applies to words launched once it has been held over a whole transmit cycle
+    if (!core_rst_n && core_held)
+      tile_core_reset();
+    if (!tx_rst_n && transmit_held)
+      tile_transmit_reset();
+    core_held = !core_rst_n;
+    transmit_held = !tx_rst_n;
     if (!monitor[PORT] || in_reset[PORT] != 0) begin
       receiving = 1'b0;
       link_up = 1'b0;

@@ -31,6 +31,10 @@ package neighbour_pkg;
   int fire_on [PORTS];
   queued_t fire_cell [PORTS];
   int link_error_between [PORTS];
+  int stray_body_between [PORTS];
+  logic silent [PORTS];
+  logic [63:0] replay [PORTS][$];
+  logic force_request [PORTS];
 
   // state shown to the tests
   int sent [PORTS][LANES];
@@ -49,6 +53,24 @@ package neighbour_pkg;
   int credit_changes [PORTS];
   int in_reset [PORTS];
   cell_t responses [PORTS][$];
+  logic [63:0] last_ack_word [PORTS];
+  logic [63:0] last_request_word [PORTS];
+  int quiet_left [PORTS];
+
+  // the tile's side of each link, as seen at the pins
+  typedef enum int {TILE_WAIT_REQUEST, TILE_OPEN, TILE_SYNCED} tile_sync_t;
+  tile_sync_t tile_state [PORTS];
+  logic [1:0] tile_seq [PORTS];
+  logic tile_ack_sent [PORTS];
+  int tile_ack_allowed [PORTS];
+  logic tile_need_expected [PORTS];
+  longint tile_need_from [PORTS];
+  logic check_first_ack [PORTS];
+  int cells_after_quiet [PORTS][LANES];
+  logic count_seen [PORTS][LANES];
+  logic [5:0] last_count [PORTS][LANES];
+  int tile_request_seqs [PORTS][$];
+  int need_cleared_by [PORTS];
 
   class links;
     static function void reset_controls();
@@ -62,6 +84,12 @@ package neighbour_pkg;
         reset_window[p] = 1'b0;
         fire_on[p] = 0;
         link_error_between[p] = 0;
+        stray_body_between[p] = 0;
+        silent[p] = 1'b0;
+        replay[p].delete();
+        force_request[p] = 1'b0;
+        tile_request_seqs[p].delete();
+        need_cleared_by[p] = -1;
         needs_seen[p] = 0;
         cells_seen[p] = 0;
         non_credit_words[p] = 0;

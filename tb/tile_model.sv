@@ -195,12 +195,14 @@ package tile_model;
   record_t records [MAX_CELLS];
   int next_id;
   int sends;
+  int deliveries;
   int errors;
   longint core_cycle;
   int stream_last [PORTS][LANES][PORTS][LANES];
   int oldest_new_map [PORTS];
   int newest_old_map [PORTS];
   int unsigned random_state;
+  int errors_shown = 30;
 
   function automatic int tracked_id(cell_t words);
     if (words[2][63:48] != TRACK_MARK)
@@ -276,13 +278,14 @@ package tile_model;
 
     static function void fail(string message);
       errors++;
-      if (errors <= 30)
+      if (errors <= errors_shown)
         $display("%0t ERROR %s", $realtime, message);
     endfunction
 
     static function void reset_scoreboard();
       next_id = 1;
       sends = 0;
+      deliveries = 0;
       errors = 0;
       random_state = 32'h1234_5678;
       for (int p = 0; p < PORTS; p++) begin
@@ -342,8 +345,18 @@ package tile_model;
       return tracked_cell(config_header(kind, lane, hops, return_hops, route, return_route, 7'(id)), id, in_port, lane);
     endfunction
 
-    // expected fate of a tracked cell, taken when its header is sent
-    static function void cell_sent(int port, cell_t words, logic header_broken, logic body_broken, int truncated_at, realtime now);
+    static function void discard_at_header(int id, int port, logic body_broken, int truncated_at);
+      records[id].fate = FATE_DISCARD;
+      if (truncated_at == 8) begin
+        discards[port]++;
+        if (body_broken)
+          crc_errors[port]++;
+      end
+    endfunction
+
+    // expected fate of a tracked cell, taken when its header reaches the tile
+    static function void cell_sent(int port, cell_t words, logic header_broken, logic body_broken, int truncated_at, logic ignored,
+                                   realtime now);
       int id;
       logic [3:0] route;
       logic [1:0] lane;
@@ -366,6 +379,11 @@ package tile_model;
       records[id].out_lanes = 4'b1 << records[id].new_lane;
       if (lane_map_changing[port])
         records[id].out_lanes = records[id].out_lanes | (4'b1 << records[id].old_lane);
+      // a word that reaches the tile in reset or in its quiet period is ignored and counts nowhere
+      if (ignored) begin
+        records[id].fate = FATE_DISCARD;
+        return;
+      end
       if (header_broken) begin
         records[id].fate = FATE_DISCARD;
         header_errors[port]++;
@@ -374,9 +392,7 @@ package tile_model;
       if (kind == TYPE_DATA) begin
         route = data_route(words[0]);
         if (!route[3]) begin
-          records[id].fate = FATE_DISCARD;
-          if (truncated_at == 8)
-            discards[port]++;
+          discard_at_header(id, port, body_broken, truncated_at);
           return;
         end
         records[id].out_port = route[2:0];
@@ -385,9 +401,7 @@ package tile_model;
         records[id].out_port = words[0][32:30];
         records[id].header = forwarded_config(words[0], 3'(port));
       end else begin
-        records[id].fate = FATE_DISCARD;
-        if (truncated_at == 8)
-          discards[port]++;
+        discard_at_header(id, port, body_broken, truncated_at);
         return;
       end
       if (body_broken) begin
@@ -417,6 +431,7 @@ package tile_model;
         return;
       end
       records[id].delivered = 1;
+      deliveries++;
       records[id].arrival_time = now;
       records[id].arrival_port = port;
       records[id].arrival_lane = lane;

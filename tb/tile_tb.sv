@@ -35,6 +35,7 @@ module tile_tb;
     rx_reset_n = '1;
     core_period = 0.941;
     void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("errors_shown=%d", errors_shown));
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     tx_period = 1.28;
@@ -142,19 +143,18 @@ module tile_tb;
     );
   end
 
-  // links must be idle once a reset has acted
-  int core_reset_age;
-  int tx_reset_age;
+  // links idle while a core or transmit reset is held and through the quiet period after a core reset
+  // the word launched on the first edge that sees the reset must already be idle, so the check is one edge behind the pin
+  logic hold_at_edge = 1'b0;
   logic busy_in_reset = 1'b0;
   always @(posedge tx_clk) begin
-    core_reset_age = core_rst_n ? 0 : core_reset_age + 1;
-    tx_reset_age = tx_rst_n ? 0 : tx_reset_age + 1;
-    if (core_rst_n && tx_rst_n)
+    if (!hold_at_edge)
       busy_in_reset = 1'b0;
-    if ((core_reset_age > 16 || tx_reset_age > 16) && tx_valid != '0 && !busy_in_reset) begin
+    if (hold_at_edge && tx_valid != '0 && !busy_in_reset) begin
       busy_in_reset = 1'b1;
-      scoreboard::fail($sformatf("transmit links %b not idle while a reset is held", tx_valid));
+      scoreboard::fail($sformatf("transmit links %b not idle in a reset or its quiet period", tx_valid));
     end
+    hold_at_edge = !core_rst_n || !tx_rst_n || quiet_left[0] > 8;
   end
 
   // watchdog

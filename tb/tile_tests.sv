@@ -12,6 +12,7 @@ package tile_tests;
   logic tx_reset_n;
   logic [PORTS-1:0] rx_reset_n;
   int tag_counter;
+  int response_wait = 1500;
 
   class tile_test;
 
@@ -64,7 +65,7 @@ package tile_tests;
       index = -1;
       status = 8'hff;
       value = '0;
-      while (index < 0 && waited < 1500) begin
+      while (index < 0 && waited < response_wait) begin
         wait_core(1);
         waited++;
         foreach (responses[port][i])
@@ -189,12 +190,21 @@ package tile_tests;
       return scoreboard::undelivered(1'b0) == 0;
     endfunction
 
+    // gives up once nothing has been sent or delivered for 800 cycles, so a lost cell is reported within the watchdog
     static task drain(int limit_cycles);
       int waited;
+      int still;
+      int progress;
+      int last_progress;
       waited = 0;
-      while (!traffic_done() && waited < limit_cycles) begin
+      still = 0;
+      last_progress = -1;
+      while (!traffic_done() && waited < limit_cycles && still < 800) begin
         wait_core(16);
         waited += 16;
+        progress = deliveries + sends;
+        still = progress == last_progress ? still + 16 : 0;
+        last_progress = progress;
       end
       wait_core(60);
     endtask
@@ -315,6 +325,11 @@ package tile_tests;
           if (held[p][l] != 1)
             scoreboard::fail($sformatf("full credit: neighbour %0d lane %0d holds %0d cells, expected 1", p, l, held[p][l]));
         end
+
+      // one more cell per input lane waits for credit, so the first frees of the full buffer are followed by allocations
+      for (int p = 0; p < PORTS; p++)
+        for (int l = 0; l < LANES; l++)
+          send_data(p, l, (p + 2) % PORTS);
       for (int p = 0; p < PORTS; p++)
         frozen[p] = 1'b0;
       set_credit_limits(16);
@@ -463,6 +478,12 @@ package tile_tests;
       conclude(1'b0);
     endtask
 
+    static function void check_fired(int port);
+      if (fire_on[port] != 0)
+        scoreboard::fail($sformatf("port %0d: the armed cell never started after the reset", port));
+      fire_on[port] = 0;
+    endfunction
+
     static task arm_request(int port, int lane, int op, logic [11:0] address, logic [31:0] data, output int tag);
       tag = new_tag();
       fire_cell[port] = request_item(lane, op, address, data, tag);
@@ -470,44 +491,105 @@ package tile_tests;
 
     static task run_reset_core();
       int tags [PORTS];
+      logic route_written;
       realtime released;
+      logic [1:0] request_seq;
       initialize();
       configure_identity();
-      background_traffic(40);
-      wait_core(200);
+      for (int i = 0; i < 40; i++)
+        for (int p = 0; p < 6; p++)
+          send_data(p, i % LANES, (p + 1 + i / 4) % PORTS);
+
+      // C4 and C5: ports 6 and 7 keep sending cells through the reset, which the tile discards at the header
+      for (int i = 0; i < 120; i++)
+        for (int p = 6; p < PORTS; p++)
+          links::queue_cell(p, scoreboard::new_forwarded_config(p, TYPE_RESPONSE, 2'(i % LANES), 3'd0, 3'd0, 15'h0, 15'h0));
+      wait_core(150);
+
+      // C5: the reset follows at once the ACK that port 7 answered
+      force_request[7] = 1'b1;
+      for (int waited = 0; waited < 400 && (force_request[7] || synced[7]); waited++)
+        wait_core(1);
+      for (int waited = 0; waited < 400 && !synced[7]; waited++)
+        wait_core(1);
+      if (!synced[7])
+        scoreboard::fail("C5: the tile never answered the REQUEST of port 7");
+      request_seq = last_request_word[7][61:60];
+
+      // C1: the held ACK of the exchange at initialization, after the tile's first cell on port 2
+      if (cells_seen[2] == 0)
+        scoreboard::fail("C1: the tile sent no cell on port 2 before the reset");
       for (int p = 0; p < PORTS; p++) begin
-        paused[p] = 1'b1;
+        tile_request_seqs[p].delete();
+        need_cleared_by[p] = -1;
         reset_window[p] = 1'b1;
+        if (p < 6)
+          paused[p] = 1'b1;
       end
       #0.3;
       core_reset_n = 1'b0;
       wait_core(40);
       scoreboard::reset_registers();
       arm_request(0, 0, 2, 12'h003, 32'hfedcba98, tags[0]);
-      for (int p = 1; p < PORTS; p++)
+      for (int p = 1; p < 6; p++)
         arm_request(p, p % LANES, 1, 12'(12'h010 + p), 32'h0, tags[p]);
-      for (int p = 0; p < PORTS; p++)
+      for (int p = 0; p < 6; p++)
         fire_on[p] = 1;
       #0.37;
       released = $realtime;
       core_reset_n = 1'b1;
       $display("%0t core reset released", $realtime);
+
+      // C4: a duplicate of port 6's last REQUEST right after the reset ends
+      replay[6].push_back(last_request_word[6]);
       scoreboard::allow_loss(-1, released - 0.001);
-      wait_core(30);
-      for (int p = 0; p < PORTS; p++)
-        reset_window[p] = 1'b0;
+      wait_core(100);
+      replay[2].push_back(last_ack_word[2]);
+      wait_core(200);
       for (int p = 0; p < PORTS; p++) begin
+        reset_window[p] = 1'b0;
+        check_fired(p);
+      end
+
+      // the armed requests are answered together, and a lost route write is repeated so that the rest of the run still checks
+      for (int waited = 0; waited < 1500; waited++) begin
+        logic all_answered;
+        all_answered = 1'b1;
+        for (int p = 0; p < 6; p++) begin
+          logic found;
+          found = 1'b0;
+          foreach (responses[p][i])
+            found = found || responses[p][i][0][14:8] == 7'(tags[p]);
+          all_answered = all_answered && found;
+        end
+        if (all_answered)
+          break;
+        wait_core(1);
+      end
+      response_wait = 1;
+      for (int p = 0; p < 6; p++) begin
         logic [7:0] status;
         logic [31:0] value;
-        if (p == 0)
+        if (p == 0) begin
           await_response(0, 0, tags[0], 2, 12'h003, 32'hfedcba98, 1'b1, status, value);
-        else
+          route_written = status == 8'd0;
+        end else
           await_response(p, p % LANES, tags[p], 1, 12'(12'h010 + p), 32'he4, 1'b1, status, value);
       end
-      scoreboard::register_write(12'h003, 32'hfedcba98);
-      drain(3000);
-      for (int p = 0; p < PORTS; p++)
+      response_wait = 1500;
+      for (int p = 0; p < 6; p++)
         paused[p] = 1'b0;
+      if (route_written)
+        scoreboard::register_write(12'h003, 32'hfedcba98);
+      else
+        configure_identity();
+      drain(3000);
+      if (tile_request_seqs[2].size() == 0 || tile_request_seqs[2][0] != 0)
+        scoreboard::fail($sformatf("C1: port 2 sent %0d requests after the reset, the first not with seq 0", tile_request_seqs[2].size()));
+      if (need_cleared_by[6] < 0)
+        scoreboard::fail("C4: the tile's need on port 6 was never cleared by a REQUEST");
+      if (need_cleared_by[7] != int'(request_seq + 2'd1))
+        scoreboard::fail($sformatf("C5: the tile's need on port 7 was cleared by seq %0d, expected %0d", need_cleared_by[7], request_seq + 2'd1));
       full_credit_transfer();
       conclude(1'b1);
     endtask
@@ -515,13 +597,29 @@ package tile_tests;
     static task run_reset_tx();
       realtime released;
       int lost [PORTS];
+      logic [1:0] duplicate_seq [PORTS];
       initialize();
       configure_identity();
       background_traffic(48);
       wait_core(200);
+
+      // C2: the tile synchronized on the ACK at initialization, which is held back as a duplicate
       for (int p = 0; p < PORTS; p++) begin
+        if (cells_seen[p] == 0)
+          scoreboard::fail($sformatf("C2: the tile sent no cell on port %0d before the transmit resets", p));
+        duplicate_seq[p] = last_ack_word[p][61:60];
+        tile_request_seqs[p].delete();
+        silent[p] = 1'b1;
         reset_window[p] = 1'b1;
         paused[p] = 1'b1;
+      end
+      for (int pulse = 0; pulse < 3; pulse++) begin
+        #0.3;
+        tx_reset_n = 1'b0;
+        wait_core(12);
+        #0.3;
+        tx_reset_n = 1'b1;
+        wait_core(60);
       end
       #0.3;
       tx_reset_n = 1'b0;
@@ -542,12 +640,28 @@ package tile_tests;
       tx_reset_n = 1'b1;
       $display("%0t transmit reset released", $realtime);
       scoreboard::allow_loss(-1, released - 0.001);
-      for (int p = 0; p < PORTS; p++)
+      wait_core(60);
+      for (int p = 0; p < PORTS; p++) begin
+        check_fired(p);
+        replay[p].push_back(last_ack_word[p]);
+      end
+      wait_core(80);
+      for (int p = 0; p < PORTS; p++) begin
+        silent[p] = 1'b0;
         paused[p] = 1'b0;
+      end
       wait_core(30);
       for (int p = 0; p < PORTS; p++)
         reset_window[p] = 1'b0;
       drain(4000);
+      for (int p = 0; p < PORTS; p++) begin
+        if (tile_request_seqs[p].size() == 0)
+          scoreboard::fail($sformatf("C2: port %0d sent no REQUEST after the transmit resets", p));
+        foreach (tile_request_seqs[p][i])
+          if (tile_request_seqs[p][i] != int'(duplicate_seq[p] + 2'd1))
+            scoreboard::fail($sformatf("C2: port %0d REQUEST seq %0d after the transmit resets, expected %0d", p, tile_request_seqs[p][i],
+                                       duplicate_seq[p] + 2'd1));
+      end
       for (int p = 0; p < PORTS; p++)
         lost[p] = 0;
       for (int id = 1; id < next_id; id++)
@@ -579,13 +693,15 @@ package tile_tests;
       fire_cell[PORT].cut = CUT_NONE;
       wait_core(14);
       fire_on[PORT] = 3;
-      #0.29;
+      for (int waited = 0; waited < 10 && !rx_reset_n[PORT]; waited++)
+        wait_core(1);
       released = $realtime;
-      rx_reset_n[PORT] = 1'b1;
       $display("%0t receive reset of port %0d released", $realtime, PORT);
       scoreboard::allow_loss_from(PORT, released - 0.001);
       scoreboard::lost_may_be_bad(PORT, released - 0.001);
       paused[PORT] = 1'b0;
+      wait_core(4);
+      check_fired(PORT);
       drain(4000);
       if (needs_seen[PORT] == 0)
         scoreboard::fail("receive reset: the tile never sent NEED");
@@ -606,6 +722,7 @@ package tile_tests;
 
     static task run_errors();
       queued_t item;
+      int needs;
       int truncated_first;
       int missing;
       logic [31:0] value;
@@ -631,6 +748,16 @@ package tile_tests;
       drain(3000);
       if (needs_seen[1] == 0)
         scoreboard::fail("header error: the tile never sent NEED");
+
+      // a bad crc-32 on a cell discarded at its header counts in both counters
+      item.words = scoreboard::new_forwarded_config(2, TYPE_RESPONSE, 2'd1, 3'd0, 3'd0, 15'h0, 15'h0);
+      item.header_broken = 1'b0;
+      item.type_reserved = 1'b0;
+      item.body_broken = 1'b1;
+      item.cut_at = 8;
+      item.cut = CUT_NONE;
+      links::queue_item(2, item);
+      drain(1000);
 
       // corrupted credit words while the neighbour holds a full lane
       frozen[3] = 1'b1;
@@ -663,9 +790,18 @@ package tile_tests;
         send_data(7, (k + 1) % LANES, 6);
         drain(1500);
       end
+      needs = needs_seen[7];
       link_error_between[7] = 3;
       send_data(7, 0, 6);
       drain(1500);
+      if (needs_seen[7] == needs)
+        scoreboard::fail("link error between cells: the tile never sent NEED");
+      needs = needs_seen[7];
+      stray_body_between[7] = 2;
+      send_data(7, 1, 6);
+      drain(1500);
+      if (needs_seen[7] == needs)
+        scoreboard::fail("body word outside a cell: the tile never sent NEED");
 
       // a truncated cell either arrives filled and stomped or counts as a discard
       missing = 0;
@@ -799,9 +935,22 @@ package tile_tests;
       initialize();
       configure_identity();
       free_delay[3] = 20;
+
+      // C3: neighbour 3 fills its limit of 63 on lane 0 behind a stalled port 5, which takes 16 of them, then the tile frees them
+      // while its own cells to port 3 carry the counts
+      send_limit[3][0] = 63;
+      frozen[5] = 1'b1;
+      for (int i = 0; i < 63 + 16; i++)
+        send_data(3, 0, 5);
+      for (int waited = 0; waited < 1500 && links::outstanding(3, 0) < 63; waited++)
+        wait_core(1);
+      if (links::outstanding(3, 0) != 63)
+        scoreboard::fail($sformatf("C3: neighbour 3 has only %0d cells outstanding on lane 0", links::outstanding(3, 0)));
       for (int i = 0; i < 12; i++)
         for (int p = 0; p < PORTS; p++)
           send_data(p, (i + p) % LANES, 3);
+      wait_core(40);
+      frozen[5] = 1'b0;
       conclude(1'b1);
     endtask
 
@@ -813,6 +962,22 @@ package tile_tests;
         if (i % 6 == 5)
           send_data(i % PORTS, (i / PORTS) % LANES, 6);
         wait_core(9 + (i * 7) % 23);
+      end
+
+      // two inputs to output 6 lane 2, the second cell at every offset from the first, so the queue empties and refills around its dequeue
+      for (int first = 0; first < PORTS; first++) begin
+        int second;
+        if (first == 6)
+          continue;
+        second = (first + 1) % PORTS == 6 ? 7 : (first + 1) % PORTS;
+        for (int offset = 0; offset < 12; offset++) begin
+          while (core_cycle % 8 != 0)
+            wait_core(1);
+          send_data(first, 2, 6);
+          wait_core(offset);
+          send_data(second, 2, 6);
+          wait_core(30);
+        end
       end
       conclude(1'b1);
     endtask
