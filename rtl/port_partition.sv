@@ -75,24 +75,28 @@ module port_partition #(
     .rst_n(core_rst_n_sync)
   );
 
-  // quiet period after a core reset
+  // The quiet period ends on the 256th core edge after core_rst_n rises. The
+  // two edges of the core reset synchronizer count toward it.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n_sync) begin
       quiet_count <= 8'd0;
       quiet_rst_n <= 1'b0;
     end else if (!quiet_rst_n) begin
       quiet_count <= quiet_count + 8'd1;
-      quiet_rst_n <= quiet_count == 8'd255;
+      quiet_rst_n <= quiet_count == 8'd253;
     end
   end
 
   // Each crossing FIFO is held while either of its domains is in reset. The
   // core domain counts as in reset through the quiet period, so that words
   // sent before a core reset have left the link in both directions before
-  // the port talks or listens again. test_mode masks the quiet register,
-  // which sits on a scan chain, so that shifting never toggles these resets.
-  assign rx_reset_in = rx_rst_n & (quiet_rst_n | test_mode);
-  assign tx_reset_in = tx_rst_n & (quiet_rst_n | test_mode);
+  // the port talks or listens again. The core_rst_n pin is included as well,
+  // so that the links go idle on the first edge of a core reset rather than
+  // after the quiet register has seen a core edge. test_mode masks the quiet
+  // register, which sits on a scan chain, so that shifting never toggles
+  // these resets.
+  assign rx_reset_in = rx_rst_n & core_rst_n & (quiet_rst_n | test_mode);
+  assign tx_reset_in = tx_rst_n & core_rst_n & (quiet_rst_n | test_mode);
 
   reset_sync u_rx_reset (
     .clk(rx_clk),
@@ -121,6 +125,29 @@ module port_partition #(
     .test_mode(test_mode),
     .rst_n(tx_fifo_rst_n)
   );
+
+  // in_slot is only registered, and a phase counter aligned by every slot
+  // marks the next slot a cycle ahead, so no logic hangs off the pin. The
+  // first slot after a core reset can be missed.
+  logic slot_seen;
+  logic slot_locked;
+  logic [2:0] slot_phase;
+  logic slot_now;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n_sync) begin
+      slot_seen <= 1'b0;
+      slot_locked <= 1'b0;
+      slot_phase <= 3'd0;
+      slot_now <= 1'b0;
+    end else begin
+      slot_seen <= in_slot;
+      if (slot_seen)
+        slot_locked <= 1'b1;
+      slot_phase <= slot_seen ? 3'd2 : slot_phase + 3'd1;
+      slot_now <= slot_locked && slot_phase == 3'd7;
+    end
+  end
 
   // receive to transmit
   logic [23:0] own_received;
@@ -155,7 +182,7 @@ module port_partition #(
     .fifo_rst_n(rx_fifo_rst_n),
     .test_mode(test_mode),
     .port_id(cfg_port_id),
-    .slot(in_slot),
+    .slot(slot_now),
     .in_valid(in_valid),
     .in_first(in_first),
     .in_data(in_data),
@@ -205,7 +232,7 @@ module port_partition #(
     .tx_clk(tx_clk),
     .tx_rst_n(tx_domain_rst_n),
     .port_id(cfg_port_id),
-    .slot(in_slot),
+    .slot(slot_now),
     .dq_valid(dq_valid),
     .dq_lane(dq_lane),
     .qr_ready(qr_ready),

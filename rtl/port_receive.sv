@@ -57,21 +57,48 @@ module port_receive
 
   localparam int COUNT_BITS = $clog2(RX_FIFO_DEPTH) + 1;
 
-  // link input register
+  // crc-32 terms
+  // Each result bit is written as the xor reduction of the input bits that
+  // reach it, which maps to a balanced tree rather than the 64-step chain of
+  // the package functions.
+  function automatic logic [31:0] state_mask(input logic [4:0] result_bit, input int word_bits);
+    logic [31:0] mask;
+    logic [31:0] column;
+    for (int i = 0; i < 32; i++) begin
+      column = word_bits == 64 ? crc32_step64(32'd1 << i, 64'd0) : crc32_step32(32'd1 << i, 32'd0);
+      mask[i] = column[result_bit];
+    end
+    return mask;
+  endfunction
+
+  function automatic logic [63:0] data_mask(input logic [4:0] result_bit, input int word_bits);
+    logic [63:0] mask;
+    logic [31:0] column;
+    mask = '0;
+    for (int i = 0; i < word_bits; i++) begin
+      column = word_bits == 64 ? crc32_step64(32'd0, 64'd1 << i) : crc32_step32(32'd0, 32'd1 << i);
+      mask[i] = column[result_bit];
+    end
+    return mask;
+  endfunction
+
+  // The two input stages have no reset, so that the word on the first edge
+  // after rx_rst_n rises is still held when the synchronized reset releases
+  // the fifo two edges later.
+  logic        input_valid;
+  logic [1:0]  input_ctrl;
+  logic [63:0] input_data;
   logic        link_valid;
   logic [1:0]  link_ctrl;
   logic [63:0] link_data;
 
   always_ff @(posedge rx_clk) begin
-    if (!rx_rst_n)
-      link_valid <= 1'b0;
-    else
-      link_valid <= rx_valid;
-  end
-
-  always_ff @(posedge rx_clk) begin
-    link_ctrl <= rx_ctrl;
-    link_data <= rx_data;
+    input_valid <= rx_valid;
+    input_ctrl <= rx_ctrl;
+    input_data <= rx_data;
+    link_valid <= input_valid;
+    link_ctrl <= input_ctrl;
+    link_data <= input_data;
   end
 
   // an idle word inside a cell is written as a link error so that the core
@@ -204,7 +231,24 @@ module port_receive
   logic       word1_truncate;
   logic       word1_stray;
   logic [2:0] word1_index;
+
+  logic [31:0] word1_crc_data;
+  logic [31:0] word1_crc_low;
   logic [31:0] crc_running;
+  logic [31:0] crc_carried;
+  logic [31:0] crc_final;
+
+  for (genvar result = 0; result < 32; result++) begin : g_crc_term
+    localparam logic [31:0] CARRY_MASK = state_mask(5'(result), 64);
+    localparam logic [31:0] FINAL_MASK = state_mask(5'(result), 32);
+    localparam logic [63:0] DATA_MASK = data_mask(5'(result), 64);
+    localparam logic [63:0] LOW_MASK = data_mask(5'(result), 32);
+
+    assign word1_crc_data[result] = ^(word1_data & DATA_MASK);
+    assign word1_crc_low[result] = ^(word1_data & LOW_MASK);
+    assign crc_carried[result] = ^(crc_running & CARRY_MASK);
+    assign crc_final[result] = ^(crc_running & FINAL_MASK);
+  end
 
   assign word1_header = word1_valid && word1_ctrl == CTRL_HEADER;
   assign word1_body = word1_valid && word1_ctrl == CTRL_BODY && cell_open;
@@ -227,13 +271,6 @@ module port_receive
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (word1_header)
-      crc_running <= crc32_step64(CRC32_INIT, word1_data);
-    else if (word1_body)
-      crc_running <= crc32_step64(crc_running, word1_data);
-  end
-
   // stage 2
   logic        word2_valid;
   logic [1:0]  word2_ctrl;
@@ -244,7 +281,8 @@ module port_receive
   logic        word2_stray;
   logic [2:0]  word2_index;
   logic        word2_check_ok;
-  logic [31:0] word2_crc;
+  logic [31:0] word2_crc_data;
+  logic [31:0] word2_crc_low;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -270,7 +308,19 @@ module port_receive
       word2_check_ok <= crc8_credit(word1_data[63:8]) == word1_data[7:0];
     else
       word2_check_ok <= crc8(word1_data[63:8]) == word1_data[7:0];
-    word2_crc <= crc32_step32(crc_running, word1_data[31:0]);
+    word2_crc_data <= word1_crc_data;
+    word2_crc_low <= word1_crc_low;
+  end
+
+  // The crc is linear in state and data, so the data terms are taken a stage
+  // early and only the 32-bit state term stays in the running loop.
+  localparam logic [31:0] CRC32_HEADER_START = crc32_step64(CRC32_INIT, 64'd0);
+
+  always_ff @(posedge clk) begin
+    if (word2_header)
+      crc_running <= CRC32_HEADER_START ^ word2_crc_data;
+    else if (word2_body)
+      crc_running <= crc_carried ^ word2_crc_data;
   end
 
   // header fields and route lookup, first half
@@ -320,7 +370,7 @@ module port_receive
     word3_data <= word2_data;
     word3_index <= word2_index;
     word3_check_ok <= word2_check_ok && !(word2_ctrl == CTRL_HEADER && word2_type == 2'd3);
-    word3_crc_bad <= ~word2_crc != word2_data[63:32];
+    word3_crc_bad <= ~(crc_final ^ word2_crc_low) != word2_data[63:32];
     word3_down <= ((word2_dest ^ route_prefix) & route_mask) == 16'd0;
     word3_down_index <= word2_down_index;
     word3_hash <= word2_flow[2:0] ^ word2_flow[5:3] ^ word2_flow[8:6] ^ word2_flow[11:9] ^ word2_flow[14:12] ^ {2'd0, word2_flow[15]};
@@ -582,12 +632,39 @@ module port_receive
     end
   end
 
+  // Free events are registered before they reach the counts, to keep the
+  // slot and release logic off the count adders.
+  logic       free_return;
+  logic [1:0] free_return_lane;
+  logic       free_header;
+  logic [1:0] free_header_lane;
+  logic       free_truncate;
+  logic [1:0] free_truncate_lane;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_return <= 1'b0;
+      free_header <= 1'b0;
+      free_truncate <= 1'b0;
+    end else begin
+      free_return <= cr_valid;
+      free_header <= header_free;
+      free_truncate <= truncate_discard;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    free_return_lane <= cr_lane;
+    free_header_lane <= word4_src_lane;
+    free_truncate_lane <= truncate_discard_lane;
+  end
+
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     logic [5:0] freed_step;
 
-    assign freed_step = 6'(cr_valid && cr_lane == 2'(lane))
-                      + 6'(header_free && word4_src_lane == 2'(lane))
-                      + 6'(truncate_discard && truncate_discard_lane == 2'(lane));
+    assign freed_step = 6'(free_return && free_return_lane == 2'(lane))
+                      + 6'(free_header && free_header_lane == 2'(lane))
+                      + 6'(free_truncate && free_truncate_lane == 2'(lane));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -603,12 +680,24 @@ module port_receive
 
   // counter events
   logic       cell_good;
+  logic       discard_header;
+  logic       discard_request;
   logic [1:0] discard_events;
   logic [1:0] discard_backlog;
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      discard_header <= 1'b0;
+      discard_request <= 1'b0;
+    end else begin
+      discard_header <= header_discard;
+      discard_request <= request_truncated;
+    end
+  end
+
   // a truncation and the header that causes it can both discard in one cycle,
   // so the second event is held back and sent in a later cycle.
-  assign discard_events = 2'(header_discard) + 2'(truncate_discard) + 2'(request_truncated);
+  assign discard_events = 2'(discard_header) + 2'(free_truncate) + 2'(discard_request);
 
   always_ff @(posedge clk) begin
     if (!rst_n)

@@ -59,12 +59,15 @@ module port_transmit
   logic [1:0] last_lane;
   logic [1:0] response_lane;
   logic response_ready;
+  logic [3:0] lane_open;
   logic [3:0] eligible;
   logic pick_valid;
   logic [1:0] pick_lane;
   logic queue_grant;
   logic response_grant;
-  logic grant;
+  logic granted;
+  logic granted_response;
+  logic [1:0] granted_lane;
 
   assign response_lane = response_header[61:60];
   // response_valid falls only in the cycle after response_taken
@@ -74,7 +77,17 @@ module port_transmit
                        && synced
                        && room_ok
                        && credit_ok[response_lane];
-  assign eligible = qr_ready & credit_ok & {4{synced & room_ok}};
+
+  // qr_ready arrives late in the cycle, so everything else is settled a cycle
+  // ahead and the grant is only a mask and a round-robin pick into registers.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      lane_open <= 4'd0;
+    else
+      lane_open <= credit_ok & {4{synced & room_ok}};
+  end
+
+  assign eligible = qr_ready & lane_open;
 
   always_comb begin
     pick_valid = 1'b0;
@@ -88,16 +101,17 @@ module port_transmit
   end
 
   assign response_grant = slot && response_ready;
-  assign queue_grant = slot && !response_ready && pick_valid;
-  assign grant = response_grant || queue_grant;
+  assign queue_grant = slot && synced && !response_ready && pick_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dq_valid <= 1'b0;
       dq_lane <= 2'd0;
       last_lane <= 2'd3;
+      granted_response <= 1'b0;
     end else begin
       dq_valid <= queue_grant;
+      granted_response <= response_grant;
       if (queue_grant) begin
         dq_lane <= pick_lane;
         last_lane <= pick_lane;
@@ -105,23 +119,29 @@ module port_transmit
     end
   end
 
+  always_ff @(posedge clk) begin
+    granted_lane <= response_grant ? response_lane : pick_lane;
+  end
+
+  assign granted = dq_valid || granted_response;
+
   // grants waiting for their cell in cycle c+5
-  logic [4:0] due_valid;
-  logic [4:0] due_response;
-  logic [1:0] due_lane [5];
+  logic [3:0] due_valid;
+  logic [3:0] due_response;
+  logic [1:0] due_lane [4];
 
   always_ff @(posedge clk) begin
     if (!fifo_rst_n) begin
-      due_valid <= 5'd0;
+      due_valid <= 4'd0;
     end else begin
-      due_valid <= {due_valid[3:0], grant};
+      due_valid <= {due_valid[2:0], granted};
     end
   end
 
   always_ff @(posedge clk) begin
-    due_response <= {due_response[3:0], response_grant};
-    due_lane[0] <= response_grant ? response_lane : pick_lane;
-    for (int stage = 1; stage < 5; stage++)
+    due_response <= {due_response[2:0], granted_response};
+    due_lane[0] <= granted_lane;
+    for (int stage = 1; stage < 4; stage++)
       due_lane[stage] <= due_lane[stage-1];
   end
 
@@ -140,10 +160,10 @@ module port_transmit
   logic word_response;
   logic [63:0] word_data;
 
-  assign cell_due = due_valid[4] && !due_response[4];
+  assign cell_due = due_valid[3] && !due_response[3];
   assign header_take = cell_due && eg_valid && eg_first;
   assign cell_empty = cell_due && !(eg_valid && eg_first);
-  assign response_start = due_valid[4] && due_response[4];
+  assign response_start = due_valid[3] && due_response[3];
 
   always_ff @(posedge clk) begin
     if (!fifo_rst_n) begin
@@ -155,7 +175,7 @@ module port_transmit
       cell_open <= 1'b1;
       cell_response <= response_start;
       cell_index <= 3'd1;
-      cell_lane <= due_lane[4];
+      cell_lane <= due_lane[3];
     end else if (word_valid) begin
       cell_open <= cell_index != 3'd7;
       cell_index <= cell_index + 3'd1;
@@ -171,7 +191,7 @@ module port_transmit
     if (header_take || response_start) begin
       word_valid = 1'b1;
       word_index = 3'd0;
-      word_lane = due_lane[4];
+      word_lane = due_lane[3];
       word_response = response_start;
       word_data = response_start ? response_header : eg_data;
     end else if (cell_open && cell_response) begin
@@ -211,13 +231,29 @@ module port_transmit
   logic [5:0] write_count;
   logic [5:0] write_count_seen;
 
+  // eg_first arrives late in the cycle, so an empty grant is registered
+  // before it returns its reservation and its pending credit.
+  logic empty_seen;
+  logic [1:0] empty_lane;
+
+  always_ff @(posedge clk) begin
+    if (!fifo_rst_n)
+      empty_seen <= 1'b0;
+    else
+      empty_seen <= cell_empty;
+  end
+
+  always_ff @(posedge clk) begin
+    empty_lane <= due_lane[3];
+  end
+
   always_ff @(posedge clk) begin
     if (!fifo_rst_n)
       reserved <= 6'd0;
     else
       reserved <= reserved
-                + (grant ? CELL_WORDS : 6'd0)
-                - (cell_empty ? CELL_WORDS : 6'd0)
+                + (granted ? CELL_WORDS : 6'd0)
+                - (empty_seen ? CELL_WORDS : 6'd0)
                 - 6'(fifo_write);
   end
 
@@ -237,7 +273,7 @@ module port_transmit
 
   // Registered terms only. A grant or write in the previous cycle still shows
   // in reserved, so the fifo cannot gain a word unseen.
-  assign drained = reserved == 6'd0 && reserved_seen == 6'd0 && write_count_seen == 6'd0;
+  assign drained = !granted && reserved == 6'd0 && reserved_seen == 6'd0 && write_count_seen == 6'd0;
 
   // response held until its header leaves the fifo
   logic response_queued;
@@ -290,10 +326,10 @@ module port_transmit
     .cfg_wr_valid(cfg_wr_valid),
     .cfg_wr_addr(cfg_wr_addr),
     .cfg_wr_limit(cfg_wr_data[5:0]),
-    .grant_valid(grant),
-    .grant_lane(response_grant ? response_lane : pick_lane),
-    .empty_valid(cell_empty),
-    .empty_lane(due_lane[4]),
+    .grant_valid(granted),
+    .grant_lane(granted_lane),
+    .empty_valid(empty_seen),
+    .empty_lane(empty_lane),
     .header_valid(header_written),
     .header_lane(header_lane),
     .drained(drained),

@@ -79,7 +79,7 @@ module link_neighbour #(
     edge_valid <= valid;
     edge_ctrl <= ctrl;
     edge_data <= data;
-    if (valid && paced[PORT])
+    if (valid && (paced[PORT] || fast_links))
       word_tokens--;
   endfunction
 
@@ -300,7 +300,8 @@ module link_neighbour #(
     end else begin
       int chosen;
       chosen = -1;
-      if (!paused[PORT] && (!paced[PORT] || pace_cycles >= 8))
+      // no cell starts in the last eight cycles of a quiet period, where the specification leaves acceptance open
+      if (!paused[PORT] && (!paced[PORT] || pace_cycles >= 8) && !(quiet_left[PORT] > 0 && quiet_left[PORT] <= 8))
         for (int i = 0; i < LANES; i++)
           if (chosen < 0 && can_start((lane_pointer + i) % LANES))
             chosen = (lane_pointer + i) % LANES;
@@ -309,7 +310,7 @@ module link_neighbour #(
         if (paced[PORT])
           pace_cycles = 0;
         drive(1'b1, CTRL_HEADER, start_cell(pending[PORT][chosen].pop_front()));
-      end else if (paced[PORT] && (word_tokens < 9 || (links::queued(PORT) > 0 && synced[PORT] && !owe_ack && replay[PORT].size() == 0)))
+      end else if ((paced[PORT] || fast_links) && word_tokens < 9 || paced[PORT] && links::queued(PORT) > 0 && synced[PORT] && !owe_ack && replay[PORT].size() == 0)
         // a paced link fills the gaps between cells with idle words, and credit words return once its cells are out
         drive(1'b0, 2'd0, 64'h0);
       else

@@ -20,6 +20,8 @@ package neighbour_pkg;
   // controls
   logic paused [PORTS];
   logic paced [PORTS];
+  // links faster than the core clock limit every valid word, from the first word on
+  logic fast_links = 1'b0;
   logic frozen [PORTS];
   int free_delay [PORTS];
   logic corrupt_credit [PORTS];

@@ -198,6 +198,8 @@ package tile_model;
   int deliveries;
   int errors;
   longint core_cycle;
+  longint tx_edges;
+  int discard_slack [PORTS];
   int stream_last [PORTS][LANES][PORTS][LANES];
   int oldest_new_map [PORTS];
   int newest_old_map [PORTS];
@@ -224,6 +226,7 @@ package tile_model;
         header_errors[p] = 0;
         crc_errors[p] = 0;
         discards[p] = 0;
+        discard_slack[p] = 0;
         for (int l = 0; l < LANES; l++)
           credit_limit[p][l] = 6'd16;
       end

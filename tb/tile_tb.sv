@@ -30,6 +30,7 @@ module tile_tb;
 
   initial begin
     core_cycle = 0;
+    tx_edges = 0;
     core_reset_n = 1'b1;
     tx_reset_n = 1'b1;
     rx_reset_n = '1;
@@ -88,6 +89,9 @@ module tile_tb;
 
   always @(posedge core_clk)
     core_cycle++;
+
+  always @(posedge tx_clk)
+    tx_edges++;
 
   // design under test
   switch_tile dut (

@@ -16,6 +16,14 @@ package tile_tests;
 
   class tile_test;
 
+    // a reset pin falls clear of any tx edge, because one on the edge is a race that hardware never resolves the same way twice
+    static task clear_of_tx_edge();
+      longint seen;
+      seen = tx_edges;
+      wait (tx_edges > seen);
+      #0.4;
+    endtask
+
     static task wait_core(int cycles);
       longint target;
       target = core_cycle + cycles;
@@ -249,8 +257,16 @@ package tile_tests;
           tags[p] = new_tag();
           links::queue_item(p, request_item(1, 1, 12'(base + p), 32'h0, tags[p]));
         end
-        for (int p = 0; p < PORTS; p++)
-          await_response(p, 1, tags[p], 1, 12'(base + p), expected[p], 1'b1, status, value);
+        for (int p = 0; p < PORTS; p++) begin
+          // a cell cut by a receive reset before its release is discarded and counted, one cut after it is not
+          if (group == 2 && discard_slack[p] > 0) begin
+            await_response(p, 1, tags[p], 1, 12'(base + p), expected[p], 1'b0, status, value);
+            if (value < expected[p] || value > expected[p] + 32'(discard_slack[p]))
+              scoreboard::fail($sformatf("port %0d DISCARDS reads %0d, expected %0d to %0d", p, value, expected[p], expected[p] + discard_slack[p]));
+          end else begin
+            await_response(p, 1, tags[p], 1, 12'(base + p), expected[p], 1'b1, status, value);
+          end
+        end
       end
     endtask
 
@@ -375,6 +391,7 @@ package tile_tests;
       realtime times [$];
       real slots;
       real total;
+      fast_links = 1'b1;
       initialize();
       configure_identity();
       idle_forbidden = 1'b0;
@@ -526,7 +543,7 @@ package tile_tests;
         if (p < 6)
           paused[p] = 1'b1;
       end
-      #0.3;
+      clear_of_tx_edge();
       core_reset_n = 1'b0;
       wait_core(40);
       scoreboard::reset_registers();
@@ -614,14 +631,14 @@ package tile_tests;
         paused[p] = 1'b1;
       end
       for (int pulse = 0; pulse < 3; pulse++) begin
-        #0.3;
+        clear_of_tx_edge();
         tx_reset_n = 1'b0;
         wait_core(12);
         #0.3;
         tx_reset_n = 1'b1;
         wait_core(60);
       end
-      #0.3;
+      clear_of_tx_edge();
       tx_reset_n = 1'b0;
       wait_core(30);
       for (int p = 0; p < PORTS; p++) begin
@@ -698,6 +715,7 @@ package tile_tests;
       released = $realtime;
       $display("%0t receive reset of port %0d released", $realtime, PORT);
       scoreboard::allow_loss_from(PORT, released - 0.001);
+      discard_slack[PORT] = 1;
       scoreboard::lost_may_be_bad(PORT, released - 0.001);
       paused[PORT] = 1'b0;
       wait_core(4);
