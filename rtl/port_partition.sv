@@ -1,5 +1,5 @@
 module port_partition #(
-  parameter int RX_FIFO_DEPTH = 16
+  parameter int RX_FIFO_DEPTH = 14
 ) (
   input  logic core_clk,
   input  logic tx_clk,

@@ -1,7 +1,7 @@
 module port_receive
   import link_pkg::*;
 #(
-  parameter int RX_FIFO_DEPTH = 16
+  parameter int RX_FIFO_DEPTH = 14
 ) (
   input  logic        rx_clk,
   input  logic        rx_rst_n,
