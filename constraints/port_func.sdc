@@ -1,0 +1,122 @@
+source /opt/signoff/sdc.tcl
+
+# clocks
+create_clock -name core_clk -period 941 [get_ports core_clk]
+create_clock -name tx_clk -period 1280 [get_ports tx_clk]
+create_clock -name rx_clk -period 1279.8 [get_ports rx_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -setup 40 [get_clocks {tx_clk rx_clk}]
+set_clock_uncertainty -hold 10 [get_clocks {core_clk tx_clk rx_clk}]
+
+# test_mode is a static pin, low in functional operation
+set_case_analysis 0 [get_ports test_mode]
+# scan_en is low in functional operation
+set_case_analysis 0 [get_ports scan_en]
+
+# derates
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+
+# drivers and loads
+# The timing views are written without drivers, because write_timing_model
+# would count the driver into every arc of the view.
+if {![info exists ::timing_model] || !$::timing_model} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+# receive link
+set rx_link [get_ports {rx_valid rx_ctrl[*] rx_data[*]}]
+set rx_reference [at_mean_arrival rx_clk]
+set_input_delay {*}$rx_reference -max 510 $rx_link
+set_input_delay {*}$rx_reference -min 0 $rx_link
+
+# transmit link
+set tx_link [get_ports {tx_valid tx_ctrl[*] tx_data[*]}]
+set tx_reference [at_mean_arrival tx_clk]
+set_output_delay {*}$tx_reference -max 510 $tx_link
+set_output_delay {*}$tx_reference -min 0 $tx_link
+
+# forwarded transmit clock
+# Link data is also checked 0 to 510 ps after tx_clk_out at the pins. The
+# timing views leave this section out, so that tx_clk_out stays a plain arc
+# from tx_clk there, and the top checks its own forwarded clocks.
+if {![info exists ::timing_model] || !$::timing_model} {
+  # the forwarded clock is data at its pin and gets the link's window
+  set_output_delay {*}$tx_reference -max 510 [get_ports tx_clk_out]
+  set_output_delay {*}$tx_reference -min 0 [get_ports tx_clk_out]
+  create_generated_clock -name tx_clk_out -source [get_ports tx_clk] -divide_by 1 [get_ports tx_clk_out]
+  set_clock_uncertainty -setup 40 [get_clocks tx_clk_out]
+  set_clock_uncertainty -hold 10 [get_clocks tx_clk_out]
+  set_output_delay -clock tx_clk_out -max -510 $tx_link -add_delay
+  set_output_delay -clock tx_clk_out -min 0 $tx_link -add_delay
+  # tx_clk_out is tx_clk through buffers only and the link output registers
+  # run on tx_clk, so data and clock leave on the same edge. Setup is checked
+  # against that edge.
+  set_multicycle_path 0 -setup -to [get_clocks tx_clk_out]
+  # hold is checked against the same edge as setup
+  set_multicycle_path -1 -hold -to [get_clocks tx_clk_out]
+}
+
+# core side
+# Both ends of every partition-to-top wire are registers. The top keeps 565 ps
+# of the cycle for its wire across the macro row and channel, and the
+# partition gets the remaining 376 ps for its register and pin driver.
+set core_inputs [get_ports {in_slot qr_ready[*] eg_valid eg_first eg_data[*] cr_valid cr_lane[*]
+  cfg_rsp_valid cfg_rsp_status[*] cfg_rsp_data[*] cfg_wr_valid cfg_wr_addr[*] cfg_wr_data[*] cfg_port_id[*]}]
+set core_outputs [get_ports {in_valid in_first in_data[*] in_port[*] in_lane[*] in_src_lane[*] dq_valid dq_lane[*]
+  cfg_req_valid cfg_req_write cfg_req_addr[*] cfg_req_data[*] cfg_credit_negative[*]
+  cfg_header_error cfg_crc_error cfg_discard}]
+set core_reference [at_mean_arrival core_clk]
+set_input_delay {*}$core_reference -max 565 $core_inputs
+set_input_delay {*}$core_reference -min 0 $core_inputs
+set_output_delay {*}$core_reference -max 565 $core_outputs
+set_output_delay {*}$core_reference -min 0 $core_outputs
+
+# scan ports are idle in functional operation
+set_input_delay {*}$core_reference -max 565 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_reference -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_reference -max 565 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_reference -min 0 [get_ports {scan_out[*]}]
+
+# crossings
+# Gray-coded FIFO pointers enter the first stage of their synchronizer. The
+# bound of one core period keeps the bits' skew below a pointer step.
+set gray_first_stages [get_cells {u_receive.u_fifo.u_*_gray_sync.first_stage*
+  u_transmit.u_fifo.u_*_gray_sync.first_stage*}]
+set_max_delay 941 -ignore_clock_latency -to $gray_first_stages
+set_false_path -hold -to $gray_first_stages
+
+# FIFO entries are read only after the write pointer that covers them has
+# passed its two-stage synchronizer, so one core period is ample.
+set fifo_storage [get_cells {u_receive.u_fifo.g_entry*.word* u_transmit.u_fifo.g_entry*.word*}]
+set_max_delay 941 -ignore_clock_latency -from $fifo_storage
+set_false_path -hold -from $fifo_storage
+
+# In the credit-word handshake the request and done toggles cross through
+# sync_2ff, and the held snapshot is captured in the tx domain only after its
+# toggle has been synchronized.
+set toggle_first_stages [get_cells {u_transmit.u_done_sync.first_stage* u_transmit.u_link.u_snapshot_sync.first_stage*}]
+set_max_delay 941 -ignore_clock_latency -to $toggle_first_stages
+set_false_path -hold -to $toggle_first_stages
+set snapshot [get_cells {u_transmit.snapshot_word* u_transmit.snapshot_need*}]
+set_max_delay 941 -ignore_clock_latency -from $snapshot -to [get_clocks tx_clk]
+set_false_path -hold -from $snapshot -to [get_clocks tx_clk]
+
+# Reset pins assert asynchronously and are released through reset_sync in
+# each domain, so only the path to the synchronizers' flops is bounded.
+set reset_pins [get_ports {core_rst_n rx_rst_n tx_rst_n}]
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock rx_clk 0 [get_ports rx_rst_n]
+set_input_delay -clock tx_clk 0 [get_ports tx_rst_n]
+set reset_flops [get_cells {u_core_reset.stages* u_rx_reset.stages* u_rx_fifo_reset.stages*
+  u_tx_reset.stages* u_tx_fifo_reset.stages*}]
+set_max_delay 941 -ignore_clock_latency -from $reset_pins -to $reset_flops
+set_false_path -hold -from $reset_pins -to $reset_flops
+
+# After a core reset the quiet-period register holds the rx and tx domains in
+# reset, and reaches their reset_sync cells asynchronously like the pins do.
+set quiet [get_cells quiet_rst_n*]
+set quiet_flops [get_cells {u_rx_reset.stages* u_tx_reset.stages*}]
+set_max_delay 941 -ignore_clock_latency -from $quiet -to $quiet_flops
+set_false_path -hold -from $quiet -to $quiet_flops

@@ -1,0 +1,82 @@
+source /opt/signoff/sdc.tcl
+
+set ports {0 1 2 3 4 5 6 7}
+
+# clocks
+create_clock -name core_clk -period 941 [get_ports core_clk]
+create_clock -name tx_clk -period 1280 [get_ports tx_clk]
+foreach n $ports {
+  create_clock -name p${n}_rx_clk -period 1279.8 [get_ports p${n}_rx_clk]
+}
+set port_clocks [get_clocks {tx_clk p*_rx_clk}]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -setup 40 $port_clocks
+set_clock_uncertainty -hold 10 [get_clocks {core_clk tx_clk p*_rx_clk}]
+
+# forwarded transmit clocks
+foreach n $ports {
+  create_generated_clock -name p${n}_tx_clk_out -source [get_ports tx_clk] -divide_by 1 [get_ports p${n}_tx_clk_out]
+}
+set_clock_uncertainty -setup 40 [get_clocks p*_tx_clk_out]
+set_clock_uncertainty -hold 10 [get_clocks p*_tx_clk_out]
+
+# test_mode is a static pin, low in functional operation
+set_case_analysis 0 [get_ports test_mode]
+# scan_en is low in functional operation
+set_case_analysis 0 [get_ports scan_en]
+
+# derates
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+# the SRAM macros have a typical view only
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeregfile_128x64 */fakeram7_256x32}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_128x64 */fakeram7_256x32}]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# links
+foreach n $ports {
+  set rx_link [get_ports [list p${n}_rx_valid p${n}_rx_ctrl[*] p${n}_rx_data[*]]]
+  set rx_reference [at_mean_arrival p${n}_rx_clk]
+  set_input_delay {*}$rx_reference -max 510 $rx_link
+  set_input_delay {*}$rx_reference -min 0 $rx_link
+}
+set tx_reference [at_mean_arrival tx_clk]
+foreach n $ports {
+  set tx_link [get_ports [list p${n}_tx_valid p${n}_tx_ctrl[*] p${n}_tx_data[*]]]
+  set_output_delay {*}$tx_reference -max 510 $tx_link
+  set_output_delay {*}$tx_reference -min 0 $tx_link
+  set_output_delay -clock p${n}_tx_clk_out -max -510 $tx_link -add_delay
+  set_output_delay -clock p${n}_tx_clk_out -min 0 $tx_link -add_delay
+}
+# Link data is also checked 0 to 510 ps after its forwarded clock at the
+# pins. Each tx_clk_out is tx_clk through buffers only and the link output
+# registers run on tx_clk, so data and clock leave on the same edge. Setup is
+# checked against that edge.
+set_multicycle_path 0 -setup -to [get_clocks p*_tx_clk_out]
+# hold is checked against the same edge as setup
+set_multicycle_path -1 -hold -to [get_clocks p*_tx_clk_out]
+# the forwarded clocks are data at their pins and get the link's window
+set_output_delay {*}$tx_reference -max 510 [get_ports p*_tx_clk_out]
+set_output_delay {*}$tx_reference -min 0 [get_ports p*_tx_clk_out]
+
+# scan ports are idle in functional operation
+set_input_delay -clock core_clk -max 565 [get_ports {scan_in[*]}]
+set_input_delay -clock core_clk -min 0 [get_ports {scan_in[*]}]
+set_output_delay -clock core_clk -max 565 [get_ports {scan_out[*]}]
+set_output_delay -clock core_clk -min 0 [get_ports {scan_out[*]}]
+
+# resets
+# Reset pins assert asynchronously and are released through a reset_sync in
+# each domain, in the top and in every partition, so only their paths to
+# those synchronizers are bounded.
+set reset_pins [get_ports {core_rst_n tx_rst_n p*_rx_rst_n}]
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock tx_clk 0 [get_ports tx_rst_n]
+foreach n $ports {
+  set_input_delay -clock p${n}_rx_clk 0 [get_ports p${n}_rx_rst_n]
+}
+set_max_delay 941 -ignore_clock_latency -from $reset_pins
+set_false_path -hold -from $reset_pins

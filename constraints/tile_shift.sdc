@@ -1,0 +1,40 @@
+# scan clock
+# The tester's clock reaches every clock pin in shift, so one clock stands for
+# all ten.
+create_clock -name scan_clk -period 10000 [get_ports {core_clk tx_clk p*_rx_clk}]
+set_clock_uncertainty -setup 40 [get_clocks scan_clk]
+set_clock_uncertainty -hold 10 [get_clocks scan_clk]
+
+# test_mode forces the clock gates on and bypasses the reset synchronizers
+set_case_analysis 1 [get_ports test_mode]
+# scan_en selects the scan input of every scan flop
+set_case_analysis 1 [get_ports scan_en]
+
+# derates
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+# the SRAM macros have a typical view only
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeregfile_128x64 */fakeram7_256x32}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_128x64 */fakeram7_256x32}]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# scan ports
+set_input_delay -clock scan_clk -max 4000 [get_ports {scan_in[*]}]
+set_input_delay -clock scan_clk -min 0 [get_ports {scan_in[*]}]
+set_output_delay -clock scan_clk -max 4000 [get_ports {scan_out[*]}]
+set_output_delay -clock scan_clk -min 0 [get_ports {scan_out[*]}]
+
+# the transmit clocks are forwarded to their pins in shift too
+set_output_delay -clock scan_clk -max 4000 [get_ports p*_tx_clk_out]
+set_output_delay -clock scan_clk -min 0 [get_ports p*_tx_clk_out]
+
+# other pins are held by the tester during shift
+set held_inputs [get_ports {core_rst_n tx_rst_n p*_rx_rst_n p*_rx_valid p*_rx_ctrl[*] p*_rx_data[*]}]
+set held_outputs [get_ports {p*_tx_valid p*_tx_ctrl[*] p*_tx_data[*]}]
+set_input_delay -clock scan_clk -max 4000 $held_inputs
+set_input_delay -clock scan_clk -min 0 $held_inputs
+set_output_delay -clock scan_clk -max 4000 $held_outputs
+set_output_delay -clock scan_clk -min 0 $held_outputs

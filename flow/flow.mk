@@ -1,0 +1,113 @@
+THREADS ?= 4
+export THREADS
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := build/flow/lib
+OPENROAD := openroad -exit -no_init
+YOSYS := yosys -q -c
+
+design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
+PORT_RTL := $(call design_files,port)
+TILE_RTL := $(call design_files,tile)
+PORT_SDC := constraints/port_func.sdc constraints/port_shift.sdc
+TILE_SDC := constraints/tile_func.sdc constraints/tile_shift.sdc
+FLOW_LIB := $(wildcard flow/lib/*.tcl)
+PORT_SETUP := flow/port/setup.tcl $(FLOW_LIB)
+TILE_SETUP := flow/tile/setup.tcl $(FLOW_LIB)
+PORT_VIEWS := build/port/port_partition.lef $(foreach corner,ss tt ff,build/port/port_partition_$(corner).lib)
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+PICTURE_LEFS_port := $(KIT_LEFS)
+PICTURE_LEFS_tile := $(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+  $(abspath build/port/port_partition.lef)
+
+.PHONY: flow-setup port-synth port-floorplan port-place port-views tile-synth tile-floorplan tile-place \
+  ci-place check-floorplan pictures
+
+# setup
+flow-setup: $(LIB_DIR)/done
+
+$(LIB_DIR)/done:
+	mkdir -p $(LIB_DIR)
+	for vt in LVT RVT SLVT; do \
+	  for corner in SS TT FF; do \
+	    for family in AO_$${vt}_$${corner}_nldm_211120 INVBUF_$${vt}_$${corner}_nldm_220122 \
+	                  OA_$${vt}_$${corner}_nldm_211120 SIMPLE_$${vt}_$${corner}_nldm_211120; do \
+	      gzip -dc $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$$family.lib.gz > $(LIB_DIR)/asap7sc7p5t_$$family.lib; \
+	    done; \
+	    cp $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$${vt}_$${corner}_nldm_220123.lib $(LIB_DIR)/; \
+	  done; \
+	done
+	cp $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(LIB_DIR)/
+	touch $@
+
+# partition
+port-synth: build/port/1_synth.v
+port-floorplan: build/port/2_floorplan.odb
+port-place: build/port/3_place.checked
+port-views: $(PORT_VIEWS)
+
+build/port/1_synth.v: $(LIB_DIR)/done designs/port.json $(PORT_RTL) flow/synth.tcl
+	mkdir -p build/port
+	LEVEL=port $(YOSYS) flow/synth.tcl -l build/port/1_synth.log
+
+build/port/2_floorplan.odb: build/port/1_synth.v flow/port/floorplan.tcl $(PORT_SETUP)
+	$(OPENROAD) -log build/port/2_floorplan.log flow/port/floorplan.tcl
+
+build/port/2_pdn.odb: build/port/2_floorplan.odb flow/port/pdn.tcl $(PORT_SETUP)
+	$(OPENROAD) -log build/port/2_pdn.log flow/port/pdn.tcl
+
+build/port/2_scan.odb: build/port/2_pdn.odb flow/scan.tcl $(PORT_SETUP)
+	LEVEL=port $(OPENROAD) -log build/port/2_scan.log flow/scan.tcl
+
+build/port/3_place.odb: build/port/2_scan.odb flow/port/place.tcl $(PORT_SETUP) $(PORT_SDC)
+	$(OPENROAD) -log build/port/3_place.log flow/port/place.tcl
+
+build/port/3_place.checked: build/port/3_place.odb flow/check.tcl $(PORT_SDC)
+	LEVEL=port MODE=func $(OPENROAD) -log build/port/3_check_func.log flow/check.tcl
+	LEVEL=port MODE=shift $(OPENROAD) -log build/port/3_check_shift.log flow/check.tcl
+	touch $@
+
+$(PORT_VIEWS): build/port/3_place.checked flow/port/views.tcl
+	for corner in ss tt ff; do \
+	  CORNER=$$corner $(OPENROAD) -log build/port/views_$$corner.log flow/port/views.tcl || exit 1; \
+	done
+
+# tile
+tile-synth: build/tile/1_synth.v
+tile-floorplan: build/tile/2_floorplan.odb
+tile-place: build/tile/3_place.checked
+
+build/tile/1_synth.v: $(LIB_DIR)/done designs/tile.json $(TILE_RTL) flow/synth.tcl
+	mkdir -p build/tile
+	LEVEL=tile $(YOSYS) flow/synth.tcl -l build/tile/1_synth.log
+
+build/tile/2_floorplan.odb: build/tile/1_synth.v $(PORT_VIEWS) flow/tile/floorplan.tcl $(TILE_SETUP)
+	$(OPENROAD) -log build/tile/2_floorplan.log flow/tile/floorplan.tcl
+
+build/tile/2_pdn.odb: build/tile/2_floorplan.odb flow/tile/pdn.tcl $(TILE_SETUP)
+	$(OPENROAD) -log build/tile/2_pdn.log flow/tile/pdn.tcl
+
+build/tile/2_scan.odb: build/tile/2_pdn.odb flow/scan.tcl $(TILE_SETUP)
+	LEVEL=tile $(OPENROAD) -log build/tile/2_scan.log flow/scan.tcl
+
+build/tile/3_place.odb: build/tile/2_scan.odb flow/tile/place.tcl $(TILE_SETUP) $(TILE_SDC)
+	$(OPENROAD) -log build/tile/3_place.log flow/tile/place.tcl
+
+build/tile/3_place.checked: build/tile/3_place.odb flow/check.tcl $(TILE_SDC)
+	LEVEL=tile MODE=func $(OPENROAD) -log build/tile/3_check_func.log flow/check.tcl
+	LEVEL=tile MODE=shift $(OPENROAD) -log build/tile/3_check_shift.log flow/check.tcl
+	touch $@
+
+# checks
+ci-place: port-place
+	LEVELS=port $(OPENROAD) -log build/flow/check_floorplan_port.log scripts/check_floorplan.tcl
+
+check-floorplan: build/port/3_place.checked build/tile/3_place.checked
+	$(OPENROAD) -log build/flow/check_floorplan.log scripts/check_floorplan.tcl
+
+# layout pictures
+pictures: build/port/3_place.png build/tile/3_place.png
+
+build/%/3_place.png: build/%/3_place.checked flow/lib/picture.py
+	klayout -zz -r flow/lib/picture.py -rd def_file=build/$*/3_place.def -rd png_file=$@ \
+	  -rd width=1000 -rd height=800 -rd lefs="$(PICTURE_LEFS_$*)"

@@ -1,0 +1,95 @@
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir build/flow/lib
+set_thread_count $::env(THREADS)
+suppress_message PPL 70
+source $platform_dir/liberty_suppressions.tcl
+
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set tap_cell TAPCELL_ASAP7_75t_L
+set tie_low_cell TIELOx1_ASAP7_75t_L
+
+proc read_lefs {macro_lefs} {
+  global platform_dir
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach vt {L R SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach lef $macro_lefs {
+    read_lef $lef
+  }
+}
+
+# the first library read sets the units (ps, fF), so standard cells go first
+proc read_libraries {macro_libs {corners {ss ff}}} {
+  global lib_dir
+  define_corners {*}$corners
+  foreach corner $corners {
+    set tag [string toupper $corner]
+    foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*VT_${tag}_*.lib]] {
+      read_liberty -corner $corner $lib
+    }
+    foreach lib [dict get $macro_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc load_stage {odb macro_libs {corners {ss ff}}} {
+  read_db $odb
+  read_libraries $macro_libs $corners
+}
+
+# a constraint that matches nothing is an error, not a warning
+proc read_sdc_strict {sdc} {
+  utl::teeStringBegin
+  set failed [catch {read_sdc $sdc} message]
+  set text [utl::teeStringEnd]
+  if {$failed} {
+    error "sdc: $sdc: $message"
+  }
+  set warnings [regexp -all -line {^\[(WARNING|ERROR) } $text]
+  if {$warnings} {
+    error "sdc: $sdc gave $warnings warnings"
+  }
+}
+
+proc apply_timing {sdc} {
+  global platform_dir dont_use_cells
+  read_sdc_strict $sdc
+  source $platform_dir/setRC.tcl
+  set_dont_use $dont_use_cells
+}
+
+# failing setup endpoints at ss, grouped by start and end register bus
+proc report_failing_groups {report} {
+  set worst {}
+  set count {}
+  foreach path [find_timing_paths -path_delay max -corner ss -group_path_count 10000 -endpoint_path_count 1 -slack_max 0] {
+    set start [get_full_name [[[$path path] start_path] pin]]
+    set end [get_full_name [$path pin]]
+    regsub {(\[\d+\])*(\$\w+)?(/\w+)?$} $start {} start
+    regsub {(\[\d+\])*(\$\w+)?(/\w+)?$} $end {} end
+    set key "$start -> $end"
+    dict incr count $key
+    if {![dict exists $worst $key]} {
+      dict set worst $key [sta::time_sta_ui [$path slack]]
+    }
+  }
+  set handle [open $report w]
+  foreach {key slack} [lsort -real -stride 2 -index 1 $worst] {
+    puts $handle [format "%8.1f ps %6d endpoints  %s" $slack [dict get $count $key] $key]
+  }
+  close $handle
+}
+
+proc report_timing_summary {name} {
+  set report build/$::level/$name
+  report_checks -path_delay max -corner ss -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report.rpt
+  report_checks -path_delay min -corner ff -group_path_count 3 -digits 1 >> $report.rpt
+  report_tns -digits 1 >> $report.rpt
+  report_failing_groups $report.failing.rpt
+  set setup [[lindex [find_timing_paths -path_delay max -corner ss -sort_by_slack] 0] slack]
+  set hold [[lindex [find_timing_paths -path_delay min -corner ff -sort_by_slack] 0] slack]
+  puts [format "%s: worst setup %.1f ps (ss), worst hold %.1f ps (ff)" $name \
+    [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
+}

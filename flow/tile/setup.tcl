@@ -1,0 +1,32 @@
+source flow/lib/platform.tcl
+source flow/lib/scan.tcl
+
+set level tile
+set design switch_tile
+set out_dir build/tile
+set port_dir build/port
+set macro_lefs [list $platform_dir/lef/fakeregfile_128x64.lef $platform_dir/lef/fakeram7_256x32.lef \
+  $port_dir/port_partition.lef]
+set macro_libs [dict create \
+  ss [list $lib_dir/fakeregfile_128x64.lib $lib_dir/fakeram7_256x32.lib $port_dir/port_partition_ss.lib] \
+  ff [list $lib_dir/fakeregfile_128x64.lib $lib_dir/fakeram7_256x32.lib $port_dir/port_partition_ff.lib]]
+set func_sdc constraints/tile_func.sdc
+
+# the top's reset synchronizer stays off the scan chains
+set reset_sync_pattern u_core_reset.stages*
+
+# floorplan
+set utilization 0.54
+set channel 12.0
+set macro_gap 8.8
+set macro_halo 1.08
+set partition_halo 1.08
+set pin_channel 10.8
+set config_width 40.0
+set edge_margin 2.16
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+
+# routing
+set min_layer M2
+set max_layer M7
