@@ -76,8 +76,10 @@ Receive logic runs from the west half of the outer edge (link pins) to the west 
      - Header credit field, CRC-8, CRC-32 insert or stomp, credit words, output register, forwarded clock
 
 ``RX_FIFO_DEPTH`` is the design's size parameter.
-It is planned at 16 and accepted at every even depth from 8 to 24, with a Gray sequence that wraps in one bit at any even depth.
+It was planned at 16 and is accepted at every even depth from 8 to 24, with a Gray sequence that wraps in one bit at any even depth.
 Throughput does not depend on it.
+Synthesis of the partition gave 22,695 cells at depth 12, 23,204 at 14 and 23,630 at 16, so the default is 14, the depth nearest the planned 23,000 cells.
+The core side pops every word as soon as it is visible, so the FIFO itself holds only the words in flight through the pointer synchronizers (at most three at 781.25 MHz), and the elastic buffer behind it holds the cells that wait for their slot.
 
 The receive FIFO has no back-pressure.
 Every valid link word is written into it, and the core side reads at most one word per core cycle.
@@ -257,10 +259,9 @@ From then on the cell drains one word per core cycle, which is no slower than th
      - 13.69 ns
      - 16 words
 
-The FIFO alone holds the bound from a depth of 16.
-At ``RX_FIFO_DEPTH`` 8 the core-side buffer must take the rest, which is at least 8 words (one cell).
-With exactly 8 words the FIFO reaches its full depth in the ``rate`` run.
-The design's core-side buffer holds three cells (24 words), which covers the bound at every accepted depth.
+A FIFO alone would hold the bound only from a depth of 16.
+The design therefore pops every visible word at once into a core-side buffer of three cells (24 words), which holds the words that wait for their slot at every accepted depth.
+Each cell holds its place in that buffer from its header until the cycle after its word 7 is read, at most 27.7 ns after the header reached the pin, while the header of the third following cell cannot arrive before 36.7 ns, so a fourth cell place is never needed.
 Every core cycle added to V or d raises N by one word at 781.25 MHz and by up to two words in the ``rate`` run, and must be checked against this sum.
 
 Transmit FIFO and start threshold

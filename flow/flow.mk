@@ -21,7 +21,7 @@ PICTURE_LEFS_tile := $(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PL
   $(abspath build/port/port_partition.lef)
 
 .PHONY: flow-setup port-synth port-floorplan port-place port-views tile-synth tile-floorplan tile-place \
-  ci-place check-floorplan pictures
+  ci-place ci-tile-floorplan check-floorplan pictures
 
 # setup
 flow-setup: $(LIB_DIR)/done
@@ -104,6 +104,10 @@ ci-place: port-place
 
 check-floorplan: build/port/3_place.checked build/tile/3_place.checked
 	$(OPENROAD) -log build/flow/check_floorplan.log scripts/check_floorplan.tcl
+
+# the tile before placement, for CI: its scan-swapped floorplan against the placed partition
+ci-tile-floorplan: build/tile/2_scan.odb build/port/3_place.checked
+	TILE_ODB=build/tile/2_scan.odb $(OPENROAD) -log build/flow/check_floorplan_ci.log scripts/check_floorplan.tcl
 
 # layout pictures
 pictures: build/port/3_place.png build/tile/3_place.png

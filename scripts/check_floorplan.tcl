@@ -158,7 +158,11 @@ puts [format "port: utilization %.1f%%, die %.2f x %.2f um" $port_utilization $p
 # tile
 # the tile is left out where only the partition has been placed (LEVELS=port)
 if {![info exists ::env(LEVELS)] || "tile" in $::env(LEVELS)} {
-  set tile [open_block build/tile/3_place.odb]
+  set tile_db build/tile/3_place.odb
+  if {[info exists ::env(TILE_ODB)]} {
+    set tile_db $::env(TILE_ODB)
+  }
+  set tile [open_block $tile_db]
   lassign [areas $tile] tile_cells macro_area
   set partition_area 0.0
   set sram_area 0.0

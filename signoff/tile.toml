@@ -15,6 +15,29 @@ sdc = ["constraints/tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/tile_shift.sdc"]
 
+# clock, reset and test pins of the tile
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.565]
+output_ns = [0.0, 0.565]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.clock]]
+name = "p*_tx_clk_out"
+modes = ["func"]
+period_ns = 1.28
+uncertainty_ns = [0.010, 0.040]
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.v"]
@@ -27,7 +50,7 @@ model = ["sim/fakeram7_256x32.v"]
 name = "port_partition"
 lef = "build/port/port_partition.lef"
 gds = "build/port/6_final.gds"
-lib = { slow = "build/port/port_partition_ss.lib", fast = "build/port/port_partition_ff.lib" }
+lib = { slow = "build/port/port_partition_ss.lib", typical = "build/port/port_partition_tt.lib", fast = "build/port/port_partition_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -17,7 +17,7 @@ set reset_sync_pattern u_core_reset.stages*
 
 # floorplan
 set utilization 0.54
-set channel 12.0
+set channel 2.16
 set macro_gap 8.8
 set macro_halo 1.08
 set partition_halo 1.08
