@@ -152,3 +152,43 @@ Second review
      - serious
      - A request is held until its word 7 passes the CRC-32 check. Otherwise it is discarded and counted, its credit is returned and no register changes.
      - ``config``
+
+Found during design
+-------------------
+
+These cases were found while the specification, the models and the RTL were written, and were fixed the same way as review findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - D1
+     - A bit error that turns a header's ``ctrl`` into a credit word leaves a word whose CRC-8 still checks, and its stray counts can release credit.
+     - serious
+     - Credit words start their CRC-8 from all ones, headers from zero
+     - ``errors`` (corrupted credit words)
+   * - D2
+     - A header lost on the line leaves body words that are dropped, and the cell, already counted in ``sent``, never frees its credit.
+     - serious
+     - A body word or link error outside a cell sets ``need``, and the link resynchronizes
+     - ``errors`` (stray body words and link errors)
+   * - D3
+     - The credit model found five ways to over-credit a sender: a request sequence restarted by a core reset or wrapped after four requests matched a duplicate ``ACK``, an old header count arrived behind a newer credit word, and a receiver took a ``REQUEST`` from before its own core reset.
+     - serious
+     - The request sequence advances only when the sender becomes synced, a port is quiet for 256 core cycles after a core reset, and header counts are filled at the link from the credit words' counts (:doc:`models`)
+     - ``model/credit.m``, cases C1 to C5 in ``reset_core``, ``reset_tx`` and ``hotspot``
+   * - D4
+     - A link clocked faster than the core that carries a credit word in every gap writes more valid words than the core can read, and the receive FIFO overflows.
+     - minor
+     - Such a link must fill its gaps with idle words, which always holds at the nominal 781.25 MHz
+     - ``rate``, ``tests/depth_sweep.sh``
+   * - D5
+     - The partition's cells average 0.151 um2 after the scan swap against the 0.135 um2 that the planned 78 x 72 um outline assumed, so with 12 um channels the tile reaches only 49.7% utilization against 54%.
+     - minor
+     - Channels narrowed to 2.16 um, which gives 53.6% but a 1.47:1 outline against about 1.6:1 (open)
+     - ``make check-floorplan``, runs tile-place-1 and tile-place-2

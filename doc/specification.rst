@@ -475,6 +475,11 @@ Read clocks are moved early only as far as the one-cycle read path needs, becaus
 Clock gates (``clock_gate``) sit at the leaves of every wide register group and never near the root, because a root gate adds its delay to the insertion cap.
 A gate is forced on while its domain's reset is asserted, so synchronous resets reach gated registers, and while ``test_mode`` is high.
 
+Each port forwards its transmit clock on ``tx_clk_out`` (``p<n>_tx_clk_out`` at the tile), so that the neighbour's receive side is clocked with the link data.
+The constraints time the link outputs against this clock as well as against ``tx_clk``, as a generated clock on the output pin with a multicycle of 0 for setup and -1 for hold.
+The exception is exact by construction: ``port_partition`` drives ``tx_clk_out`` from ``tx_clk`` by a plain connection and ``switch_tile`` connects it straight to its pin, so the only logic between the two is clock buffering, and the link output registers are clocked by ``tx_clk``.
+The data that a ``tx_clk`` edge launches therefore leaves with the forwarded copy of that same edge, which is the edge that multicycle 0 selects for setup and -1 selects for hold.
+
 Power
 -----
 

@@ -1,0 +1,71 @@
+Runs
+====
+
+Every run that decided something has a record beside this table.
+Figures are from the flow's own reports at placement (``build/<level>/3_place.log`` and ``3_check_func.log``), at SS for setup and FF for hold, with 5% OCV and 10% on the SRAMs.
+Global routing, the clock tree and sign-off have not been run yet, so overflow and DRC counts do not exist for any run.
+SRAM timing rests on the typical-only macro views, so the tile's figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - port-place-1
+     - partition, first RTL, ``RX_FIFO_DEPTH`` 16
+     - placement
+     - -195.6 ps
+     - not recorded
+     - -2.0 ps
+     - not run
+     - not run
+     - 3,571 um2 synthesized, 23,750 cells
+     - :doc:`2026-12-20-port-place-1`
+   * - port-place-2
+     - partition, timing fixes, depth 16
+     - placement
+     - +29.6 ps
+     - 0
+     - -2.0 ps
+     - not run
+     - not run
+     - 23,630 cells synthesized
+     - :doc:`2026-12-20-port-place-1`
+   * - tile-place-1
+     - tile, 12 um channels
+     - placement
+     - +50.2 ps
+     - 0
+     - -18.6 ps
+     - not run
+     - not run
+     - 395.3 x 249.5 um, 49.7% utilization
+     - :doc:`2026-12-20-tile-place-1`
+   * - port-place-3
+     - partition, depth 14
+     - placement
+     - +15.9 ps
+     - 0
+     - -2.0 ps
+     - not run
+     - not run
+     - 88.6 x 81.5 um, 58.6%, 23,159 placed cells
+     - :doc:`2026-12-20-tile-place-1`
+   * - tile-place-2
+     - tile, 2.16 um channels
+     - placement
+     - +35.9 ps
+     - 0
+     - -18.7 ps
+     - not run
+     - not run
+     - 365.0 x 247.9 um, 53.6%, 32,917 placed cells and 46 macros
+     - :doc:`2026-12-20-tile-place-1`
