@@ -1,6 +1,8 @@
 SHELL := /bin/bash
 THREADS ?= 4
 export THREADS
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 
 .PHONY: all ci model bench-tile bench-port early-port early-tile own-tests clean
 
