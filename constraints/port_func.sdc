@@ -109,14 +109,14 @@ set reset_pins [get_ports {core_rst_n rx_rst_n tx_rst_n}]
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_input_delay -clock rx_clk 0 [get_ports rx_rst_n]
 set_input_delay -clock tx_clk 0 [get_ports tx_rst_n]
-set reset_flops [get_cells {u_core_reset.stages* u_rx_reset.stages* u_rx_fifo_reset.stages*
-  u_tx_reset.stages* u_tx_fifo_reset.stages*}]
+set reset_flops [get_cells {u_core_reset.stages* u_rx_reset.stages* u_rx_core_reset.stages* u_rx_fifo_reset.stages*
+  u_tx_reset.stages* u_tx_core_reset.stages* u_tx_fifo_reset.stages*}]
 set_max_delay 941 -ignore_clock_latency -from $reset_pins -to $reset_flops
 set_false_path -hold -from $reset_pins -to $reset_flops
 
 # After a core reset the quiet-period register holds the rx and tx domains in
 # reset, and reaches their reset_sync cells asynchronously like the pins do.
 set quiet [get_cells quiet_rst_n*]
-set quiet_flops [get_cells {u_rx_reset.stages* u_tx_reset.stages*}]
+set quiet_flops [get_cells {u_quiet_reset.stages* u_rx_quiet_reset.stages* u_tx_quiet_reset.stages*}]
 set_max_delay 941 -ignore_clock_latency -from $quiet -to $quiet_flops
 set_false_path -hold -from $quiet -to $quiet_flops

@@ -59,14 +59,21 @@ module port_partition #(
 
   // reset synchronizers
   logic core_rst_n_sync;
-  logic rx_domain_rst_n;
-  logic rx_fifo_rst_n;
-  logic tx_domain_rst_n;
-  logic tx_fifo_rst_n;
+  logic core_quiet_rst_n;
   logic quiet_rst_n;
   logic [7:0] quiet_count;
-  logic rx_reset_in;
-  logic tx_reset_in;
+  logic rx_pin_rst_n;
+  logic rx_core_rst_n;
+  logic rx_quiet_rst_n;
+  logic rx_domain_rst_n;
+  logic rx_core_side_rst_n;
+  logic rx_fifo_rst_n;
+  logic tx_pin_rst_n;
+  logic tx_core_rst_n;
+  logic tx_quiet_rst_n;
+  logic tx_domain_rst_n;
+  logic tx_core_side_rst_n;
+  logic tx_fifo_rst_n;
 
   reset_sync u_core_reset (
     .clk(core_clk),
@@ -76,12 +83,14 @@ module port_partition #(
   );
 
   // The quiet period ends on the 256th core edge after core_rst_n rises. The
-  // two edges of the core reset synchronizer count toward it.
+  // two edges of the core reset synchronizer count toward it. The count stops
+  // by its own value because quiet_rst_n drives asynchronous resets and is
+  // not read as data.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n_sync) begin
       quiet_count <= 8'd0;
       quiet_rst_n <= 1'b0;
-    end else if (!quiet_rst_n) begin
+    end else if (quiet_count != 8'd254) begin
       quiet_count <= quiet_count + 8'd1;
       quiet_rst_n <= quiet_count == 8'd253;
     end
@@ -90,41 +99,90 @@ module port_partition #(
   // Each crossing FIFO is held while either of its domains is in reset. The
   // core domain counts as in reset through the quiet period, so that words
   // sent before a core reset have left the link in both directions before
-  // the port talks or listens again. The core_rst_n pin is included as well,
-  // so that the links go idle on the first edge of a core reset rather than
-  // after the quiet register has seen a core edge. test_mode masks the quiet
-  // register, which sits on a scan chain, so that shifting never toggles
-  // these resets.
-  assign rx_reset_in = rx_rst_n & core_rst_n & (quiet_rst_n | test_mode);
-  assign tx_reset_in = tx_rst_n & core_rst_n & (quiet_rst_n | test_mode);
+  // the port talks or listens again.
+  //
+  // Every asynchronous reset input is driven by a single pin or register, and
+  // the resets of a domain are combined after their synchronizers. A gate
+  // between reset pins and an asynchronous clear can glitch it, and a
+  // cycle-based gate-level simulation does not re-evaluate such a gate when a
+  // pin changes. The core_rst_n pin has synchronizers of its own in the link
+  // domains, so that the links go idle on the first edge of a core reset.
+  // test_mode masks the quiet register, which sits on a scan chain, so that
+  // shifting never toggles these resets.
 
+  // core side released two edges after the quiet period, like the link sides
+  reset_sync u_quiet_reset (
+    .clk(core_clk),
+    .rst_n_in(quiet_rst_n),
+    .test_mode(test_mode),
+    .rst_n(core_quiet_rst_n)
+  );
+
+  // receive domain
   reset_sync u_rx_reset (
     .clk(rx_clk),
-    .rst_n_in(rx_reset_in),
+    .rst_n_in(rx_rst_n),
     .test_mode(test_mode),
-    .rst_n(rx_domain_rst_n)
+    .rst_n(rx_pin_rst_n)
   );
+
+  reset_sync u_rx_core_reset (
+    .clk(rx_clk),
+    .rst_n_in(core_rst_n),
+    .test_mode(test_mode),
+    .rst_n(rx_core_rst_n)
+  );
+
+  reset_sync u_rx_quiet_reset (
+    .clk(rx_clk),
+    .rst_n_in(quiet_rst_n),
+    .test_mode(test_mode),
+    .rst_n(rx_quiet_rst_n)
+  );
+
+  assign rx_domain_rst_n = rx_pin_rst_n & rx_core_rst_n & (rx_quiet_rst_n | test_mode);
 
   reset_sync u_rx_fifo_reset (
     .clk(core_clk),
-    .rst_n_in(rx_reset_in),
+    .rst_n_in(rx_rst_n),
     .test_mode(test_mode),
-    .rst_n(rx_fifo_rst_n)
+    .rst_n(rx_core_side_rst_n)
   );
 
+  assign rx_fifo_rst_n = rx_core_side_rst_n & core_rst_n_sync & (core_quiet_rst_n | test_mode);
+
+  // transmit domain
   reset_sync u_tx_reset (
     .clk(tx_clk),
-    .rst_n_in(tx_reset_in),
+    .rst_n_in(tx_rst_n),
     .test_mode(test_mode),
-    .rst_n(tx_domain_rst_n)
+    .rst_n(tx_pin_rst_n)
   );
+
+  reset_sync u_tx_core_reset (
+    .clk(tx_clk),
+    .rst_n_in(core_rst_n),
+    .test_mode(test_mode),
+    .rst_n(tx_core_rst_n)
+  );
+
+  reset_sync u_tx_quiet_reset (
+    .clk(tx_clk),
+    .rst_n_in(quiet_rst_n),
+    .test_mode(test_mode),
+    .rst_n(tx_quiet_rst_n)
+  );
+
+  assign tx_domain_rst_n = tx_pin_rst_n & tx_core_rst_n & (tx_quiet_rst_n | test_mode);
 
   reset_sync u_tx_fifo_reset (
     .clk(core_clk),
-    .rst_n_in(tx_reset_in),
+    .rst_n_in(tx_rst_n),
     .test_mode(test_mode),
-    .rst_n(tx_fifo_rst_n)
+    .rst_n(tx_core_side_rst_n)
   );
+
+  assign tx_fifo_rst_n = tx_core_side_rst_n & core_rst_n_sync & (core_quiet_rst_n | test_mode);
 
   // in_slot is only registered, and a phase counter aligned by every slot
   // marks the next slot a cycle ahead, so no logic hangs off the pin. The
