@@ -69,3 +69,23 @@ SRAM timing rests on the typical-only macro views, so the tile's figures are est
      - not run
      - 365.0 x 247.9 um, 53.6%, 32,917 placed cells and 46 macros
      - :doc:`2026-12-20-tile-place-1`
+   * - port-place-4
+     - partition, one synchronizer per reset input
+     - placement
+     - +29.8 ps
+     - 0
+     - -1.9 ps
+     - not run
+     - not run
+     - 88.1 x 81.3 um, 58.7%, 22,841 placed cells
+     - :doc:`2026-12-20-tile-place-1`
+   * - tile-place-3
+     - tile on port-place-4's views
+     - placement
+     - +45.9 ps
+     - 0
+     - -18.6 ps
+     - not run
+     - not run
+     - 363.3 x 247.3 um, 53.8%, 32,909 placed cells and 46 macros
+     - :doc:`2026-12-20-tile-place-1`

@@ -6,7 +6,7 @@ The tile is two levels: the port partition `port_partition`, hardened once and p
 
 <img src="runs/images/tile_place.png" width="480" alt="placed tile: four partitions north, four south, the macro band between them">
 
-The design is **not signed off**. This checkout holds the specification, the protocol models, the full RTL and testbench, the constraints and the flow through placement of both levels (run tile-place-2 in [runs/](runs/README.rst)). Clock trees, routing, GDS and a full sign-off run come next.
+The design is **not signed off**. This checkout holds the specification, the protocol models, the full RTL and testbench, the constraints and the flow through placement of both levels (runs port-place-4 and tile-place-3 in [runs/](runs/README.rst)). Clock trees, routing, GDS and a full sign-off run come next.
 
 ## Targets
 
@@ -15,16 +15,19 @@ Figures name the run or test that produced them, on commit `8777d81` or later of
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock | 0.941 ns | 0.941 ns in every run | SDC, bench |
-| Setup at SS, `func`, with OCV | >= 0 | partition +15.9 ps, tile +35.9 ps, at placement only (estimate: ideal clocks, no routing) | port-place-3, tile-place-2 |
-| Setup and hold, both modes, SS and FF, extracted | >= 0 | not run (hold at placement: -2.0 ps partition, -18.7 ps tile, before hold repair) | port-place-3, tile-place-2 |
+| Setup at SS, `func`, with OCV | >= 0 | partition +29.8 ps, tile +45.9 ps, at placement only (estimate: ideal clocks, no routing) | port-place-4, tile-place-3 |
+| Setup and hold, both modes, SS and FF, extracted | >= 0 | not run (hold at placement: -1.9 ps partition, -18.6 ps tile, before hold repair) | port-place-4, tile-place-3 |
 | Aggregate throughput | >= 544 Gb/s | 544.1 Gb/s | bench `rate` (`bench_core_gbps`) |
+| Testbench on the RTL | every run passes | 12 of 12 runs | `signoff run signoff/tile.toml --only bench` |
+| Mutants | 26 of 30 general, 14 of 20 control | 21 of 30 (open), 15 of 20 | `signoff ... --only mutants` |
+| Coverage | 90% of lines and branches | 100% of lines, 98.3% of branches | `signoff ... --only coverage` |
 | Fixed latency, partition to partition | <= 16 core cycles | 15 cycles, all 512 input, output and slot-phase cases | `tests/latency_probe.sh` |
-| Partition size | about 23,000 cells | 23,204 synthesized, 23,159 placed (`RX_FIFO_DEPTH` 14) | port-place-3 |
-| Top size | about 19,000 cells of its own | 29,197 synthesized, 32,871 placed | tile-place-2 |
-| Placed cells, whole tile | about 203,000 | 218,143 (8 x 23,159 + 32,871) | port-place-3, tile-place-2 |
-| Partition utilization | 58% | 58.6% | `make check-floorplan` |
-| Tile utilization | 54% | 53.6% | `make check-floorplan` |
-| Tile outline | about 1.6:1 | 365.0 x 247.9 um, 1.47:1 (open) | tile-place-2 |
+| Partition size | about 23,000 cells | 23,204 synthesized at `RX_FIFO_DEPTH` 14 (23,750 at the first synthesis, depth 16), 22,841 placed | port-place-4 |
+| Top size | about 19,000 cells of its own | 29,197 synthesized, 32,909 placed (2,319 of them tie cells for the macros' write masks) | tile-place-3 |
+| Placed cells, whole tile | about 203,000 | 215,637 (8 x 22,841 + 32,909) | port-place-4, tile-place-3 |
+| Partition utilization | 58% | 58.7% | `make check-floorplan`, port-place-4 |
+| Tile utilization | 54% | 53.8% | `make check-floorplan`, tile-place-3 |
+| Tile outline | about 1.6:1 | 363.3 x 247.3 um, 1.47:1 (open) | tile-place-3 |
 | Routing layers | partition M1-M5, top M1-M7 | set in the flow, checked by `make check-floorplan`; no routing yet | flow settings |
 | SLVT share | <= 28% of cells | 0% | `3_check_func.log` |
 | Core insertion delay | <= 600 ps | not run (no clock tree) | |
@@ -40,7 +43,7 @@ Figures name the run or test that produced them, on commit `8777d81` or later of
 
 Closed here: the specification and interface ([doc/](doc/index.rst)), the review table, the link credit protocol and the queue-manager pipeline checked in Murphi (`make model`), the RTL of both levels, the self-checking testbench (12 runs pass on the RTL, in sign-off's `bench` check), the depth sweep at `RX_FIFO_DEPTH` 8, 16 and 24, and placement of both levels within the setup target.
 
-Open, with each miss in [signoff/pending](signoff/pending): the sign-off mutant check, coverage, clock trees and the skew schedule, routing, GDS and views for hand-off, the full sign-off of both levels in both modes, scan stitching and its shift simulation, flat timing, the hold-buffer, idle-power and insertion scripts, hold at FF, and the tile outline's aspect.
+Open, with each miss in [signoff/pending](signoff/pending): the general draw of the mutant check, clock trees and the skew schedule, routing, GDS and views for hand-off, the full sign-off of both levels in both modes, scan stitching and its shift simulation, flat timing, the hold-buffer, idle-power and insertion scripts, hold at FF, and the tile outline's aspect.
 
 ## Use
 
