@@ -373,14 +373,13 @@ A bank is four macros in a row as two facing pairs (MY, channel, R0), and each p
 A bank is therefore 33.44 µm plus two channels wide.
 Banks 0 to 3 run west to east in the north row and banks 4 to 7 east to west in the south row, so bank 3 faces bank 4 and bank 7 faces bank 0, and the address ring is closed and short.
 The queue manager's link macros sit as a pair at the west end of each row, beside banks 0 and 7.
-The two ``fakeram7_256x32`` (8.36 × 42 µm) sit as a pair in the north row, west of the link pair.
-They reach 8.4 µm into the gap, so the south row starts east of them and leaves the gap there free of macros.
-The north row then holds 20 macros (167.2 µm) and ten channels, and the south row 18 macros and nine channels, and with 12 µm channels both rows end about 287 µm from the west end.
+The two ``fakeram7_256x32`` (8.36 × 42 µm) are taller than a macro row, so they stand as a facing pair across the band at its west end, west of the link pairs, where no crossbar needs the gap.
+Each macro row then holds its link pair and eight bank pairs, spread evenly over the band's length.
 The input and output registers sit in the middle gap under their partitions, next to both macro rows, because the one-cycle read path ends in the output registers.
 
 Utilization by the project's measure (standard-cell area of both levels plus SRAM area over the tile's core) comes to about 50% for 350 × 220 µm at the planned counts (27,400 µm² of cells and 10,810 µm² of SRAM).
-The required 54% at RTL freeze needs a smaller outline.
-Narrowing the channels between partitions to 4 µm gives 326 × 220 µm and 54% at the same counts.
+The placed partition came out at 88.1 × 81.3 µm, because its cells average 0.151 µm² after the scan swap rather than 0.135 µm², and with 12 µm channels the tile would be 395 × 249 µm at 49.7%.
+The channels between partitions carry no pins, so they are 2.16 µm wide, which gives 363.3 × 247.3 µm and 53.8% (run tile-place-3) at the cost of a 1.47:1 outline.
 The outline limit is fixed at RTL freeze from the synthesized areas.
 
 Routing across the band
