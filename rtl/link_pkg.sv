@@ -40,10 +40,10 @@ package link_pkg;
   localparam logic [5:0] CREDIT_LIMIT_RESET = 6'd16;
 
   // x^8 + x^2 + x + 1 over header or credit word bits 63:8
-  function automatic logic [7:0] crc8(input logic [55:0] data);
+  function automatic logic [7:0] crc8_from(input logic [7:0] start, input logic [55:0] data);
     logic [7:0] crc;
     logic feedback;
-    crc = 8'h00;
+    crc = start;
     for (int i = 55; i >= 0; i--) begin
       feedback = crc[7] ^ data[i];
       crc = {crc[6:0], 1'b0};
@@ -53,18 +53,13 @@ package link_pkg;
     return crc;
   endfunction
 
+  function automatic logic [7:0] crc8(input logic [55:0] data);
+    return crc8_from(8'h00, data);
+  endfunction
+
   // credit words start from all ones, so a header with a corrupted ctrl never passes as a credit word
   function automatic logic [7:0] crc8_credit(input logic [55:0] data);
-    logic [7:0] crc;
-    logic feedback;
-    crc = 8'hFF;
-    for (int i = 55; i >= 0; i--) begin
-      feedback = crc[7] ^ data[i];
-      crc = {crc[6:0], 1'b0};
-      if (feedback)
-        crc = crc ^ 8'h07;
-    end
-    return crc;
+    return crc8_from(8'hFF, data);
   endfunction
 
   // IEEE 802.3 polynomial, msb first, no reflection
