@@ -113,7 +113,7 @@ module link_neighbour #(
     header = item.words[0];
     if (item.type_reserved)
       header[63:62] = 2'd3;
-    header = with_credit(header, !need[PORT], 2'(credit_lane), 6'(freed[PORT][credit_lane]));
+    header = with_credit(header, !need[PORT], 2'(credit_lane), 6'(freed[PORT][credit_lane] + credit_offset[PORT]));
     if (item.header_broken)
       header[0] = ~header[0];
     return header;
@@ -202,6 +202,16 @@ module link_neighbour #(
       drive(1'b1, CTRL_CREDIT, replay[PORT].pop_front());
       return;
     end
+    if (hushed[PORT]) begin
+      if (!synced[PORT] && request_once[PORT]) begin
+        request_once[PORT] = 1'b0;
+        word = credit_word(KIND_REQUEST, request_seq, freed_field(), 24'h0);
+        last_request_word[PORT] = word;
+        drive(1'b1, CTRL_CREDIT, word);
+      end else
+        drive(1'b0, 2'd0, 64'h0);
+      return;
+    end
     if (!synced[PORT]) begin
       word = credit_word(KIND_REQUEST, request_seq, freed_field(), 24'h0);
       last_request_word[PORT] = word;
@@ -221,6 +231,8 @@ module link_neighbour #(
       drive(1'b1, CTRL_CREDIT, word);
       return;
     end
+    for (int l = 0; l < LANES; l++)
+      field[6 * l +: 6] = field[6 * l +: 6] + 6'(credit_offset[PORT]);
     drive(1'b1, CTRL_CREDIT, credit_word(KIND_CREDIT, 2'd0, field, 24'h0));
   endfunction
 

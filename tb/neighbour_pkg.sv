@@ -37,6 +37,9 @@ package neighbour_pkg;
   logic silent [PORTS];
   logic [63:0] replay [PORTS][$];
   logic force_request [PORTS];
+  int credit_offset [PORTS];
+  logic hushed [PORTS];
+  logic request_once [PORTS];
 
   // state shown to the tests
   int sent [PORTS][LANES];
@@ -90,6 +93,9 @@ package neighbour_pkg;
         silent[p] = 1'b0;
         replay[p].delete();
         force_request[p] = 1'b0;
+        credit_offset[p] = 0;
+        hushed[p] = 1'b0;
+        request_once[p] = 1'b0;
         tile_request_seqs[p].delete();
         need_cleared_by[p] = -1;
         needs_seen[p] = 0;

@@ -13,6 +13,9 @@ package tile_tests;
   logic [PORTS-1:0] rx_reset_n;
   int tag_counter;
   int response_wait = 1500;
+  int lowered_limits [LANES] = '{3, 5, 7, 9};
+  logic [31:0] route_shifts [3] = '{32'd3, 32'd6, 32'd10};
+  logic [7:0] unknown_operations [PORTS] = '{8'h00, 8'h03, 8'h81, 8'h42, 8'hff, 8'h04, 8'h82, 8'h10};
 
   class tile_test;
 
@@ -191,11 +194,15 @@ package tile_tests;
       links::queue_cell(port, scoreboard::new_data_cell(port, 2'(lane), destination(out_port), 16'(scoreboard::next_random())));
     endfunction
 
-    static function logic traffic_done();
+    static function logic traffic_sent();
       for (int p = 0; p < PORTS; p++)
         if (links::queued(p) > 0)
           return 1'b0;
-      return scoreboard::undelivered(1'b0) == 0;
+      return 1'b1;
+    endfunction
+
+    static function logic traffic_done();
+      return traffic_sent() && scoreboard::undelivered(1'b0) == 0;
     endfunction
 
     // gives up once nothing has been sent or delivered for 800 cycles, so a lost cell is reported within the watchdog
@@ -272,6 +279,7 @@ package tile_tests;
 
     static task conclude(logic counters);
       drain(6000);
+      check_no_responses("responses that no request waits for");
       void'(scoreboard::undelivered(1'b1));
       scoreboard::check_lane_map_epochs();
       check_credit_balance();
@@ -306,6 +314,58 @@ package tile_tests;
           scoreboard::register_write(12'(12'h020 + 4 * p + l), 32'(limit));
           check_limit[p][l] = limit;
         end
+      end
+    endtask
+
+    // waits up to 600 cycles until every frozen neighbour holds count cells on the lane, or on every lane for -1
+    static task hold_until(int lane, int count);
+      logic reached;
+      for (int waited = 0; waited < 600; waited += 4) begin
+        reached = 1'b1;
+        for (int p = 0; p < PORTS; p++)
+          for (int l = 0; l < LANES; l++)
+            if ((lane < 0 || l == lane) && held[p][l] < count)
+              reached = 1'b0;
+        if (reached)
+          break;
+        wait_core(4);
+      end
+    endtask
+
+    static function void check_held(int lane, int count, string what);
+      for (int p = 0; p < PORTS; p++)
+        for (int l = 0; l < LANES; l++)
+          if ((lane < 0 || l == lane) && held[p][l] != count)
+            scoreboard::fail($sformatf("%s: neighbour %0d holds %0d cells on lane %0d, expected %0d", what, p, held[p][l], l, count));
+    endfunction
+
+    static function void check_no_responses(string what);
+      for (int p = 0; p < PORTS; p++)
+        if (responses[p].size() != 0) begin
+          scoreboard::fail($sformatf("%s: %0d responses on port %0d, tag %0d first", what, responses[p].size(), p, responses[p][0][0][14:8]));
+          responses[p].delete();
+        end
+    endfunction
+
+    // each port lowers the limit of the next port's lane while its frozen neighbour holds more cells, so no response may come until
+    // the neighbours free cells again
+    static task lower_limits(int l, int limit);
+      int lowered [PORTS];
+      logic [7:0] status;
+      logic [31:0] value;
+      for (int r = 0; r < PORTS; r++) begin
+        lowered[r] = new_tag();
+        links::queue_item(r, request_item((l + 1) % LANES, 2, 12'(12'h020 + 4 * ((r + 1) % PORTS) + l), 32'(limit), lowered[r]));
+      end
+      // a write that lowers nothing is answered within about 80 cycles
+      wait_core(120);
+      check_no_responses("lowered limit answered while the count is negative");
+      for (int p = 0; p < PORTS; p++)
+        frozen[p] = 1'b0;
+      for (int r = 0; r < PORTS; r++) begin
+        await_response(r, (l + 1) % LANES, lowered[r], 2, 12'(12'h020 + 4 * ((r + 1) % PORTS) + l), 32'(limit), 1'b1, status, value);
+        scoreboard::register_write(12'(12'h020 + 4 * ((r + 1) % PORTS) + l), 32'(limit));
+        check_limit[(r + 1) % PORTS][l] = limit;
       end
     endtask
 
@@ -687,12 +747,41 @@ package tile_tests;
       for (int p = 0; p < PORTS; p++)
         if (lost[p] > 5)
           scoreboard::fail($sformatf("transmit reset lost %0d cells toward port %0d, beyond the transmit FIFO and the link", lost[p], p));
+
+      // a REQUEST sent once, at every distance before a transmit reset, still gets its ACK
+      for (int pulse = 0; pulse < 8; pulse++) begin
+        for (int p = 0; p < PORTS; p++) begin
+          hushed[p] = 1'b1;
+          force_request[p] = 1'b1;
+          reset_window[p] = 1'b1;
+        end
+        wait_core(8);
+        for (int cycle = 0; cycle < 24; cycle++) begin
+          for (int p = 0; p < PORTS; p++)
+            if (cycle == 23 - 3 * ((p + pulse) % PORTS))
+              request_once[p] = 1'b1;
+          wait_core(1);
+        end
+        clear_of_tx_edge();
+        tx_reset_n = 1'b0;
+        wait_core(12);
+        #0.3;
+        tx_reset_n = 1'b1;
+        wait_core(50);
+        for (int p = 0; p < PORTS; p++) begin
+          if (!synced[p])
+            scoreboard::fail($sformatf("port %0d: a REQUEST %0d cycles before a transmit reset got no ACK", p, 3 * ((p + pulse) % PORTS) + 1));
+          hushed[p] = 1'b0;
+          reset_window[p] = 1'b0;
+        end
+      end
       full_credit_transfer();
       conclude(1'b1);
     endtask
 
     static task run_reset_rx();
       realtime released;
+      int requests [PORTS];
       localparam int PORT = 5;
       initialize();
       configure_identity();
@@ -723,6 +812,22 @@ package tile_tests;
       drain(4000);
       if (needs_seen[PORT] == 0)
         scoreboard::fail("receive reset: the tile never sent NEED");
+
+      // every neighbour asks for resynchronization at a different distance from a cell that the tile is about to send it
+      for (int p = 0; p < PORTS; p++)
+        requests[p] = tile_request_seqs[p].size();
+      for (int distance = 8; distance < 28; distance += 5) begin
+        for (int p = 0; p < PORTS; p++)
+          send_data((p + 4) % PORTS, 0, p);
+        wait_core(distance);
+        for (int p = 0; p < PORTS; p++)
+          need[p] = 1'b1;
+        wait_core(72 - distance);
+      end
+      drain(1000);
+      for (int p = 0; p < PORTS; p++)
+        if (tile_request_seqs[p].size() < requests[p] + 4)
+          scoreboard::fail($sformatf("port %0d sent %0d REQUESTs for 4 NEEDs", p, tile_request_seqs[p].size() - requests[p]));
       full_credit_transfer();
       conclude(1'b1);
     endtask
@@ -789,6 +894,28 @@ package tile_tests;
       corrupt_credit[3] = 1'b0;
       frozen[3] = 1'b0;
       drain(3000);
+
+      // freed counts further ahead than the outstanding count, in credit words and headers, change nothing
+      for (int p = 0; p < PORTS; p++)
+        frozen[p] = 1'b1;
+      for (int p = 0; p < PORTS; p++)
+        for (int l = 0; l < LANES; l++)
+          send_data((p + 3) % PORTS, l, p);
+      hold_until(-1, 1);
+      for (int p = 0; p < PORTS; p++)
+        credit_offset[p] = 17;
+      wait_core(40);
+      for (int p = 0; p < PORTS; p++)
+        for (int l = 0; l < LANES; l++)
+          for (int i = 0; i < 2; i++)
+            send_data((p + 5) % PORTS, l, p);
+      hold_until(-1, 3);
+      check_held(-1, 3, "freed count ahead of the outstanding count");
+      for (int p = 0; p < PORTS; p++) begin
+        credit_offset[p] = 0;
+        frozen[p] = 1'b0;
+      end
+      drain(2000);
 
       // cells cut by a neighbour reset at every word, and by link errors
       truncated_first = next_id;
@@ -939,6 +1066,57 @@ package tile_tests;
       drain(3000);
       write_register(0, 12'h014, 32'he4);
 
+      // every port lowers another port's limit below its count, one lane a round, and the previous lane is filled to its new limit
+      for (int l = 0; l < LANES; l++) begin
+        for (int p = 0; p < PORTS; p++)
+          frozen[p] = 1'b1;
+        for (int p = 0; p < PORTS; p++) begin
+          for (int i = 0; i < lowered_limits[l] + 1; i++)
+            send_data((p + 4) % PORTS, l, p);
+          for (int i = 0; l > 0 && i < lowered_limits[l - 1] + 2; i++)
+            send_data((p + 3) % PORTS, l - 1, p);
+        end
+        hold_until(l, lowered_limits[l] + 1);
+        if (l > 0) begin
+          hold_until(l - 1, lowered_limits[l - 1]);
+          check_held(l - 1, lowered_limits[l - 1], "lowered limit");
+        end
+        lower_limits(l, lowered_limits[l]);
+      end
+
+      for (int p = 0; p < PORTS; p++)
+        frozen[p] = 1'b1;
+      for (int p = 0; p < PORTS; p++)
+        for (int i = 0; i < 11; i++)
+          send_data((p + 3) % PORTS, 3, p);
+      hold_until(3, 9);
+      check_held(3, 9, "lowered limit");
+      for (int p = 0; p < PORTS; p++)
+        frozen[p] = 1'b0;
+
+      // six ports ask at once, from four slot phases, two of them with an unknown operation, and the other two ask nothing
+      for (int k = 0; k < 4; k++) begin
+        int burst [PORTS];
+        logic [11:0] addresses [PORTS];
+        logic [7:0] operations [PORTS];
+        while (core_cycle % 8 != 2 * k)
+          wait_core(1);
+        for (int p = 0; p < PORTS; p++) begin
+          if (p % 4 == k)
+            continue;
+          burst[p] = new_tag();
+          operations[p] = p % 4 == (k + 1) % 4 ? unknown_operations[p] : 8'd1;
+          addresses[p] = p % 4 == (k + 1) % 4 ? 12'h003 : 12'(12'h020 + 4 * ((p + k) % PORTS) + (p + k) % LANES);
+          links::queue_item(p, request_item((p + k) % LANES, operations[p], addresses[p], 32'h0123_4567, burst[p]));
+        end
+        for (int p = 0; p < PORTS; p++)
+          if (p % 4 != k)
+            await_response(p, (p + k) % LANES, burst[p], operations[p], addresses[p], scoreboard::register_value(addresses[p]), 1'b1, status,
+                           value);
+        check_no_responses($sformatf("responses that no request waits for, ports %0d and %0d silent", k, k + 4));
+      end
+      access(2, 0, 1, 12'h003, 32'h0, value);
+
       // multi-hop: a request forwarded out of port 5, its response forwarded back to port 2
       links::queue_cell(2, scoreboard::new_forwarded_config(2, TYPE_REQUEST, 2'd3, 3'd1, 3'd0, 15'o00005, 15'o00000));
       links::queue_cell(5, scoreboard::new_forwarded_config(5, TYPE_RESPONSE, 2'd2, 3'd1, 3'd0, 15'o00002, 15'o00000));
@@ -1047,6 +1225,19 @@ package tile_tests;
         entry = up_table[4 * h +: 4];
         if (entry[3] && reached[entry[2:0]] == 0)
           scoreboard::fail($sformatf("routing: no up cell reached port %0d", entry[2:0]));
+      end
+
+      // every destination goes down, with shifts that set every bit of ROUTE_SHIFT
+      write_register(1, 12'h001, 32'h0);
+      write_register(2, 12'h003, 32'hafc9_eb8d);
+      foreach (route_shifts[k]) begin
+        write_register(k + 3, 12'h002, route_shifts[k]);
+        for (int i = 0; i < 4; i++)
+          for (int p = 0; p < PORTS; p++)
+            links::queue_cell(p, scoreboard::new_data_cell(p, 2'(i), 16'(scoreboard::next_random()), 16'(scoreboard::next_random())));
+        for (int waited = 0; waited < 400 && !traffic_sent(); waited += 4)
+          wait_core(4);
+        wait_core(16);
       end
       conclude(1'b1);
     endtask
