@@ -1117,6 +1117,28 @@ package tile_tests;
       end
       access(2, 0, 1, 12'h003, 32'h0, value);
 
+      // every credit limit written odd, read back through another port, then set back to its reset value
+      for (int step = 0; step < 3; step++)
+        for (int round = 0; round < 4; round++) begin
+          int limit_tags [PORTS];
+          logic [11:0] limit_address [PORTS];
+          int op;
+          logic [31:0] data;
+          op = step == 1 ? 1 : 2;
+          data = step == 0 ? 32'd15 : step == 1 ? 32'h0 : 32'd16;
+          for (int p = 0; p < PORTS; p++) begin
+            limit_address[p] = 12'(12'h020 + 4 * (step == 1 ? PORTS - 1 - p : p) + round);
+            limit_tags[p] = new_tag();
+            links::queue_item(p, request_item(0, op, limit_address[p], data, limit_tags[p]));
+          end
+          for (int p = 0; p < PORTS; p++) begin
+            await_response(p, 0, limit_tags[p], op, limit_address[p], op == 2 ? data : scoreboard::register_value(limit_address[p]), 1'b1,
+                           status, value);
+            if (op == 2 && status == 8'd0)
+              scoreboard::register_write(limit_address[p], data);
+          end
+        end
+
       // multi-hop: a request forwarded out of port 5, its response forwarded back to port 2
       links::queue_cell(2, scoreboard::new_forwarded_config(2, TYPE_REQUEST, 2'd3, 3'd1, 3'd0, 15'o00005, 15'o00000));
       links::queue_cell(5, scoreboard::new_forwarded_config(5, TYPE_RESPONSE, 2'd2, 3'd1, 3'd0, 15'o00002, 15'o00000));
