@@ -19,7 +19,7 @@ Figures name the run or test that produced them, on commit `8777d81` or later of
 | Setup and hold, both modes, SS and FF, extracted | >= 0 | not run (hold at placement: -1.9 ps partition, -18.6 ps tile, before hold repair) | port-place-4, tile-place-3 |
 | Aggregate throughput | >= 544 Gb/s | 544.1 Gb/s | bench `rate` (`bench_core_gbps`) |
 | Testbench on the RTL | every run passes | 12 of 12 runs | `signoff run signoff/tile.toml --only bench` |
-| Mutants | 26 of 30 general, 14 of 20 control | 24 of 30 (open), 19 of 20 | `signoff ... --only mutants` |
+| Mutants | 26 of 30 general, 14 of 20 control | 25 of 30 (open), 19 of 20 | `signoff ... --only mutants` |
 | Coverage | 90% of lines and branches | 100% of lines, 98.3% of branches | `signoff ... --only coverage` |
 | Fixed latency, partition to partition | <= 16 core cycles | 15 cycles, all 512 input, output and slot-phase cases | `tests/latency_probe.sh` |
 | Partition size | about 23,000 cells | 23,204 synthesized at `RX_FIFO_DEPTH` 14 (23,750 at the first synthesis, depth 16), 22,841 placed | port-place-4 |
