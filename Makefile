@@ -1,5 +1,5 @@
 SHELL := /bin/bash
-THREADS ?= 4
+THREADS ?= 8
 export THREADS
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME

@@ -73,11 +73,21 @@ set_input_delay {*}$core_reference -min 0 $core_inputs
 set_output_delay {*}$core_reference -max 565 $core_outputs
 set_output_delay {*}$core_reference -min 0 $core_outputs
 
-# scan ports are idle in functional operation
-set_input_delay {*}$core_reference -max 565 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_reference -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_reference -max 565 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_reference -min 0 [get_ports {scan_out[*]}]
+# scan ports
+# They are idle in functional operation. Each chain's pins take the clock of
+# the chain's flops: chain 0 rx, chain 1 tx, chains 2 and 3 core.
+set_input_delay {*}$rx_reference -max 565 [get_ports {scan_in[0]}]
+set_input_delay {*}$rx_reference -min 0 [get_ports {scan_in[0]}]
+set_output_delay {*}$rx_reference -max 565 [get_ports {scan_out[0]}]
+set_output_delay {*}$rx_reference -min 0 [get_ports {scan_out[0]}]
+set_input_delay {*}$tx_reference -max 565 [get_ports {scan_in[1]}]
+set_input_delay {*}$tx_reference -min 0 [get_ports {scan_in[1]}]
+set_output_delay {*}$tx_reference -max 565 [get_ports {scan_out[1]}]
+set_output_delay {*}$tx_reference -min 0 [get_ports {scan_out[1]}]
+set_input_delay {*}$core_reference -max 565 [get_ports {scan_in[2] scan_in[3]}]
+set_input_delay {*}$core_reference -min 0 [get_ports {scan_in[2] scan_in[3]}]
+set_output_delay {*}$core_reference -max 565 [get_ports {scan_out[2] scan_out[3]}]
+set_output_delay {*}$core_reference -min 0 [get_ports {scan_out[2] scan_out[3]}]
 
 # crossings
 # Gray-coded FIFO pointers enter the first stage of their synchronizer. The

@@ -62,11 +62,24 @@ set_multicycle_path -1 -hold -to [get_clocks p*_tx_clk_out]
 set_output_delay {*}$tx_reference -max 510 [get_ports p*_tx_clk_out]
 set_output_delay {*}$tx_reference -min 0 [get_ports p*_tx_clk_out]
 
-# scan ports are idle in functional operation
-set_input_delay -clock core_clk -max 565 [get_ports {scan_in[*]}]
-set_input_delay -clock core_clk -min 0 [get_ports {scan_in[*]}]
-set_output_delay -clock core_clk -max 565 [get_ports {scan_out[*]}]
-set_output_delay -clock core_clk -min 0 [get_ports {scan_out[*]}]
+# scan ports
+# They are idle in functional operation. Each chain's pins take the clock of
+# the chain's flops: in partition n, chain 4n on p<n>_rx_clk, 4n+1 on tx_clk,
+# 4n+2 and 4n+3 on core_clk; the top's chains 32 to 35 on core_clk.
+foreach n $ports {
+  set chain_clocks [list p${n}_rx_clk tx_clk core_clk core_clk]
+  foreach chain {0 1 2 3} clock $chain_clocks {
+    set index [expr {4 * $n + $chain}]
+    set_input_delay -clock $clock -max 565 [get_ports "scan_in\\\[$index\\\]"]
+    set_input_delay -clock $clock -min 0 [get_ports "scan_in\\\[$index\\\]"]
+    set_output_delay -clock $clock -max 565 [get_ports "scan_out\\\[$index\\\]"]
+    set_output_delay -clock $clock -min 0 [get_ports "scan_out\\\[$index\\\]"]
+  }
+}
+set_input_delay -clock core_clk -max 565 [get_ports {scan_in[32] scan_in[33] scan_in[34] scan_in[35]}]
+set_input_delay -clock core_clk -min 0 [get_ports {scan_in[32] scan_in[33] scan_in[34] scan_in[35]}]
+set_output_delay -clock core_clk -max 565 [get_ports {scan_out[32] scan_out[33] scan_out[34] scan_out[35]}]
+set_output_delay -clock core_clk -min 0 [get_ports {scan_out[32] scan_out[33] scan_out[34] scan_out[35]}]
 
 # resets
 # Reset pins assert asynchronously and are released through a reset_sync in

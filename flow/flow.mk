@@ -1,4 +1,5 @@
-THREADS ?= 4
+THREADS ?= 8
+PYTHON_EXE ?= python3
 export THREADS
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -17,11 +18,13 @@ TILE_SETUP := flow/tile/setup.tcl $(FLOW_LIB)
 PORT_VIEWS := build/port/port_partition.lef $(foreach corner,ss tt ff,build/port/port_partition_$(corner).lib)
 KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 PICTURE_LEFS_port := $(KIT_LEFS)
+DESIGN_port := port_partition
+DESIGN_tile := switch_tile
 PICTURE_LEFS_tile := $(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
   $(abspath build/port/port_partition.lef)
 
 .PHONY: flow-setup port-synth port-floorplan port-place port-views tile-synth tile-floorplan tile-place \
-  ci-place ci-tile-floorplan check-floorplan pictures
+  port-cts port-route port-final tile-cts tile-route tile-final ci-place ci-tile-floorplan check-floorplan pictures
 
 # setup
 flow-setup: $(LIB_DIR)/done
@@ -59,18 +62,61 @@ build/port/2_pdn.odb: build/port/2_floorplan.odb flow/port/pdn.tcl $(PORT_SETUP)
 build/port/2_scan.odb: build/port/2_pdn.odb flow/scan.tcl $(PORT_SETUP)
 	LEVEL=port $(OPENROAD) -log build/port/2_scan.log flow/scan.tcl
 
-build/port/3_place.odb: build/port/2_scan.odb flow/port/place.tcl $(PORT_SETUP) $(PORT_SDC)
-	$(OPENROAD) -log build/port/3_place.log flow/port/place.tcl
+build/port/3_1_gpl.odb: build/port/2_scan.odb flow/port/place.tcl $(PORT_SETUP) $(PORT_SDC)
+	$(OPENROAD) -log build/port/3_1_gpl.log flow/port/place.tcl
+
+build/port/3_2_stitch.odb: build/port/3_1_gpl.odb flow/stitch.tcl $(PORT_SETUP) $(PORT_SDC)
+	LEVEL=port $(OPENROAD) -log build/port/3_2_stitch.log flow/stitch.tcl
+
+build/port/3_place.odb: build/port/3_2_stitch.odb flow/legalize.tcl $(PORT_SETUP) $(PORT_SDC)
+	LEVEL=port $(OPENROAD) -log build/port/3_place.log flow/legalize.tcl
 
 build/port/3_place.checked: build/port/3_place.odb flow/check.tcl $(PORT_SDC)
 	LEVEL=port MODE=func $(OPENROAD) -log build/port/3_check_func.log flow/check.tcl
 	LEVEL=port MODE=shift $(OPENROAD) -log build/port/3_check_shift.log flow/check.tcl
 	touch $@
 
-$(PORT_VIEWS): build/port/3_place.checked flow/port/views.tcl
+# views from the routed partition; CI places the tile against the placed one (VIEWS_STAGE=3_place)
+VIEWS_STAGE ?= 6_final
+export VIEWS_STAGE
+$(PORT_VIEWS): build/port/$(VIEWS_STAGE).odb flow/port/views.tcl
 	for corner in ss tt ff; do \
 	  CORNER=$$corner $(OPENROAD) -log build/port/views_$$corner.log flow/port/views.tcl || exit 1; \
 	done
+
+# partition: clock tree, routing and final views
+port-cts: build/port/4_cts.odb
+port-route: build/port/5_2_route.odb
+port-final: build/port/6_final.gds
+
+build/port/4_1_tree.odb: build/port/3_place.checked flow/port/cts.tcl $(PORT_SETUP)
+	$(OPENROAD) -log build/port/4_1_tree.log flow/port/cts.tcl
+
+build/port/4_cts.odb: build/port/4_1_tree.odb flow/repair.tcl $(PORT_SETUP) $(PORT_SDC)
+	LEVEL=port $(OPENROAD) -log build/port/4_cts.log flow/repair.tcl
+
+build/%/5_1_grt.odb: build/%/4_cts.odb flow/grt.tcl
+	LEVEL=$* $(OPENROAD) -log build/$*/5_1_grt.log flow/grt.tcl
+
+build/%/5_2_route.odb: build/%/5_1_grt.odb flow/drt.tcl
+	LEVEL=$* $(OPENROAD) -log build/$*/5_2_route.log flow/drt.tcl
+
+build/%/6_final.odb: build/%/5_2_route.odb flow/final.tcl
+	LEVEL=$* $(OPENROAD) -log build/$*/6_final.log flow/final.tcl
+
+# GDS: the kit's cell layouts, and at the tile the partition's, merged under the routed DEF
+GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_port := $(GDS_CELLS)
+GDS_tile := $(GDS_CELLS) build/port/6_final.gds
+
+build/%/klayout.lyt: build/%/6_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $@ --lef-files $(PICTURE_LEFS_$*) --reference-dir build/$*
+
+build/%/6_final.gds: build/%/6_final.odb build/%/klayout.lyt
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN_$*) -rd in_def=build/$*/6_final.def \
+	  -rd in_files="$(GDS_$*)" -rd seal_file="" -rd out_file=$@ -rd tech_file=build/$*/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > build/$*/6_gds.log 2>&1 || (tail build/$*/6_gds.log; exit 1)
 
 # tile
 tile-synth: build/tile/1_synth.v
@@ -90,13 +136,31 @@ build/tile/2_pdn.odb: build/tile/2_floorplan.odb flow/tile/pdn.tcl $(TILE_SETUP)
 build/tile/2_scan.odb: build/tile/2_pdn.odb flow/scan.tcl $(TILE_SETUP)
 	LEVEL=tile $(OPENROAD) -log build/tile/2_scan.log flow/scan.tcl
 
-build/tile/3_place.odb: build/tile/2_scan.odb flow/tile/place.tcl $(TILE_SETUP) $(TILE_SDC)
-	$(OPENROAD) -log build/tile/3_place.log flow/tile/place.tcl
+build/tile/3_1_gpl.odb: build/tile/2_scan.odb flow/tile/place.tcl $(TILE_SETUP) $(TILE_SDC)
+	$(OPENROAD) -log build/tile/3_1_gpl.log flow/tile/place.tcl
+
+build/tile/3_2_stitch.odb: build/tile/3_1_gpl.odb flow/stitch.tcl $(TILE_SETUP) $(TILE_SDC)
+	LEVEL=tile $(OPENROAD) -log build/tile/3_2_stitch.log flow/stitch.tcl
+
+build/tile/3_place.odb: build/tile/3_2_stitch.odb flow/legalize.tcl $(TILE_SETUP) $(TILE_SDC)
+	LEVEL=tile $(OPENROAD) -log build/tile/3_place.log flow/legalize.tcl
 
 build/tile/3_place.checked: build/tile/3_place.odb flow/check.tcl $(TILE_SDC)
 	LEVEL=tile MODE=func $(OPENROAD) -log build/tile/3_check_func.log flow/check.tcl
 	LEVEL=tile MODE=shift $(OPENROAD) -log build/tile/3_check_shift.log flow/check.tcl
 	touch $@
+
+# tile: clock trees with the skew schedule, routing and final views
+tile-cts: build/tile/4_cts.odb
+tile-route: build/tile/5_2_route.odb
+tile-final: build/tile/6_final.gds
+
+build/tile/4_2_skew.odb: build/tile/3_place.checked build/port/6_final.odb flow/tile/cts.tcl flow/lib/clock.tcl \
+  constraints/skew_schedule.tsv $(TILE_SETUP)
+	$(OPENROAD) -log build/tile/4_2_skew.log flow/tile/cts.tcl
+
+build/tile/4_cts.odb: build/tile/4_2_skew.odb flow/repair.tcl $(TILE_SETUP) $(TILE_SDC)
+	LEVEL=tile $(OPENROAD) -log build/tile/4_cts.log flow/repair.tcl
 
 # checks
 ci-place: port-place

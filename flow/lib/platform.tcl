@@ -93,3 +93,30 @@ proc report_timing_summary {name} {
   puts [format "%s: worst setup %.1f ps (ss), worst hold %.1f ps (ff)" $name \
     [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
 }
+
+# clock tree cells and repair margins
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set setup_margin 10
+set hold_margin 10
+set hold_buffer_percent 10
+
+proc report_clock_tree_summary {name} {
+  set report build/$::level/$name.clock.rpt
+  report_clock_skew -setup -digits 1 > $report
+  report_clock_skew -hold -digits 1 >> $report
+  report_clock_latency -digits 1 >> $report
+  set buffers 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} {
+      incr buffers
+    }
+  }
+  puts "$name: $buffers clock tree cells"
+}
+
+# routing
+set clock_min_layer M2
+set routing_adjustment 0.25
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+  DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}

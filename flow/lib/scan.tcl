@@ -61,3 +61,147 @@ proc swap_scan_flops {block} {
   }
   return $count
 }
+
+# scan flops of one clock, as {inst x y} in a serpentine order: rows of
+# 10.8 um from south to north, west to east in even rows and back in odd ones
+proc scan_flops_of_clock {block clock} {
+  set row_height [expr {10.8 * [$block getDbUnitsPerMicron]}]
+  set flops {}
+  foreach cell [all_registers -clock [get_clocks $clock] -edge_triggered] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    set row [expr {int($y / $row_height)}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend flops [list $inst $row $key]
+  }
+  return [lsort -integer -index 1 [lsort -integer -index 2 $flops]]
+}
+
+# A chain never ends on a synchronizer's first stage, because its scan_out
+# would then be timed as a crossing. The last other flop is moved to the end.
+proc scan_chain_order {flops} {
+  set order [lmap flop $flops {lindex $flop 0}]
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+    if {![string match *first_stage* [[lindex $order $index] getName]]} break
+  }
+  if {$index < 0} {
+    error "scan: every flop of a chain is a synchronizer first stage"
+  }
+  set last [lindex $order $index]
+  return [concat [lreplace $order $index $index] [list $last]]
+}
+
+# the port's net, created when the port has none yet
+proc scan_port_net {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan: no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# Until the chains are stitched, scan_out is a constant, from a tie cell or
+# through buffers from one. The cells that drive it alone are removed.
+proc release_constant_driver {net} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      set pin $iterm
+    }
+  }
+  if {$driver eq ""} {
+    return
+  }
+  set master [[$driver getMaster] getName]
+  if {[string match TIE* $master]} {
+    odb::dbInst_destroy $driver
+  } elseif {[string match BUF* $master]} {
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    if {[llength [$input getITerms]] <= 1 && [llength [$input getBTerms]] == 0} {
+      release_constant_driver $input
+      odb::dbNet_destroy $input
+    }
+  } else {
+    error "scan: [$net getName] is driven by [$driver getName] ($master)"
+  }
+}
+
+# Each chain runs from scan_in[index] through SI, QN to the next SI, and from
+# the last QN to scan_out[index]. The tie cells that held SI and scan_out low
+# until now are removed.
+proc stitch_scan_chain {block index flops} {
+  set in_net [scan_port_net $block scan_in\[$index\]]
+  set out_net [scan_port_net $block scan_out\[$index\]]
+  release_constant_driver $out_net
+
+  set previous $in_net
+  foreach inst $flops {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set qn [$inst findITerm QN]
+    set previous [$qn getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block scan_net_[$inst getName]]
+      $qn connect $previous
+    }
+  }
+  set last [lindex $flops end]
+  set last_net [[$last findITerm QN] getNet]
+  # a buffer keeps the chain's last functional net apart from the port
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_out_buffer_$index]
+  [$buffer findITerm A] connect $last_net
+  [$buffer findITerm Y] connect $out_net
+  lassign [$last getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return [llength $flops]
+}
+
+# chains by clock: {clock {scan_in indices}} in order
+proc stitch_scan_chains {block chains report} {
+  set handle [open $report w]
+  set stitched {}
+  foreach {clock indices} $chains {
+    set order [scan_chain_order [scan_flops_of_clock $block $clock]]
+    set count [llength $indices]
+    set total [llength $order]
+    set start 0
+    foreach index $indices {
+      set end [expr {($total * ([lsearch $indices $index] + 1)) / $count}]
+      set flops [scan_chain_order [lmap inst [lrange $order $start [expr {$end - 1}]] {list $inst 0 0}]]
+      stitch_scan_chain $block $index $flops
+      puts $handle [format "%-3d %-10s %6d  %s .. %s" $index $clock [llength $flops] \
+        [[lindex $flops 0] getName] [[lindex $flops end] getName]]
+      foreach inst $flops {
+        dict set stitched [$inst getName] $index
+      }
+      set start $end
+    }
+  }
+  close $handle
+
+  # every scan flop is on exactly one chain, and no tie is left on SI
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $stitched [$inst getName]]} {
+      error "scan: [$inst getName] is on no chain"
+    }
+    if {[string match scan_tie_low_* [$inst getName]]} {
+      set net [[$inst findITerm L] getNet]
+      if {[llength [$net getITerms]] > 1} {
+        error "scan: tie [$inst getName] still drives SI pins"
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+  }
+  return [dict size $stitched]
+}

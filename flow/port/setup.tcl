@@ -20,3 +20,13 @@ set pin_layer M5
 # routing
 set min_layer M2
 set max_layer M5
+
+# clock tree: no scheduled offsets inside the partition
+set repair_input 4_1_tree.odb
+
+# scan chains by location: one per port clock, two in the core domain
+set scan_chains {rx_clk {0} tx_clk {1} core_clk {2 3}}
+
+# views come from the routed partition; an earlier stage may stand in while
+# the tile is placed ahead of it
+set views_stage [expr {[info exists ::env(VIEWS_STAGE)] ? $::env(VIEWS_STAGE) : "6_final"}]

@@ -1,12 +1,18 @@
 source flow/port/setup.tcl
 
-# one corner a session: with both loaded, the fast view would get the slow
-# clock-to-output and hide hold misses at the top
+# One corner a session: with both loaded, the fast view would get the slow
+# clock-to-output and hide hold misses at the top. The SDC leaves out its
+# drivers here, because the model would count them into every arc.
 set corner $::env(CORNER)
-load_stage $out_dir/3_place.odb $macro_libs [list $corner]
+set ::clock_tree_built 1
 set timing_model 1
+load_stage $out_dir/$views_stage.odb $macro_libs [list $corner]
 apply_timing $func_sdc
-estimate_parasitics -placement
+if {[file exists $out_dir/$views_stage.spef]} {
+  read_spef $out_dir/$views_stage.spef
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name port_partition_$corner -cell_name $design $out_dir/${design}_$corner.lib
 if {$corner eq "ss"} {

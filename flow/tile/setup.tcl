@@ -30,3 +30,12 @@ set pin_layer_horizontal M4
 # routing
 set min_layer M2
 set max_layer M7
+
+# clock tree: the skew schedule is applied between the tree and repair
+set repair_input 4_2_skew.odb
+set skew_schedule constraints/skew_schedule.tsv
+set skew_buffer BUFx2_ASAP7_75t_L
+set skew_step 8.0
+
+# scan chains by location: scan_in[31:0] belong to the partitions
+set scan_chains {core_clk {32 33 34 35}}

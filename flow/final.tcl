@@ -1,0 +1,31 @@
+source flow/$::env(LEVEL)/setup.tcl
+
+set ::clock_tree_built 1
+load_stage $out_dir/5_2_route.odb $macro_libs
+apply_timing $func_sdc
+
+# the database and DEF are written before extraction, which drops the
+# router's patches
+write_db $out_dir/6_final.odb
+write_def $out_dir/6_final.def
+write_verilog $out_dir/6_final.v
+write_verilog -include_pwr_gnd $out_dir/6_final_pg.v
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/6_final.spef
+read_spef $out_dir/6_final.spef
+report_timing_summary 6_final
+
+# the partition's latency from its clock pins to its registers, by which
+# the tile balances its trees
+if {$level eq "port"} {
+  source flow/lib/clock.tcl
+  set handle [open $out_dir/clock_latency.tsv w]
+  foreach clock {core_clk tx_clk rx_clk} {
+    foreach corner {ss ff} {
+      puts $handle [format "%s %s %.1f" $clock $corner [mean_register_arrival $clock $corner]]
+    }
+  }
+  close $handle
+}

@@ -1,0 +1,26 @@
+source flow/$::env(LEVEL)/setup.tcl
+
+set ::clock_tree_built 1
+load_stage $out_dir/4_cts.odb $macro_libs
+apply_timing $func_sdc
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+set_global_routing_layer_adjustment $min_layer-$max_layer $routing_adjustment
+
+global_route -congestion_iterations 50 -congestion_report_file $out_dir/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_timing_summary 5_1_grt_before_repair
+
+# repair against the routed wires, with the scan enable free as after the tree
+unset_case_analysis [get_ports {scan_en test_mode}]
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent $hold_buffer_percent
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/5_1_congestion_repair.rpt
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+estimate_parasitics -global_routing
+
+check_placement -verbose
+report_timing_summary 5_1_grt
+write_db $out_dir/5_1_grt.odb
