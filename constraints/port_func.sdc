@@ -40,8 +40,13 @@ set_output_delay {*}$tx_reference -min 0 $tx_link
 # forwarded transmit clock
 # Link data is also checked 0 to 510 ps after tx_clk_out at the pins. The
 # timing views leave this section out, so that tx_clk_out stays a plain arc
-# from tx_clk there, and the top checks its own forwarded clocks.
-if {![info exists ::timing_model] || !$::timing_model} {
+# from tx_clk there, and the top checks its own forwarded clocks. Sessions
+# with several corners leave it out too (::skip_forwarded_clock), because
+# OpenSTA then gives the generated clock the slow corner's latency at the
+# fast one; the check is made with one corner loaded.
+set forwarded_clock [expr {!([info exists ::timing_model] && $::timing_model)
+  && !([info exists ::skip_forwarded_clock] && $::skip_forwarded_clock)}]
+if {$forwarded_clock} {
   # the forwarded clock is data at its pin and gets the link's window
   set_output_delay {*}$tx_reference -max 510 [get_ports tx_clk_out]
   set_output_delay {*}$tx_reference -min 0 [get_ports tx_clk_out]

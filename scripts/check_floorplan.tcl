@@ -110,6 +110,76 @@ proc flow_setting {level name} {
   return $value
 }
 
+# scan chains: from scan_in[i] through buffers to an SI, from its QN to the
+# next SI, to scan_out[i]; returns the flop count of each chain
+proc loads_through_buffers {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match BUF* $master] || [string match HB* $master]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      } else {
+        lappend found $iterm
+      }
+    }
+    foreach bterm [$current getBTerms] {
+      lappend found $bterm
+    }
+  }
+  return $found
+}
+
+proc check_chains {block level indices} {
+  set on_chain {}
+  set lengths {}
+  foreach index $indices {
+    set bterm [$block findBTerm "scan_in\[$index\]"]
+    set net [$bterm getNet]
+    set length 0
+    set last ""
+    while 1 {
+      set next [lmap load [loads_through_buffers $net] {
+        if {[string match *BTerm* $load]} {
+          if {[$load getName] eq "scan_out\[$index\]"} {set load} else continue
+        } elseif {[[$load getMTerm] getName] eq "SI"} {set load} else continue
+      }]
+      if {[llength $next] != 1} {
+        fail "$level: chain $index branches or stops after $length flops ([llength $next] next)"
+        break
+      }
+      if {[string match *BTerm* [lindex $next 0]]} break
+      set inst [[lindex $next 0] getInst]
+      if {[dict exists $on_chain [$inst getName]]} {
+        fail "$level: chain $index meets [$inst getName] twice"
+        break
+      }
+      dict set on_chain [$inst getName] $index
+      incr length
+      set last [$inst getName]
+      set net [[$inst findITerm QN] getNet]
+    }
+    if {[string match *first_stage* $last]} {
+      fail "$level: chain $index ends on a synchronizer first stage ($last)"
+    }
+    lappend lengths $length
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && ![dict exists $on_chain $name]} {
+      fail "$level: scan flop $name is on no chain"
+    }
+    if {[string match *_reset.stages* $name] && [string match SDF* $master]} {
+      fail "$level: reset synchronizer $name is a scan flop"
+    }
+  }
+  return $lengths
+}
+
 # partition
 set port [open_block build/port/3_place.odb]
 lassign [areas $port] port_cells
@@ -154,6 +224,7 @@ if {[flow_setting port max_layer] ne $port_top} {
 }
 check_layers $port port $port_top [limit_layer signoff/port.limits.toml top_supply_layer]
 puts [format "port: utilization %.1f%%, die %.2f x %.2f um" $port_utilization $port_width $port_height]
+puts "port: scan chains of [join [check_chains $port port {0 1 2 3}] {, }] flops"
 
 # tile
 # the tile is left out where only the partition has been placed (LEVELS=port)
@@ -288,6 +359,12 @@ if {![info exists ::env(LEVELS)] || "tile" in $::env(LEVELS)} {
   }
   check_layers $tile tile $tile_top [limit_layer signoff/tile.limits.toml top_supply_layer]
   puts [format "tile: utilization %.1f%%, die %.2f x %.2f um, macro gap %.2f um" $tile_utilization $tile_width $tile_height $gap]
+  # chains are stitched after global placement
+  if {[string match *2_scan.odb $tile_db]} {
+    puts "tile: scan chains not checked, $tile_db is not placed yet"
+  } else {
+    puts "tile: scan chains of [join [check_chains $tile tile {32 33 34 35}] {, }] flops"
+  }
 }
 
 if {[llength $failures]} {

@@ -35,6 +35,7 @@ proc read_libraries {macro_libs {corners {ss ff}}} {
 }
 
 proc load_stage {odb macro_libs {corners {ss ff}}} {
+  set ::skip_forwarded_clock [expr {[llength $corners] > 1}]
   read_db $odb
   read_libraries $macro_libs $corners
 }

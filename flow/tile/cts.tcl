@@ -34,7 +34,7 @@ dict for {sinks group} $groups {
 repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
-  -repair_clock_nets
+  -repair_clock_nets -dont_use_dummy_load
 
 # each group's tree starts at a buffer beside the core clock pin
 set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
@@ -58,7 +58,7 @@ dict for {sinks group} $groups {
   incr index
 }
 clock_tree_synthesis -clk_nets $group_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 detailed_placement
 
 # Each group's root gets buffers until its mean arrival meets its target: the
