@@ -4,7 +4,7 @@ export THREADS
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-.PHONY: all ci model bench-tile bench-port early-port early-tile own-tests clean
+.PHONY: all ci signoff model bench-tile bench-port early-port early-tile own-tests clean
 
 all: tile-place
 
@@ -28,6 +28,10 @@ model:
 
 ci:
 	bash scripts/ci.sh
+
+# both levels to GDS, the sign-off command on each, and the project's own scripts (hours)
+signoff:
+	bash scripts/signoff.sh
 
 clean:
 	rm -rf build/port build/tile build/signoff

@@ -20,7 +20,7 @@ set_timing_derate -late -cell_delay -net_delay 1.05
 # drivers and loads
 # The timing views are written without drivers, because write_timing_model
 # would count the driver into every arc of the view.
-if {![info exists ::timing_model] || !$::timing_model} {
+if {!([info exists ::timing_model] && $::timing_model)} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 4 [all_outputs]
@@ -41,18 +41,20 @@ set_output_delay {*}$tx_reference -min 0 $tx_link
 # Link data is also checked 0 to 510 ps after tx_clk_out at the pins. The
 # timing views leave this section out, so that tx_clk_out stays a plain arc
 # from tx_clk there, and the top checks its own forwarded clocks. Sessions
-# with several corners leave it out too (::skip_forwarded_clock), because
-# OpenSTA then gives the generated clock the slow corner's latency at the
-# fast one; the check is made with one corner loaded.
-set forwarded_clock [expr {!([info exists ::timing_model] && $::timing_model)
-  && !([info exists ::skip_forwarded_clock] && $::skip_forwarded_clock)}]
-if {$forwarded_clock} {
+# with several corners leave out the data checks against it
+# (::skip_forwarded_clock), because OpenSTA then gives the generated clock the
+# slow corner's latency at the fast one; they are made with one corner loaded.
+set timing_view [expr {[info exists ::timing_model] && $::timing_model}]
+set forwarded_checks [expr {!$timing_view && !([info exists ::skip_forwarded_clock] && $::skip_forwarded_clock)}]
+if {!$timing_view} {
   # the forwarded clock is data at its pin and gets the link's window
   set_output_delay {*}$tx_reference -max 510 [get_ports tx_clk_out]
   set_output_delay {*}$tx_reference -min 0 [get_ports tx_clk_out]
   create_generated_clock -name tx_clk_out -source [get_ports tx_clk] -divide_by 1 [get_ports tx_clk_out]
   set_clock_uncertainty -setup 40 [get_clocks tx_clk_out]
   set_clock_uncertainty -hold 10 [get_clocks tx_clk_out]
+}
+if {$forwarded_checks} {
   set_output_delay -clock tx_clk_out -max -510 $tx_link -add_delay
   set_output_delay -clock tx_clk_out -min 0 $tx_link -add_delay
   # tx_clk_out is tx_clk through buffers only and the link output registers

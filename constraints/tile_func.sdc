@@ -14,17 +14,15 @@ set_clock_uncertainty -setup 40 $port_clocks
 set_clock_uncertainty -hold 10 [get_clocks {core_clk tx_clk p*_rx_clk}]
 
 # forwarded transmit clocks
-# Sessions with several corners leave them out (::skip_forwarded_clock),
-# because OpenSTA then gives a generated clock the slow corner's latency at
-# the fast one; they are checked with one corner loaded.
-set forwarded_clock [expr {!([info exists ::skip_forwarded_clock] && $::skip_forwarded_clock)}]
-if {$forwarded_clock} {
-  foreach n $ports {
-    create_generated_clock -name p${n}_tx_clk_out -source [get_ports tx_clk] -divide_by 1 [get_ports p${n}_tx_clk_out]
-  }
-  set_clock_uncertainty -setup 40 [get_clocks p*_tx_clk_out]
-  set_clock_uncertainty -hold 10 [get_clocks p*_tx_clk_out]
+# Sessions with several corners leave out the link data checks against them
+# (::skip_forwarded_clock), because OpenSTA then gives a generated clock the
+# slow corner's latency at the fast one; they are made with one corner loaded.
+set forwarded_checks [expr {!([info exists ::skip_forwarded_clock] && $::skip_forwarded_clock)}]
+foreach n $ports {
+  create_generated_clock -name p${n}_tx_clk_out -source [get_ports tx_clk] -divide_by 1 [get_ports p${n}_tx_clk_out]
 }
+set_clock_uncertainty -setup 40 [get_clocks p*_tx_clk_out]
+set_clock_uncertainty -hold 10 [get_clocks p*_tx_clk_out]
 
 # test_mode is a static pin, low in functional operation
 set_case_analysis 0 [get_ports test_mode]
@@ -54,7 +52,7 @@ foreach n $ports {
   set tx_link [get_ports [list p${n}_tx_valid p${n}_tx_ctrl[*] p${n}_tx_data[*]]]
   set_output_delay {*}$tx_reference -max 510 $tx_link
   set_output_delay {*}$tx_reference -min 0 $tx_link
-  if {$forwarded_clock} {
+  if {$forwarded_checks} {
     set_output_delay -clock p${n}_tx_clk_out -max -510 $tx_link -add_delay
     set_output_delay -clock p${n}_tx_clk_out -min 0 $tx_link -add_delay
   }
@@ -63,7 +61,7 @@ foreach n $ports {
 # pins. Each tx_clk_out is tx_clk through buffers only and the link output
 # registers run on tx_clk, so data and clock leave on the same edge. Setup is
 # checked against that edge.
-if {$forwarded_clock} {
+if {$forwarded_checks} {
   set_multicycle_path 0 -setup -to [get_clocks p*_tx_clk_out]
   # hold is checked against the same edge as setup
   set_multicycle_path -1 -hold -to [get_clocks p*_tx_clk_out]

@@ -155,9 +155,12 @@ tile-cts: build/tile/4_cts.odb
 tile-route: build/tile/5_2_route.odb
 tile-final: build/tile/6_final.gds
 
-build/tile/4_2_skew.odb: build/tile/3_place.checked build/port/6_final.odb flow/tile/cts.tcl flow/lib/clock.tcl \
-  constraints/skew_schedule.tsv $(TILE_SETUP)
-	$(OPENROAD) -log build/tile/4_2_skew.log flow/tile/cts.tcl
+build/tile/4_1_tree.odb: build/tile/3_place.checked flow/tile/cts.tcl flow/lib/clock.tcl constraints/skew_schedule.tsv $(TILE_SETUP)
+	$(OPENROAD) -log build/tile/4_1_tree.log flow/tile/cts.tcl
+
+# the partitions' trees are balanced against the routed partition's own latency
+build/tile/4_2_skew.odb: build/tile/4_1_tree.odb build/port/6_final.odb flow/tile/skew.tcl
+	$(OPENROAD) -log build/tile/4_2_skew.log flow/tile/skew.tcl
 
 build/tile/4_cts.odb: build/tile/4_2_skew.odb flow/repair.tcl $(TILE_SETUP) $(TILE_SDC)
 	LEVEL=tile $(OPENROAD) -log build/tile/4_cts.log flow/repair.tcl

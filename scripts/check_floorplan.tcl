@@ -20,7 +20,7 @@ proc box_um {block box} {
   return [list [um $block [$box xMin]] [um $block [$box yMin]] [um $block [$box xMax]] [um $block [$box yMax]]]
 }
 
-# standard-cell area (taps and end caps aside) and macro area, in um2
+# standard-cell area (taps, fillers and decaps aside) and macro area, in um2
 proc areas {block} {
   set cells 0.0
   set macros 0.0
@@ -29,7 +29,7 @@ proc areas {block} {
     set area [expr {[um $block [$master getWidth]] * [um $block [$master getHeight]]}]
     if {[$master isBlock]} {
       set macros [expr {$macros + $area}]
-    } elseif {![string match TAPCELL* [$master getName]]} {
+    } elseif {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
       set cells [expr {$cells + $area}]
     }
   }
@@ -181,7 +181,11 @@ proc check_chains {block level indices} {
 }
 
 # partition
-set port [open_block build/port/3_place.odb]
+set port_db build/port/3_place.odb
+if {[info exists ::env(PORT_ODB)]} {
+  set port_db $::env(PORT_ODB)
+}
+set port [open_block $port_db]
 lassign [areas $port] port_cells
 set port_utilization [expr {100 * $port_cells / [core_area $port]}]
 if {$port_utilization < 55.0 || $port_utilization > 63.0} {

@@ -54,7 +54,3 @@ proc net_pins_matching {net pattern} {
   }
   return $found
 }
-
-proc iterm_sta_pin {iterm} {
-  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}

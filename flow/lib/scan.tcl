@@ -78,6 +78,33 @@ proc scan_flops_of_clock {block clock} {
   return [lsort -integer -index 1 [lsort -integer -index 2 $flops]]
 }
 
+# Chains that start and end at the west edge: the flops are cut into one
+# strip a chain from south to north, and each strip is run east along its
+# lower half and back west along its upper half.
+proc scan_loop_order {block clock count} {
+  set flops {}
+  foreach cell [all_registers -clock [get_clocks $clock] -edge_triggered] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    lappend flops [list $inst $x $y]
+  }
+  set flops [lsort -integer -index 2 $flops]
+  set total [llength $flops]
+  set order {}
+  for {set strip 0} {$strip < $count} {incr strip} {
+    set first [expr {($total * $strip) / $count}]
+    set last [expr {($total * ($strip + 1)) / $count - 1}]
+    set middle [expr {($first + $last + 1) / 2}]
+    set lower [lsort -integer -index 1 [lrange $flops $first [expr {$middle - 1}]]]
+    set upper [lsort -integer -decreasing -index 1 [lrange $flops $middle $last]]
+    foreach flop [concat $lower $upper] {
+      lappend order [lindex $flop 0]
+    }
+  }
+  return $order
+}
+
 # A chain never ends on a synchronizer's first stage, because its scan_out
 # would then be timed as a crossing. The last other flop is moved to the end.
 proc scan_chain_order {flops} {
@@ -171,7 +198,11 @@ proc stitch_scan_chains {block chains report} {
   set handle [open $report w]
   set stitched {}
   foreach {clock indices} $chains {
-    set order [scan_chain_order [scan_flops_of_clock $block $clock]]
+    if {$::scan_loops} {
+      set order [scan_loop_order $block $clock [llength $indices]]
+    } else {
+      set order [lmap flop [scan_flops_of_clock $block $clock] {lindex $flop 0}]
+    }
     set count [llength $indices]
     set total [llength $order]
     set start 0

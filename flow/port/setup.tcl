@@ -24,7 +24,8 @@ set max_layer M5
 # clock tree: no scheduled offsets inside the partition
 set repair_input 4_1_tree.odb
 
-# scan chains by location: one per port clock, two in the core domain
+# scan chains by location, in rows: one per port clock, two in the core domain
+set scan_loops 0
 set scan_chains {rx_clk {0} tx_clk {1} core_clk {2 3}}
 
 # views come from the routed partition; an earlier stage may stand in while

@@ -37,5 +37,7 @@ set skew_schedule constraints/skew_schedule.tsv
 set skew_buffer BUFx2_ASAP7_75t_L
 set skew_step 8.0
 
-# scan chains by location: scan_in[31:0] belong to the partitions
+# scan chains by location, in loops that start and end beside their pins on
+# the west edge; scan_in[31:0] belong to the partitions
+set scan_loops 1
 set scan_chains {core_clk {32 33 34 35}}
