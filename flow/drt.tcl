@@ -2,11 +2,19 @@ source flow/$::env(LEVEL)/setup.tcl
 
 read_db $out_dir/5_1_grt.odb
 
-# fillers and decaps go in before routing, so that the router sees them
+# Fillers and decaps go in before routing, so that the router sees them. Each
+# threshold voltage has its own implant, so each gets its own fillers.
+set fill_cells {}
+foreach vt {L R SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 detailed_route -output_drc $out_dir/5_2_route_drc.rpt -output_maze $out_dir/5_2_maze.log \
-  -bottom_routing_layer $min_layer -top_routing_layer $max_layer -droute_end_iter 40 -verbose 1
+  -droute_end_iter 40 -verbose 1
 write_db $out_dir/5_2_route.odb

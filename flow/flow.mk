@@ -23,6 +23,9 @@ DESIGN_tile := switch_tile
 PICTURE_LEFS_tile := $(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
   $(abspath build/port/port_partition.lef)
 
+# stage databases are kept, also where a pattern rule made them
+.SECONDARY:
+
 .PHONY: flow-setup port-synth port-floorplan port-place port-views tile-synth tile-floorplan tile-place \
   port-cts port-route port-final tile-cts tile-route tile-final ci-place ci-tile-floorplan check-floorplan pictures
 

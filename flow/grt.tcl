@@ -10,15 +10,15 @@ global_route -congestion_iterations 50 -congestion_report_file $out_dir/5_1_cong
 estimate_parasitics -global_routing
 report_timing_summary 5_1_grt_before_repair
 
-# repair against the routed wires, with the scan enable free as after the tree
-unset_case_analysis [get_ports {scan_en test_mode}]
+# repair against the routed wires, hold with the scan enable free as after the tree
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent $hold_buffer_percent
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/5_1_congestion_repair.rpt
-set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -global_routing
 
 check_placement -verbose

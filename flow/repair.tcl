@@ -9,14 +9,15 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_timing_summary [file rootname $repair_input]
 
-# Shift paths get their hold repair through the scan enable, which is freed
-# from its case analysis for repair. They run on the same trees as in
-# functional operation.
-unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
+
+# Shift paths get their hold repair through the scan enable, which is freed
+# from its case analysis for hold repair alone. They run on the same trees as
+# in functional operation.
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent $hold_buffer_percent
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement
 optimize_mirroring

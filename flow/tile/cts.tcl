@@ -11,8 +11,9 @@ set core_net [[$block findBTerm core_clk] getNet]
 
 # Groups of core clock pins that get their own tree: one for each schedule
 # entry, and the partitions' core_clk pins. They are taken off the core net
-# now, because the tree builder would put SRAMs and partitions on one macro
-# tree, neither early enough for the SRAMs nor balanced for the partitions.
+# now, because the tree builder would put them on the macro tree of the clock
+# gates, whose long leaf nets left the SRAM pins 30 to 80 ps late at FF with
+# 120 to 170 ps of slew.
 set groups {}
 foreach entry [read_skew_schedule $skew_schedule] {
   lassign $entry sinks clock corner offset reason

@@ -35,9 +35,11 @@ set max_layer M7
 set repair_input 4_2_skew.odb
 set skew_schedule constraints/skew_schedule.tsv
 set skew_buffer BUFx2_ASAP7_75t_L
-set skew_step 8.0
+set skew_step 12.0
 
 # scan chains by location, in loops that start and end beside their pins on
 # the west edge; scan_in[31:0] belong to the partitions
 set scan_loops 1
 set scan_chains {core_clk {32 33 34 35}}
+set leaf_buffer BUFx8_ASAP7_75t_L
+set leaf_pair_distance 20.0
