@@ -461,10 +461,16 @@ The insertion cap runs from the tile pin to any sink, partitions included.
 The core shares leave 20 ps of the cap unallocated, and the ``tx_clk`` shares use all of it because its trunk runs from the west edge to the east partitions.
 The receive clock enters at its own partition's pin, so its top share is only the wire to that pin and the partition's 120 ps leaves most of its cap unused.
 
-The core tree is a trunk along the middle gap with taps to the partitions' inner edges, and the top balances each partition's internal latency from its timing view.
+The core tree is built in three parts, each from a buffer beside the core clock pin.
+The top's registers and clock gates get the tree builder's tree.
+The partitions' ``core_clk`` pins get a tree of their own, which delay buffers at its root bring to the top's mean register arrival less the partition's own latency from its clock pin to its registers, as the routed partition reports it.
+The SRAM clock pins get one tree for each schedule entry, with a leaf buffer for each pair of pins within 20 µm, because the tree builder left macro pins on long leaf nets whose arrivals spread over 100 ps.
+The top's register tree is then delayed until every SRAM pin arrives ahead of its scheduled time, and delay buffers close each pin's remaining gap.
+The plan's trunk along the middle gap with taps to the partitions' inner edges was not built.
 Unscheduled core skew is at most 100 ps across the tile.
 
-Intentional offsets are kept in one skew schedule, each with its reason, and are applied after the tree is built.
+Intentional offsets are kept in one skew schedule (``constraints/skew_schedule.tsv``), each with its reason, and are applied after the tree is built.
+An offset counts from the mean arrival of the top's own ``core_clk`` registers at the same corner.
 Every achieved arrival must lie within 15 ps of the schedule.
 The first entry moves every regfile's write clock early by at least 30 ps at FF.
 The macros need 50 ps of hold on their write inputs, and at FF each write input falls 16 to 26 ps short at zero skew.
@@ -478,6 +484,7 @@ Each port forwards its transmit clock on ``tx_clk_out`` (``p<n>_tx_clk_out`` at 
 The constraints time the link outputs against this clock as well as against ``tx_clk``, as a generated clock on the output pin with a multicycle of 0 for setup and -1 for hold.
 The exception is exact by construction: ``port_partition`` drives ``tx_clk_out`` from ``tx_clk`` by a plain connection and ``switch_tile`` connects it straight to its pin, so the only logic between the two is clock buffering, and the link output registers are clocked by ``tx_clk``.
 The data that a ``tx_clk`` edge launches therefore leaves with the forwarded copy of that same edge, which is the edge that multicycle 0 selects for setup and -1 selects for hold.
+The flow's sessions load both corners at once, and OpenSTA then gives a generated clock the slow corner's latency at the fast one, so they leave the link checks against the forwarded clocks out (``::skip_forwarded_clock``), and sign-off makes them with one corner loaded.
 
 Power
 -----
@@ -524,6 +531,13 @@ Each partition has one ``rx_clk`` chain, one ``tx_clk`` chain and two ``core_clk
 Each of the 36 chains has its own tile pin pair (``scan_in[35:0]``, ``scan_out[35:0]``), bits 4n to 4n+3 for partition n and bits 32 to 35 for the top.
 In the ``shift`` mode the tester's 100 MHz clock is applied at every clock pin, so the tile needs no clock multiplexers.
 ``test_mode`` forces every clock gate on and makes every reset synchronizer follow its pin.
+
+Chains are stitched by location after global placement, from ``scan_in[i]`` through each flop's SI, from its QN to the next SI, and from the last QN through a buffer to ``scan_out[i]``.
+In a partition each clock's flops are ordered in rows of 10.8 µm, alternately west to east and back, and the core flops are cut into two chains.
+At the top the core flops are cut into four strips from south to north, and each chain runs east along the lower half of its strip and back west along the upper half, so that it starts and ends beside its pins on the west edge.
+No chain ends on a synchronizer's first stage, whose output would then be timed as a crossing.
+In the functional mode the scan pins keep the 565 ps budget of the other core-side pins, against the clock of their chain.
+The partition's chains hold 1,077 (rx), 267 (tx) and 2,475 and 2,475 (core) flops, and the top's four chains 1,004 each.
 
 Resets
 ------

@@ -15,7 +15,10 @@ TILE_SDC := constraints/tile_func.sdc constraints/tile_shift.sdc
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
 PORT_SETUP := flow/port/setup.tcl $(FLOW_LIB)
 TILE_SETUP := flow/tile/setup.tcl $(FLOW_LIB)
-PORT_VIEWS := build/port/port_partition.lef $(foreach corner,ss tt ff,build/port/port_partition_$(corner).lib)
+PORT_LEF := build/port/port_partition.lef
+PORT_LIBS := $(foreach corner,ss tt ff,build/port/port_partition_$(corner).lib)
+PORT_PLACE_LIBS := $(foreach corner,ss ff,build/port/place_views/port_partition_$(corner).lib)
+PORT_VIEWS := $(PORT_LEF) $(PORT_LIBS)
 KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 PICTURE_LEFS_port := $(KIT_LEFS)
 DESIGN_port := port_partition
@@ -27,7 +30,7 @@ PICTURE_LEFS_tile := $(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PL
 .SECONDARY:
 
 .PHONY: flow-setup port-synth port-floorplan port-place port-views tile-synth tile-floorplan tile-place \
-  port-cts port-route port-final tile-cts tile-route tile-final ci-place ci-tile-floorplan check-floorplan pictures
+  ci-port-views port-cts port-route port-final tile-cts tile-route tile-final ci-place ci-tile-floorplan check-floorplan pictures
 
 # setup
 flow-setup: $(LIB_DIR)/done
@@ -79,12 +82,21 @@ build/port/3_place.checked: build/port/3_place.odb flow/check.tcl $(PORT_SDC)
 	LEVEL=port MODE=shift $(OPENROAD) -log build/port/3_check_shift.log flow/check.tcl
 	touch $@
 
-# views from the routed partition; CI places the tile against the placed one (VIEWS_STAGE=3_place)
-VIEWS_STAGE ?= 6_final
-export VIEWS_STAGE
-$(PORT_VIEWS): build/port/$(VIEWS_STAGE).odb flow/port/views.tcl
+# The abstract is written from the placed partition and blocks all its layers.
+# The tile is placed against the placed partition's timing views, and timed
+# from its clock tree on against the routed partition's.
+$(PORT_LEF): build/port/3_place.checked flow/port/abstract.tcl
+	$(OPENROAD) -log build/port/abstract.log flow/port/abstract.tcl
+
+$(PORT_LIBS) &: build/port/6_final.odb flow/port/views.tcl
 	for corner in ss tt ff; do \
 	  CORNER=$$corner $(OPENROAD) -log build/port/views_$$corner.log flow/port/views.tcl || exit 1; \
+	done
+
+$(PORT_PLACE_LIBS) &: build/port/3_place.checked flow/port/views.tcl
+	for corner in ss ff; do \
+	  CORNER=$$corner VIEWS_STAGE=3_place VIEWS_DIR=build/port/place_views \
+	    $(OPENROAD) -log build/port/place_views_$$corner.log flow/port/views.tcl || exit 1; \
 	done
 
 # partition: clock tree, routing and final views
@@ -130,8 +142,8 @@ build/tile/1_synth.v: $(LIB_DIR)/done designs/tile.json $(TILE_RTL) flow/synth.t
 	mkdir -p build/tile
 	LEVEL=tile $(YOSYS) flow/synth.tcl -l build/tile/1_synth.log
 
-build/tile/2_floorplan.odb: build/tile/1_synth.v $(PORT_VIEWS) flow/tile/floorplan.tcl $(TILE_SETUP)
-	$(OPENROAD) -log build/tile/2_floorplan.log flow/tile/floorplan.tcl
+build/tile/2_floorplan.odb: build/tile/1_synth.v $(PORT_LEF) $(PORT_PLACE_LIBS) flow/tile/floorplan.tcl $(TILE_SETUP)
+	PORT_LIBS_DIR=build/port/place_views $(OPENROAD) -log build/tile/2_floorplan.log flow/tile/floorplan.tcl
 
 build/tile/2_pdn.odb: build/tile/2_floorplan.odb flow/tile/pdn.tcl $(TILE_SETUP)
 	$(OPENROAD) -log build/tile/2_pdn.log flow/tile/pdn.tcl
@@ -140,17 +152,17 @@ build/tile/2_scan.odb: build/tile/2_pdn.odb flow/scan.tcl $(TILE_SETUP)
 	LEVEL=tile $(OPENROAD) -log build/tile/2_scan.log flow/scan.tcl
 
 build/tile/3_1_gpl.odb: build/tile/2_scan.odb flow/tile/place.tcl $(TILE_SETUP) $(TILE_SDC)
-	$(OPENROAD) -log build/tile/3_1_gpl.log flow/tile/place.tcl
+	PORT_LIBS_DIR=build/port/place_views $(OPENROAD) -log build/tile/3_1_gpl.log flow/tile/place.tcl
 
 build/tile/3_2_stitch.odb: build/tile/3_1_gpl.odb flow/stitch.tcl $(TILE_SETUP) $(TILE_SDC)
-	LEVEL=tile $(OPENROAD) -log build/tile/3_2_stitch.log flow/stitch.tcl
+	PORT_LIBS_DIR=build/port/place_views LEVEL=tile $(OPENROAD) -log build/tile/3_2_stitch.log flow/stitch.tcl
 
 build/tile/3_place.odb: build/tile/3_2_stitch.odb flow/legalize.tcl $(TILE_SETUP) $(TILE_SDC)
-	LEVEL=tile $(OPENROAD) -log build/tile/3_place.log flow/legalize.tcl
+	PORT_LIBS_DIR=build/port/place_views LEVEL=tile $(OPENROAD) -log build/tile/3_place.log flow/legalize.tcl
 
 build/tile/3_place.checked: build/tile/3_place.odb flow/check.tcl $(TILE_SDC)
-	LEVEL=tile MODE=func $(OPENROAD) -log build/tile/3_check_func.log flow/check.tcl
-	LEVEL=tile MODE=shift $(OPENROAD) -log build/tile/3_check_shift.log flow/check.tcl
+	PORT_LIBS_DIR=build/port/place_views LEVEL=tile MODE=func $(OPENROAD) -log build/tile/3_check_func.log flow/check.tcl
+	PORT_LIBS_DIR=build/port/place_views LEVEL=tile MODE=shift $(OPENROAD) -log build/tile/3_check_shift.log flow/check.tcl
 	touch $@
 
 # tile: clock trees with the skew schedule, routing and final views
@@ -158,7 +170,7 @@ tile-cts: build/tile/4_cts.odb
 tile-route: build/tile/5_2_route.odb
 tile-final: build/tile/6_final.gds
 
-build/tile/4_1_tree.odb: build/tile/3_place.checked flow/tile/cts.tcl flow/lib/clock.tcl constraints/skew_schedule.tsv $(TILE_SETUP)
+build/tile/4_1_tree.odb: build/tile/3_place.checked $(PORT_LIBS) flow/tile/cts.tcl flow/lib/clock.tcl constraints/skew_schedule.tsv $(TILE_SETUP)
 	$(OPENROAD) -log build/tile/4_1_tree.log flow/tile/cts.tcl
 
 # the partitions' trees are balanced against the routed partition's own latency
@@ -174,6 +186,13 @@ ci-place: port-place
 
 check-floorplan: build/port/3_place.checked build/tile/3_place.checked
 	$(OPENROAD) -log build/flow/check_floorplan.log scripts/check_floorplan.tcl
+
+# CI routes no partition, so the early check of the tile reads the placed
+# partition's timing views under the routed views' names
+ci-port-views: build/port/3_place.checked $(PORT_LEF) $(PORT_PLACE_LIBS)
+	for corner in ss tt ff; do \
+	  CORNER=$$corner VIEWS_STAGE=3_place $(OPENROAD) -log build/port/views_$$corner.log flow/port/views.tcl || exit 1; \
+	done
 
 # the tile before placement, for CI: its scan-swapped floorplan against the placed partition
 ci-tile-floorplan: build/tile/2_scan.odb build/port/3_place.checked

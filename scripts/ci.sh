@@ -30,10 +30,10 @@ sources() {
 # the partition through placement, the tile's netlist and floorplan, early sign-off of both
 layout() {
   step port-place make ci-place
-  step port-views make port-views VIEWS_STAGE=3_place
+  step port-views make ci-port-views
   step port-early signoff run signoff/port.toml --early build/port/3_place.odb -j 4
   step tile-synth make tile-synth
-  step tile-floorplan make ci-tile-floorplan VIEWS_STAGE=3_place
+  step tile-floorplan make ci-tile-floorplan
   step tile-early signoff run signoff/tile.toml --early build/tile/1_synth.v -j 4
 }
 

@@ -28,6 +28,7 @@ set repair_input 4_1_tree.odb
 set scan_loops 0
 set scan_chains {rx_clk {0} tx_clk {1} core_clk {2 3}}
 
-# views come from the routed partition; an earlier stage may stand in while
-# the tile is placed ahead of it
+# timing views come from the routed partition; the placed one's stand in
+# while the tile is placed ahead of it
 set views_stage [expr {[info exists ::env(VIEWS_STAGE)] ? $::env(VIEWS_STAGE) : "6_final"}]
+set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : $out_dir}]

@@ -14,7 +14,5 @@ if {[file exists $out_dir/$views_stage.spef]} {
   estimate_parasitics -placement
 }
 
-write_timing_model -library_name port_partition_$corner -cell_name $design $out_dir/${design}_$corner.lib
-if {$corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
-}
+file mkdir $views_dir
+write_timing_model -library_name port_partition_$corner -cell_name $design $views_dir/${design}_$corner.lib

@@ -7,9 +7,11 @@ set out_dir build/tile
 set port_dir build/port
 set macro_lefs [list $platform_dir/lef/fakeregfile_128x64.lef $platform_dir/lef/fakeram7_256x32.lef \
   $port_dir/port_partition.lef]
+# the placement stages time the partitions by the placed partition's views
+set port_libs_dir [expr {[info exists ::env(PORT_LIBS_DIR)] ? $::env(PORT_LIBS_DIR) : $port_dir}]
 set macro_libs [dict create \
-  ss [list $lib_dir/fakeregfile_128x64.lib $lib_dir/fakeram7_256x32.lib $port_dir/port_partition_ss.lib] \
-  ff [list $lib_dir/fakeregfile_128x64.lib $lib_dir/fakeram7_256x32.lib $port_dir/port_partition_ff.lib]]
+  ss [list $lib_dir/fakeregfile_128x64.lib $lib_dir/fakeram7_256x32.lib $port_libs_dir/port_partition_ss.lib] \
+  ff [list $lib_dir/fakeregfile_128x64.lib $lib_dir/fakeram7_256x32.lib $port_libs_dir/port_partition_ff.lib]]
 set func_sdc constraints/tile_func.sdc
 
 # the top's reset synchronizer stays off the scan chains
