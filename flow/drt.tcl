@@ -15,6 +15,9 @@ global_connect
 check_placement -verbose
 
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+# The partition's first run left 11 markers after six passes and then took 12
+# minutes for each further pass without removing any, so routing stops after
+# ten passes and what is left is listed from the report.
 detailed_route -output_drc $out_dir/5_2_route_drc.rpt -output_maze $out_dir/5_2_maze.log \
-  -droute_end_iter 40 -verbose 1
+  -droute_end_iter 10 -verbose 1
 write_db $out_dir/5_2_route.odb

@@ -16,16 +16,3 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/6_final.spef
 read_spef $out_dir/6_final.spef
 report_timing_summary 6_final
-
-# the partition's latency from its clock pins to its registers, by which
-# the tile balances its trees
-if {$level eq "port"} {
-  source flow/lib/clock.tcl
-  set handle [open $out_dir/clock_latency.tsv w]
-  foreach clock {core_clk tx_clk rx_clk} {
-    foreach corner {ss ff} {
-      puts $handle [format "%s %s %.1f" $clock $corner [mean_register_arrival $clock $corner]]
-    }
-  }
-  close $handle
-}

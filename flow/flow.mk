@@ -18,6 +18,7 @@ TILE_SETUP := flow/tile/setup.tcl $(FLOW_LIB)
 PORT_LEF := build/port/port_partition.lef
 PORT_LIBS := $(foreach corner,ss tt ff,build/port/port_partition_$(corner).lib)
 PORT_PLACE_LIBS := $(foreach corner,ss ff,build/port/place_views/port_partition_$(corner).lib)
+PORT_GRT_LIBS := $(foreach corner,ss ff,build/port/grt_views/port_partition_$(corner).lib)
 PORT_VIEWS := $(PORT_LEF) $(PORT_LIBS)
 KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 PICTURE_LEFS_port := $(KIT_LEFS)
@@ -30,7 +31,7 @@ PICTURE_LEFS_tile := $(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PL
 .SECONDARY:
 
 .PHONY: flow-setup port-synth port-floorplan port-place port-views tile-synth tile-floorplan tile-place \
-  ci-port-views port-cts port-route port-final tile-cts tile-route tile-final ci-place ci-tile-floorplan check-floorplan pictures
+  ci-port-views port-cts port-route port-final tile-cts tile-route tile-final ci-place ci-tile-floorplan check-floorplan pictures final-pictures
 
 # setup
 flow-setup: $(LIB_DIR)/done
@@ -99,6 +100,16 @@ $(PORT_PLACE_LIBS) &: build/port/3_place.checked flow/port/views.tcl
 	    $(OPENROAD) -log build/port/place_views_$$corner.log flow/port/views.tcl || exit 1; \
 	done
 
+# The tile's clock tree and routing time the partitions by the globally routed
+# partition's views and balance against its latency, so that they can start
+# while the partition is detail-routed.
+$(PORT_GRT_LIBS) build/port/clock_latency.tsv &: build/port/5_1_grt.odb flow/port/views.tcl flow/port/latency.tcl
+	for corner in ss ff; do \
+	  CORNER=$$corner VIEWS_STAGE=5_1_grt VIEWS_DIR=build/port/grt_views \
+	    $(OPENROAD) -log build/port/grt_views_$$corner.log flow/port/views.tcl || exit 1; \
+	done
+	$(OPENROAD) -log build/port/latency.log flow/port/latency.tcl
+
 # partition: clock tree, routing and final views
 port-cts: build/port/4_cts.odb
 port-route: build/port/5_2_route.odb
@@ -110,11 +121,14 @@ build/port/4_1_tree.odb: build/port/3_place.checked flow/port/cts.tcl $(PORT_SET
 build/port/4_cts.odb: build/port/4_1_tree.odb flow/repair.tcl $(PORT_SETUP) $(PORT_SDC)
 	LEVEL=port $(OPENROAD) -log build/port/4_cts.log flow/repair.tcl
 
+PORT_LIBS_DIR_tile := build/port/grt_views
 build/%/5_1_grt.odb: build/%/4_cts.odb flow/grt.tcl
-	LEVEL=$* $(OPENROAD) -log build/$*/5_1_grt.log flow/grt.tcl
+	PORT_LIBS_DIR=$(PORT_LIBS_DIR_$*) LEVEL=$* $(OPENROAD) -log build/$*/5_1_grt.log flow/grt.tcl
 
+# detailed routing runs alone, so it gets most of the cores
+DRT_THREADS ?= 14
 build/%/5_2_route.odb: build/%/5_1_grt.odb flow/drt.tcl
-	LEVEL=$* $(OPENROAD) -log build/$*/5_2_route.log flow/drt.tcl
+	LEVEL=$* THREADS=$(DRT_THREADS) $(OPENROAD) -log build/$*/5_2_route.log flow/drt.tcl
 
 build/%/6_final.odb: build/%/5_2_route.odb flow/final.tcl
 	LEVEL=$* $(OPENROAD) -log build/$*/6_final.log flow/final.tcl
@@ -170,15 +184,17 @@ tile-cts: build/tile/4_cts.odb
 tile-route: build/tile/5_2_route.odb
 tile-final: build/tile/6_final.gds
 
-build/tile/4_1_tree.odb: build/tile/3_place.checked $(PORT_LIBS) flow/tile/cts.tcl flow/lib/clock.tcl constraints/skew_schedule.tsv $(TILE_SETUP)
-	$(OPENROAD) -log build/tile/4_1_tree.log flow/tile/cts.tcl
+# the tile's final reports and views use the routed partition's views
+build/tile/6_final.odb: $(PORT_LIBS)
 
-# the partitions' trees are balanced against the routed partition's own latency
-build/tile/4_2_skew.odb: build/tile/4_1_tree.odb build/port/6_final.odb flow/tile/skew.tcl
-	$(OPENROAD) -log build/tile/4_2_skew.log flow/tile/skew.tcl
+build/tile/4_1_tree.odb: build/tile/3_place.checked $(PORT_GRT_LIBS) flow/tile/cts.tcl flow/lib/clock.tcl constraints/skew_schedule.tsv $(TILE_SETUP)
+	PORT_LIBS_DIR=build/port/grt_views $(OPENROAD) -log build/tile/4_1_tree.log flow/tile/cts.tcl
+
+build/tile/4_2_skew.odb: build/tile/4_1_tree.odb build/port/clock_latency.tsv flow/tile/skew.tcl
+	PORT_LIBS_DIR=build/port/grt_views $(OPENROAD) -log build/tile/4_2_skew.log flow/tile/skew.tcl
 
 build/tile/4_cts.odb: build/tile/4_2_skew.odb flow/repair.tcl $(TILE_SETUP) $(TILE_SDC)
-	LEVEL=tile $(OPENROAD) -log build/tile/4_cts.log flow/repair.tcl
+	PORT_LIBS_DIR=build/port/grt_views LEVEL=tile $(OPENROAD) -log build/tile/4_cts.log flow/repair.tcl
 
 # checks
 ci-place: port-place
@@ -200,6 +216,11 @@ ci-tile-floorplan: build/tile/2_scan.odb build/port/3_place.checked
 
 # layout pictures
 pictures: build/port/3_place.png build/tile/3_place.png
+final-pictures: build/port/6_final.png build/tile/6_final.png
+
+build/%/6_final.png: build/%/6_final.odb flow/lib/picture.py
+	klayout -zz -r flow/lib/picture.py -rd def_file=build/$*/6_final.def -rd png_file=$@ \
+	  -rd width=1000 -rd height=800 -rd lefs="$(PICTURE_LEFS_$*)"
 
 build/%/3_place.png: build/%/3_place.checked flow/lib/picture.py
 	klayout -zz -r flow/lib/picture.py -rd def_file=build/$*/3_place.def -rd png_file=$@ \

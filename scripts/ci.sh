@@ -20,8 +20,8 @@ step() {
 
 # sign-off groups and own tests on the sources
 sources() {
-  step tile-bench signoff run signoff/tile.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci-tile
-  step port-bench signoff run signoff/port.toml --only lock,design,bench -j 4 --out build/signoff/ci-port
+  step tile-bench signoff run signoff/tile.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci-tile
+  step port-bench signoff run signoff/port.toml --only lock,design,bench,coverage -j 4 --out build/signoff/ci-port
   step latency-probe bash tests/latency_probe.sh
   step depth-sweep bash tests/depth_sweep.sh
   step four-state bash tests/four_state.sh

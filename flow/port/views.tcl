@@ -10,6 +10,8 @@ load_stage $out_dir/$views_stage.odb $macro_libs [list $corner]
 apply_timing $func_sdc
 if {[file exists $out_dir/$views_stage.spef]} {
   read_spef $out_dir/$views_stage.spef
+} elseif {$views_stage eq "5_1_grt"} {
+  estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }
