@@ -78,16 +78,18 @@ foreach n $ports {
   set chain_clocks [list p${n}_rx_clk tx_clk core_clk core_clk]
   foreach chain {0 1 2 3} clock $chain_clocks {
     set index [expr {4 * $n + $chain}]
-    set_input_delay -clock $clock -max 565 [get_ports scan_in\[$index\]]
-    set_input_delay -clock $clock -min 0 [get_ports scan_in\[$index\]]
-    set_output_delay -clock $clock -max 565 [get_ports scan_out\[$index\]]
-    set_output_delay -clock $clock -min 0 [get_ports scan_out\[$index\]]
+    set reference [at_mean_arrival $clock]
+    set_input_delay {*}$reference -max 565 [get_ports scan_in\[$index\]]
+    set_input_delay {*}$reference -min 0 [get_ports scan_in\[$index\]]
+    set_output_delay {*}$reference -max 565 [get_ports scan_out\[$index\]]
+    set_output_delay {*}$reference -min 0 [get_ports scan_out\[$index\]]
   }
 }
-set_input_delay -clock core_clk -max 565 [get_ports {scan_in[32] scan_in[33] scan_in[34] scan_in[35]}]
-set_input_delay -clock core_clk -min 0 [get_ports {scan_in[32] scan_in[33] scan_in[34] scan_in[35]}]
-set_output_delay -clock core_clk -max 565 [get_ports {scan_out[32] scan_out[33] scan_out[34] scan_out[35]}]
-set_output_delay -clock core_clk -min 0 [get_ports {scan_out[32] scan_out[33] scan_out[34] scan_out[35]}]
+set core_reference [at_mean_arrival core_clk]
+set_input_delay {*}$core_reference -max 565 [get_ports {scan_in[32] scan_in[33] scan_in[34] scan_in[35]}]
+set_input_delay {*}$core_reference -min 0 [get_ports {scan_in[32] scan_in[33] scan_in[34] scan_in[35]}]
+set_output_delay {*}$core_reference -max 565 [get_ports {scan_out[32] scan_out[33] scan_out[34] scan_out[35]}]
+set_output_delay {*}$core_reference -min 0 [get_ports {scan_out[32] scan_out[33] scan_out[34] scan_out[35]}]
 
 # resets
 # Reset pins assert asynchronously and are released through a reset_sync in

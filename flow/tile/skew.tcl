@@ -11,8 +11,9 @@ set groups {}
 source $out_dir/4_1_groups.tcl
 
 # SRAM clock pins get a leaf buffer for each pair within 20 um, placed
-# between them. The tree builder leaves macro pins on long leaf nets, which
-# spread a bank's arrivals over 100 ps at FF.
+# between them, and each partition clock pin one of its own. The tree builder
+# leaves macro pins on long leaf nets, which spread a bank's arrivals over
+# 100 ps at FF.
 proc pin_center {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -20,7 +21,7 @@ proc pin_center {iterm} {
 
 set leaf 0
 dict for {sinks group} $groups {
-  if {[dict get $group offset] eq "partition"} continue
+  set partition [expr {[dict get $group offset] in {partition none}}]
   set pins {}
   foreach name [dict get $group pins] {
     lassign [split $name /] inst_name pin_name
@@ -32,7 +33,7 @@ dict for {sinks group} $groups {
     lassign $first name x y
     set cluster [list $name]
     set nearest -1
-    set nearest_distance [expr {$leaf_pair_distance * $dbu}]
+    set nearest_distance [expr {$partition ? -1 : $leaf_pair_distance * $dbu}]
     set index 0
     foreach other $pins {
       lassign $other - other_x other_y
@@ -50,12 +51,13 @@ dict for {sinks group} $groups {
       set y [expr {($y + $other_y) / 2}]
       set pins [lreplace $pins $nearest $nearest]
     }
-    insert_buffer -load_pins [lmap pin $cluster {sta::find_pin $pin}] -buffer_cell $leaf_buffer \
+    insert_buffer -load_pins [lmap pin $cluster {sta::find_pin $pin}] \
+      -buffer_cell [expr {$partition ? $clock_root_buffer : $leaf_buffer}] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clock_leaf_$leaf
     incr leaf
   }
 }
-puts "skew: $leaf leaf buffers on SRAM clock pins"
+puts "skew: $leaf leaf buffers on SRAM and partition clock pins"
 detailed_placement
 
 # The partitions' tree, in a session of its own: a second tree build in one
@@ -130,7 +132,7 @@ proc main_tree_roots {} {
 sta::worst_slack_cmd max
 set late 0.0
 dict for {sinks group} $groups {
-  if {[dict get $group offset] eq "partition"} continue
+  if {[dict get $group offset] in {partition none}} continue
   lassign [group_target $group] reference target
   foreach name [dict get $group pins] {
     set late [expr {max($late, [mean_pin_arrival [list [sta::find_pin $name]] core_clk [dict get $group corner]] - $target)}]
@@ -152,6 +154,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
   sta::worst_slack_cmd max
   set inserted 0
   dict for {sinks group} $groups {
+    if {[dict get $group offset] eq "none"} continue
     set corner [dict get $group corner]
     lassign [group_target $group] reference target
     if {[dict get $group offset] eq "partition"} {
@@ -187,9 +190,14 @@ for {set pass 0} {$pass < 4} {incr pass} {
 
 # achieved arrivals against the schedule
 sta::worst_slack_cmd max
-set log [open $out_dir/4_2_skew.rpt w]
+set log [open $out_dir/4_2_skew_schedule.rpt w]
 dict for {sinks group} $groups {
   set corner [dict get $group corner]
+  if {[dict get $group offset] eq "none"} {
+    set pins [lmap name [dict get $group pins] {sta::find_pin $name}]
+    puts $log [format "%-40s %-3s mean arrival %6.1f ps, no target" $sinks $corner [mean_pin_arrival $pins tx_clk $corner]]
+    continue
+  }
   lassign [group_target $group] reference target
   set errors [lmap name [dict get $group pins] {
     expr {[mean_pin_arrival [list [sta::find_pin $name]] core_clk $corner] - $target}
