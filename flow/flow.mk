@@ -31,7 +31,7 @@ PICTURE_LEFS_tile := $(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PL
 .SECONDARY:
 
 .PHONY: flow-setup port-synth port-floorplan port-place port-views tile-synth tile-floorplan tile-place \
-  ci-port-views port-cts port-route port-final tile-cts tile-route tile-final ci-place ci-tile-floorplan check-floorplan pictures final-pictures
+  ci-port-views port-cts port-route port-final tile-views tile-cts tile-route tile-final ci-place ci-tile-floorplan check-floorplan pictures final-pictures
 
 # setup
 flow-setup: $(LIB_DIR)/done
@@ -186,6 +186,14 @@ tile-final: build/tile/6_final.gds
 
 # the tile's final reports and views use the routed partition's views
 build/tile/6_final.odb: $(PORT_LIBS)
+
+# hand-off views of the tile
+TILE_VIEWS := build/tile/switch_tile.lef build/tile/switch_tile_ss.lib build/tile/switch_tile_ff.lib
+tile-views: $(TILE_VIEWS)
+$(TILE_VIEWS) &: build/tile/6_final.odb flow/tile/views.tcl
+	for corner in ss ff; do \
+	  CORNER=$$corner $(OPENROAD) -log build/tile/views_$$corner.log flow/tile/views.tcl || exit 1; \
+	done
 
 build/tile/4_1_tree.odb: build/tile/3_place.checked $(PORT_GRT_LIBS) flow/tile/cts.tcl flow/lib/clock.tcl constraints/skew_schedule.tsv $(TILE_SETUP)
 	PORT_LIBS_DIR=build/port/grt_views $(OPENROAD) -log build/tile/4_1_tree.log flow/tile/cts.tcl

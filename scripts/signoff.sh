@@ -22,7 +22,7 @@ step() {
 }
 
 # layout of both levels; nothing below can run without it
-if ! make port-final port-views tile-final; then
+if ! make port-final port-views tile-final tile-views final-pictures; then
   echo "signoff: the layout did not build"
   exit 1
 fi
@@ -40,6 +40,8 @@ for level in port tile; do
   step slvt-share-$level env ODB=build/$level/6_final.odb LEVEL=$level \
     openroad -exit -no_init scripts/slvt_share.tcl
 done
+step scan-shift-port bash tests/scan_shift.sh port
+step scan-shift-tile bash tests/scan_shift.sh tile
 step four-state bash tests/four_state.sh
 step idle-power bash scripts/idle_power.sh run
 

@@ -1,0 +1,52 @@
+Partition through routing (port-route-1)
+========================================
+
+The partition was taken from synthesis to GDS with the RTL at freeze (commit ``dcffecd``), scan chains stitched by location and the clock tree, repair, global and detailed routing stages of the flow.
+Figures are the flow's own, at SS for setup and FF for hold, with 5% OCV, both corners loaded in one session and the forwarded-clock checks left out (they are judged by sign-off with one corner loaded).
+The final figures use the flow's extraction with the kit's one set of rules.
+
+.. image:: images/port_final.png
+   :width: 480
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup (SS)
+     - Hold (FF)
+     - Note
+   * - Placement
+     - +18.7 ps
+     - -4.8 ps
+     - 22,517 cells, chains of 1,077, 267, 2,488 and 2,488 flops
+   * - Clock tree
+     - +3.4 ps
+     - -36.7 ps
+     - 832 tree cells
+   * - Repair after the tree
+     - +1.9 ps
+     - +6.3 ps
+     - 1,632 hold buffers, with the scan enable free so that shift paths are repaired too
+   * - Global route, before repair
+     - -9.3 ps
+     - -0.3 ps
+     - no overflow; M2 42.9%, M3 49.3%, M4 11.1%, M5 5.4% of resources used
+   * - Global route, after repair
+     - +7.6 ps
+     - -19.4 ps
+     - 356 more hold buffers; the misses are ``rx_data`` inputs into ``u_receive.input_data``
+   * - Detailed route and extraction
+     - +8.3 ps
+     - -15.2 ps
+     - 0 violations, 127,105 µm of wire, 269,573 vias
+
+Three faults were found on the way and fixed before this run:
+
+- The functional SDC gave every scan pin the core clock, so the rx and tx chains' ends were timed as core paths (``-786.8 ps u_receive.input_data -> scan_out``). Each chain's pins now take its own clock.
+- After the first clock tree, ``cfg_wr_addr`` reached the receive tables' clock gates 84 ps late (``-84.0 ps cfg_wr_addr -> u_receive.u_tables.g_gate[4].u_gate.u_icg``), because the gates' clock arrives ahead of the registers'. The decoded table write is now registered (the last RTL change before freeze).
+- Repair with ``test_mode`` free timed reset-bypass paths that exist only in test and inserted hold buffers on functional paths (``hold2928`` on ``eg_first``, leaving ``-11.6 ps``). Only ``scan_en`` is now freed, and only for hold repair.
+
+Detailed routing took 70 minutes on 14 threads: 11,157 markers after the first pass, then 1,924, 1,447, 75, 12 and 11, and none after the seventh pass, which alone took 17 minutes.
+An earlier run on 8 threads with up to 40 passes was stopped in its seventh pass after 12 minutes with 11 markers still open, and routing now stops after ten passes.
+
+Left open: the hold misses at FF on the ``rx_data`` inputs (the ``input_data`` registers sit 50 ps after the rx clock's mean), sign-off's own figures (its run follows), and the partition's ``tx_clk`` latency of 202.7 ps at SS, above its 120 ps share.
