@@ -28,6 +28,11 @@ set_clock_uncertainty -hold 10 [get_clocks p*_tx_clk_out]
 set_case_analysis 0 [get_ports test_mode]
 # scan_en is low in functional operation
 set_case_analysis 0 [get_ports scan_en]
+# The chip holds every scan input low in functional operation. Their paths
+# end on scan inputs deep in the partitions' port-clock trees, whose latency
+# the tile's ideal port clocks do not see, so they would otherwise need about
+# 390 ps of hold delay each.
+set_case_analysis 0 [get_ports {scan_in[*]}]
 
 # derates
 set_timing_derate -early -cell_delay -net_delay 0.95

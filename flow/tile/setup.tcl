@@ -45,3 +45,9 @@ set scan_loops 1
 set scan_chains {core_clk {32 33 34 35}}
 set leaf_buffer BUFx8_ASAP7_75t_L
 set leaf_pair_distance 20.0
+set clock_input_buffer BUFx24_ASAP7_75t_L
+set clock_wire_length 60
+
+# hold repair may add buffers up to a fifth of the instance count; the share
+# of cell area is held to its limit by the hold-buffer script
+set hold_buffer_percent 20

@@ -19,6 +19,15 @@ proc pin_center {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# A strong buffer at each clock pin drives the trees' roots, which the pin's
+# own driver left at 244 ps of slew.
+foreach clock {core_clk tx_clk} {
+  set pin_box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+  insert_buffer -net [[[$block findBTerm $clock] getNet] getName] -buffer_cell $clock_input_buffer \
+    -location [list [expr {double([$pin_box xMax]) / $dbu + 2.0}] [expr {double([$pin_box yMin] + [$pin_box yMax]) / 2 / $dbu}]] \
+    -buffer_name clock_input_$clock
+}
+
 set leaf 0
 dict for {sinks group} $groups {
   set partition [expr {[dict get $group offset] in {partition none}}]
@@ -66,6 +75,11 @@ detailed_placement
 set group_nets [lmap {sinks group} $groups {dict get $group net}]
 clock_tree_synthesis -clk_nets $group_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+
+# The groups' nets from their roots to the leaf buffers cross the tile, and
+# the tree builder left them unbuffered (117 fF and 150 ps of slew at SS).
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length $clock_wire_length
 detailed_placement
 
 set ::clock_tree_built 1
@@ -119,7 +133,7 @@ proc main_tree_roots {} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       if {[string match clock_group_root_* [$inst getName]]} continue
-      if {[regexp {^wire\d+$} [$inst getName]]} {
+      if {[regexp {^(wire\d+|clock_input_core_clk\d*)$} [$inst getName]]} {
         lappend nets [[$inst findITerm Y] getNet]
       } else {
         lappend roots [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
