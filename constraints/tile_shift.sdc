@@ -1,3 +1,5 @@
+source /opt/signoff/sdc.tcl
+
 # scan clock
 # The tester's clock reaches every clock pin in shift, so one clock stands for
 # all ten.
@@ -21,20 +23,23 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_128x64 */
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# the tester's budgets count from the scan clock's mean arrival at the registers
+set scan_reference [at_mean_arrival scan_clk]
+
 # scan ports
-set_input_delay -clock scan_clk -max 4000 [get_ports {scan_in[*]}]
-set_input_delay -clock scan_clk -min 0 [get_ports {scan_in[*]}]
-set_output_delay -clock scan_clk -max 4000 [get_ports {scan_out[*]}]
-set_output_delay -clock scan_clk -min 0 [get_ports {scan_out[*]}]
+set_input_delay {*}$scan_reference -max 4000 [get_ports {scan_in[*]}]
+set_input_delay {*}$scan_reference -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$scan_reference -max 4000 [get_ports {scan_out[*]}]
+set_output_delay {*}$scan_reference -min 0 [get_ports {scan_out[*]}]
 
 # the transmit clocks are forwarded to their pins in shift too
-set_output_delay -clock scan_clk -max 4000 [get_ports p*_tx_clk_out]
-set_output_delay -clock scan_clk -min 0 [get_ports p*_tx_clk_out]
+set_output_delay {*}$scan_reference -max 4000 [get_ports p*_tx_clk_out]
+set_output_delay {*}$scan_reference -min 0 [get_ports p*_tx_clk_out]
 
 # other pins are held by the tester during shift
 set held_inputs [get_ports {core_rst_n tx_rst_n p*_rx_rst_n p*_rx_valid p*_rx_ctrl[*] p*_rx_data[*]}]
 set held_outputs [get_ports {p*_tx_valid p*_tx_ctrl[*] p*_tx_data[*]}]
-set_input_delay -clock scan_clk -max 4000 $held_inputs
-set_input_delay -clock scan_clk -min 0 $held_inputs
-set_output_delay -clock scan_clk -max 4000 $held_outputs
-set_output_delay -clock scan_clk -min 0 $held_outputs
+set_input_delay {*}$scan_reference -max 4000 $held_inputs
+set_input_delay {*}$scan_reference -min 0 $held_inputs
+set_output_delay {*}$scan_reference -max 4000 $held_outputs
+set_output_delay {*}$scan_reference -min 0 $held_outputs

@@ -130,7 +130,14 @@ DRT_THREADS ?= 14
 build/%/5_2_route.odb: build/%/5_1_grt.odb flow/drt.tcl
 	LEVEL=$* THREADS=$(DRT_THREADS) $(OPENROAD) -log build/$*/5_2_route.log flow/drt.tcl
 
-build/%/6_final.odb: build/%/5_2_route.odb flow/final.tcl
+# the ECO stage fixes the last violations on the routed database
+build/%/5_2_route.spef: build/%/5_2_route.odb flow/extract.tcl
+	LEVEL=$* $(OPENROAD) -log build/$*/5_2_extract.log flow/extract.tcl
+
+build/%/5_3_eco.odb: build/%/5_2_route.odb build/%/5_2_route.spef flow/%/eco.tcl
+	LEVEL=$* THREADS=$(DRT_THREADS) $(OPENROAD) -log build/$*/5_3_eco.log flow/$*/eco.tcl
+
+build/%/6_final.odb: build/%/5_3_eco.odb flow/final.tcl
 	LEVEL=$* $(OPENROAD) -log build/$*/6_final.log flow/final.tcl
 
 # GDS: the kit's cell layouts, and at the tile the partition's, merged under the routed DEF

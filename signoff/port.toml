@@ -51,3 +51,46 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after synthesis"
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_receive.u_fifo.u_write_gray_sync.d", "u_transmit.snapshot_done_toggle", "u_transmit.snapshot_toggle", "u_transmit.u_fifo.read_gray", "u_transmit.u_fifo.u_write_gray_sync.d"]
+reason = "Gray-coded FIFO pointers and the credit-word handshake toggles, each through a two-stage sync_2ff"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["tx_rst_n"]
+to = ["u_tx_fifo_reset.stages", "u_tx_reset.stages"]
+reason = "asserted asynchronously, released through the tx domain's reset_sync"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rx_rst_n"]
+to = ["u_rx_fifo_reset.stages", "u_rx_reset.stages"]
+reason = "asserted asynchronously, released through the rx domain's reset_sync"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_core_reset.stages", "u_rx_core_reset.stages", "u_tx_core_reset.stages"]
+reason = "asserted asynchronously, released through a reset_sync in each domain"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["quiet_rst_n"]
+reason = "the quiet-period register holds the rx and tx domains in reset through their own reset_sync cells"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_transmit.snapshot_need", "u_transmit.snapshot_word"]
+reason = "the credit snapshot is held until its toggle has passed the tx domain's synchroniser, and captured there only then"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_transmit.u_fifo.g_entry[*].word", "u_receive.u_fifo.g_entry[*].word"]
+reason = "FIFO entries are read only after the write pointer that covers them has passed its two-stage synchroniser"

@@ -1,0 +1,7 @@
+source flow/$::env(LEVEL)/setup.tcl
+
+# parasitics of the routed database, for the ECO stage's repair
+read_db $out_dir/5_2_route.odb
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/5_2_route.spef
