@@ -93,12 +93,12 @@ First review
      - About 1,120 nets cross the middle of the band, and the gap's M4 and the band's M6 give about 840 usable tracks after straps and the kit's 0.25 adjustment.
      - serious
      - Crossbar buses also run on M6 over the inner halves of the partitions, which stop at M5, and the M6 strap pitch is stated for both regions
-     - Global route of the tile, overflow reported in ``runs/``
+     - Global route of the tile, which still had overflow when it was stopped (open, ``runs/``)
    * - B3
      - At FF each regfile write input is 16 to 26 ps short of hold at zero skew. Two to five hold buffers on each of 2,592 inputs come to 12% to 16% of the top's cell area against 10%.
      - serious
      - Every regfile write clock early by at least 30 ps at FF in the skew schedule, write mask tied inside the wrapper, hold buffers budgeted by count
-     - Hold-buffer script on the routed tile
+     - Skew schedule in ``constraints/skew_schedule.tsv``, ``scripts/hold_buffers.tcl``; the routed tile's figure is open
    * - B4
      - A leaf clock gate after the partition's port buffer and 72 µm of wire takes 93 to 105 ps of transmit latency against an 80 ps share, and 150 to 162 ps of core latency against 160 ps.
      - minor
@@ -131,7 +131,7 @@ Second review
      - Links between tiles had no forwarded clock, and the receive and transmit windows signed off at each tile did not fit together.
      - serious
      - Each port has a forwarded clock output ``p<n>_tx_clk_out`` that clocks the neighbour's receive side. It is constrained in the SDC against the link outputs.
-     - Sign-off timing of the tile
+     - Sign-off timing of the partition (port-signoff-1, output hold against ``tx_clk_out``); the tile's is open
    * - S3
      - A reset of the neighbour cuts a cell short, and the tile had no rule for the remainder.
      - serious
@@ -141,7 +141,7 @@ Second review
      - The top's IR drop analysis left out the current drawn by the partitions.
      - serious
      - Each hardened instance draws its own sign-off run's power at the top by default, and the tile's IR report must show a total current that includes all eight instances
-     - Sign-off run of the tile
+     - Sign-off run of the tile (open)
    * - S5
      - Credit words had no error check, so a corrupted count could release credit for cells that were never freed.
      - serious
@@ -192,3 +192,23 @@ These cases were found while the specification, the models and the RTL were writ
      - minor
      - Channels narrowed to 2.16 um, which gives 53.6% but a 1.47:1 outline against about 1.6:1 (open)
      - ``make check-floorplan``, runs tile-place-1 and tile-place-2
+   * - D6
+     - The receive tables' clock gates take their enables from ``cfg_wr_addr`` at the partition's pins, and their clock arrives ahead of the registers', so the enables missed by 84 ps after the clock tree.
+     - serious
+     - The decoded table write and its data are registered before the gates (the last RTL change before freeze)
+     - port-route-1; its first sign-off run still finds -5.1 ps into the new register
+   * - D7
+     - The tree builder balanced the ``tx_clk_out`` pin like a register, behind 13 delay buffers, so the forwarded clock left 72 ps after the link data and the neighbour's receive hold failed by 82 ps.
+     - serious
+     - The ECO stage takes ``tx_clk_out`` back to the tree ahead of the delay chain
+     - port-signoff-1 (output hold), the ECO stage ``flow/port/eco.tcl``
+   * - D8
+     - The tree builder leaves SRAM and partition clock pins on long leaf nets, so a bank's arrivals spread over 100 ps and the partitions' pins saw 380 to 540 ps of slew, which no skew schedule can hold to 15 ps.
+     - serious
+     - A leaf buffer for each pair of SRAM pins and for each partition pin, the register tree delayed until every SRAM pin is early, and delay buffers to each scheduled arrival
+     - run tile-clock-trials, the tile's skew stage (SRAM pins within -7.7 to +4.5 ps at FF before routing)
+   * - D9
+     - The partitions' scan outputs cross the tile to the west edge, and with the 565 ps budget of the functional mode a core chain's output misses by up to 204 ps at the tile.
+     - minor
+     - Open. A retiming flop on each partition chain at the west edge, on the chain's own clock, would end the long path there.
+     - the tile's clock stage (``4_cts.failing.rpt``)

@@ -537,7 +537,6 @@ In a partition each clock's flops are ordered in rows of 10.8 µm, alternately w
 At the top the core flops are cut into four strips from south to north, and each chain runs east along the lower half of its strip and back west along the upper half, so that it starts and ends beside its pins on the west edge.
 No chain ends on a synchronizer's first stage, whose output would then be timed as a crossing.
 In the functional mode the scan pins keep the 565 ps budget of the other core-side pins, against the clock of their chain.
-The partition's chains hold 1,077 (rx), 267 (tx) and 2,475 and 2,475 (core) flops, and the top's four chains 1,004 each.
 
 Resets
 ------
@@ -602,3 +601,32 @@ The 16-cycle budget runs between partition boundaries, which the testbench canno
 ``tests/depth_sweep.sh`` runs the testbench at ``RX_FIFO_DEPTH`` 8, 16 and 24.
 The floorplan check in CI, the global route of the tile, the hold-buffer script on the routed tile and the insertion-delay script hold the implementation to the sizes and budgets above.
 The link credit protocol with its resynchronization is checked in ``model/credit.m`` and the queue-manager pipeline in ``model/queue.m``, as described in :doc:`models`.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``dcffecd``.
+A later change to ``rtl/`` needs a reason from a report, a review or a failing test, named in its commit.
+The last change before the freeze registered the receive tables' decoded writes, because the partition's clock-tree stage showed ``cfg_wr_addr`` reaching the tables' clock gates 84 ps late.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at freeze
+     - Partition
+     - Tile
+   * - Outline
+     - 88.13 × 81.54 µm
+     - 363.31 × 247.86 µm
+   * - Utilization, by the floorplan check
+     - 58.4%
+     - 53.6%
+   * - Scan chains
+     - 1,077, 267, 2,488 and 2,488 flops
+     - 1,004 flops in each of four
+   * - Coverage of lines and branches
+     - 100% and 99.3%
+     - 100% and 98.3%
+
+Utilization is counted as the plan defines it: the partition's standard-cell area over its core, and the tile's standard-cell area of both levels plus the SRAM area over the tile's core, both at placement.
+Coverage is sign-off's ``coverage`` check over the twelve testbench runs, at each level's own configuration, and joins CI from the freeze on.

@@ -50,3 +50,26 @@ Detailed routing took 70 minutes on 14 threads: 11,157 markers after the first p
 An earlier run on 8 threads with up to 40 passes was stopped in its seventh pass after 12 minutes with 11 markers still open, and routing now stops after ten passes.
 
 Left open: the hold misses at FF on the ``rx_data`` inputs (the ``input_data`` registers sit 50 ps after the rx clock's mean), sign-off's own figures (its run follows), and the partition's ``tx_clk`` latency of 202.7 ps at SS, above its 120 ps share.
+
+Sign-off run 1
+--------------
+
+The first full run of ``signoff run signoff/port.toml`` on this database ended ``SIGNOFF FAIL port (not signed off): 21 passed; failed: rtl, crossings, slack, sdc, exceptions, record``.
+DRC, LVS (metal and vias traced to the cells' pins, as the kit has no LVS deck), IR drop, power (7.77 mW), gate-level simulation, coverage and mutants passed.
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.005146 ns (at least 0), cfg_wr_addr[9] to u_receive.u_tables.write_enable[5]$_SDFF_PN0_/D; 6 of 12734 endpoints miss
+   fail output_hold/func/FF: -0.082477 ns (at least 0), tx_data[16]$_SDFF_PN0_/QN to tx_data[16]; 67 of 199 endpoints miss
+   fail hold/func/FF: -0.016898 ns (at least 0), rx_data[0] to u_receive.input_data[0]$_DFF_P_/D; 40 of 9632 endpoints miss
+   fail removal/shift/SS: -0.20839 ns (at least 0), rx_rst_n to u_rx_fifo_reset.stages[0]$_DFF_PN0_/RESETN; 14 of 20 endpoints miss
+   fail hold/shift/SS: -0.14007 ns (at least 0), qr_ready[1] to u_transmit.granted_lane[1]$_DFF_P_/D; 533 of 12734 endpoints miss
+   fail registers: 1787 of 6364 registers' next states differ from the RTL
+   fail unlisted/func: 3714 crossings with no [[crossing]] entry
+
+What followed:
+
+- The forwarded clock left 72 ps after the link data, because the tree builder balanced the ``tx_clk_out`` pin behind 13 delay buffers. The ECO stage takes it back to the tree ahead of that chain.
+- The shift SDC timed the tester's budgets against the ideal scan clock, 207 ps ahead of the registers' mean, which gave the shift hold and removal misses and sign-off's ``sdc`` failure (``[-0.2074, 3.793] ns against the mean clock arrival``). It now counts from the mean.
+- The crossings are listed in ``signoff/port.toml``, and the one exception without a reason has one.
+- The ``rtl`` check finds 76 RTL registers without a partner in the final netlist (``u_transmit.u_credit.seen_freed[2][4]`` and others) and 36 netlist registers without a name, and the registers downstream of them then differ. Synthesis merges registers of equal function, and their names do not survive; sign-off's ``equiv`` check of the synthesized netlist against the RTL passes. This stays open.

@@ -2,9 +2,10 @@ Runs
 ====
 
 Every run that decided something has a record beside this table.
-Figures are from the flow's own reports at placement (``build/<level>/3_place.log`` and ``3_check_func.log``), at SS for setup and FF for hold, with 5% OCV and 10% on the SRAMs.
-Global routing, the clock tree and sign-off have not been run yet, so overflow and DRC counts do not exist for any run.
+Figures are from the flow's own reports (``build/<level>/<stage>.log``), at SS for setup and FF for hold, with 5% OCV and 10% on the SRAMs, unless the row names a sign-off run.
+The flow's sessions load both corners and leave the forwarded-clock checks to sign-off.
 SRAM timing rests on the typical-only macro views, so the tile's figures are estimates.
+The sign-off runs' own figures are kept in ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -89,3 +90,34 @@ SRAM timing rests on the typical-only macro views, so the tile's figures are est
      - not run
      - 363.3 x 247.3 um, 53.8%, 32,909 placed cells and 46 macros
      - :doc:`2026-12-20-tile-place-1`
+   * - port-route-1
+     - partition at RTL freeze, chains stitched
+     - detailed route and extraction
+     - +8.3 ps
+     - 0
+     - -15.2 ps
+     - 0
+     - 0
+     - 4,433 um2 of cells, 88.13 x 81.54 um
+     - :doc:`2026-12-20-port-route-1`
+   * - port-signoff-1
+     - sign-off of port-route-1, both modes, SS, TT and FF
+     - sign-off
+     - -5.1 ps
+     - -17.7 ps
+     - -208.4 ps (shift removal), -123.5 ps (forwarded-clock output hold), -16.9 ps (func hold at FF)
+     - not judged
+     - 0 (drc passes)
+     - 4,433.1 um2 of cells, 7.77 mW
+     - :doc:`2026-12-20-port-route-1`
+   * - tile-clock-trials
+     - placed tile, scratch copy, partition placement views
+     - clock tree
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - schedule within -6.4 to +8.4 ps
+     - :doc:`2026-12-20-tile-clock-trials`
+

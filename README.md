@@ -4,57 +4,61 @@ An eight-port, output-queued shared-buffer switch tile for a lossless, cut-throu
 Cells of 64 bytes arrive on eight 64-bit links at 781.25 MHz, are striped word by word over eight SRAM banks by a rotating slot schedule, are linked into 32 output queues and leave under hop-by-hop credit flow control on four virtual lanes.
 The tile is two levels: the port partition `port_partition`, hardened once and placed eight times, and the top `switch_tile` with the crossbars, the 512-cell shared buffer (32 regfile macros), the queue manager (4 regfile and 2 SRAM macros) and the in-band configuration unit.
 
-<img src="runs/images/tile_place.png" width="480" alt="placed tile: four partitions north, four south, the macro band between them">
+<img src="runs/images/tile_place.png" width="480" alt="placed tile: four partitions north, four south, the macro band between them"> <img src="runs/images/port_final.png" width="200" alt="routed port partition">
 
-The design is **not signed off**. This checkout holds the specification, the protocol models, the full RTL and testbench, the constraints and the flow through placement of both levels (runs port-place-4 and tile-place-3 in [runs/](runs/README.rst)). Clock trees, routing, GDS and a full sign-off run come next.
+The design is **not signed off**. The partition is routed to GDS and has had a full sign-off run in both modes (runs port-route-1 and port-signoff-1 in [runs/](runs/README.rst)); the tile is placed and has its clock trees and skew schedule, but its global routing did not converge, so it has no GDS and no full sign-off run yet. RTL is frozen at commit `dcffecd`.
 
 ## Targets
 
-Figures name the run or test that produced them, on commit `8777d81` or later of this branch; "not run" means no figure exists yet.
+Figures name the run or test that produced them; the runs are on commits `dcffecd` (RTL) to `6f5e434` of this branch. "not run" means no figure exists yet. SRAM figures rest on the typical-only macro views and are estimates.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock | 0.941 ns | 0.941 ns in every run | SDC, bench |
-| Setup at SS, `func`, with OCV | >= 0 | partition +29.8 ps, tile +45.9 ps, at placement only (estimate: ideal clocks, no routing) | port-place-4, tile-place-3 |
-| Setup and hold, both modes, SS and FF, extracted | >= 0 | not run (hold at placement: -1.9 ps partition, -18.6 ps tile, before hold repair) | port-place-4, tile-place-3 |
+| Core clock | 0.941 ns | 0.941 ns in every run | SDC, bench, sign-off `period_ns` |
+| Setup, `func`, SS, with OCV | >= 0 | partition -5.1 ps (6 endpoints, `cfg_wr_addr` into the registered table write); tile not run (-366.9 ps after its clock tree, scan outputs) | port-signoff-1; tile 4_cts |
+| Hold, `func`, FF | >= 0 | partition -16.9 ps (`rx_data`), forwarded-clock output hold -82.5 ps; tile not run | port-signoff-1 |
+| `shift` mode, SS and FF | >= 0 | partition setup +559 ps, hold -208 ps (against the ideal scan clock, since corrected in the SDC) | port-signoff-1 |
 | Aggregate throughput | >= 544 Gb/s | 544.1 Gb/s | bench `rate` (`bench_core_gbps`) |
-| Testbench on the RTL | every run passes | 12 of 12 runs | `signoff run signoff/tile.toml --only bench` |
-| Mutants | 26 of 30 general, 14 of 20 control | 25 of 30 (open), 19 of 20 | `signoff ... --only mutants` |
-| Coverage | 90% of lines and branches | 100% of lines, 98.3% of branches | `signoff ... --only coverage` |
+| Testbench on RTL and netlists | every run passes | 12 of 12 on the RTL; on the partition's synthesized and final netlists from four starts | sign-off `bench`, `gatesim` (port-signoff-1) |
+| Mutants | 26 of 30 general, 14 of 20 control | tile 25 of 30 (open), 19 of 20; partition 30 of 30, 17 of 20 | sign-off `mutants` |
+| Coverage | 90% of lines and branches | tile 100% and 98.3%; partition 100% and 99.3% | sign-off `coverage`, in CI from freeze |
 | Fixed latency, partition to partition | <= 16 core cycles | 15 cycles, all 512 input, output and slot-phase cases | `tests/latency_probe.sh` |
-| Partition size | about 23,000 cells | 23,204 synthesized at `RX_FIFO_DEPTH` 14 (23,750 at the first synthesis, depth 16), 22,841 placed | port-place-4 |
-| Top size | about 19,000 cells of its own | 29,197 synthesized, 32,909 placed (2,319 of them tie cells for the macros' write masks) | tile-place-3 |
-| Placed cells, whole tile | about 203,000 | 215,637 (8 x 22,841 + 32,909) | port-place-4, tile-place-3 |
-| Partition utilization | 58% | 58.7% | `make check-floorplan`, port-place-4 |
-| Tile utilization | 54% | 53.8% | `make check-floorplan`, tile-place-3 |
-| Tile outline | about 1.6:1 | 363.3 x 247.3 um, 1.47:1 (open) | tile-place-3 |
-| Routing layers | partition M1-M5, top M1-M7 | set in the flow, checked by `make check-floorplan`; no routing yet | flow settings |
-| SLVT share | <= 28% of cells | 0% | `3_check_func.log` |
-| Core insertion delay | <= 600 ps | not run (no clock tree) | |
-| Port clock insertion delay | <= 350 ps | not run | |
-| Unscheduled core skew | <= 100 ps | not run | |
-| Scheduled arrivals | within 15 ps of the schedule | not run | |
-| Hold buffers | < 8% partition, < 10% top, of cell area | not run | |
-| Idle standard-cell power | <= 15% of full load | not run | |
-| Static IR drop | 1.0% partition, 1.5% top | not run | |
-| DRC and LVS | no class of error beyond a stock block's | not run | |
+| Partition size | about 23,000 cells | 22,935 synthesized at `RX_FIFO_DEPTH` 14, 22,517 placed, 26,487 at sign-off with tree, hold buffers and fill | port-route-1, port-signoff-1 |
+| Top size | about 19,000 cells of its own | 29,197 synthesized (tile-place-3); 4,016 scan flops | tile placement |
+| Partition utilization at freeze | 58% | 58.4% (65.4% at sign-off with tree and hold buffers) | `scripts/check_floorplan.tcl`, port-signoff-1 |
+| Tile utilization at freeze | 54% | 53.6% | `scripts/check_floorplan.tcl` |
+| Tile outline | about 1.6:1 | 363.31 x 247.86 um, 1.47:1 (open) | tile placement |
+| Routing layers | partition M1-M5, top M1-M7 | partition routed on M2-M5 with no violation; tile not routed | port-signoff-1 `routing` |
+| SLVT share | <= 28% of cells | partition 0.03% (9 of 26,487) | `scripts/slvt_share.tcl` on port-route-1 |
+| Hold buffers | < 8% partition, < 10% top, of cell area | partition 5.10% (3,102 buffers); tile 4,463 buffers at its clock stage, share not measured on a routed tile | `scripts/hold_buffers.tcl`, tile 4_cts |
+| Core insertion delay | <= 600 ps | partition's own 214 ps at SS; tile not measured on a routed tile | port-signoff-1 `clock_arrival_core_clk` |
+| Port clock insertion delay | <= 350 ps | partition's own tx 180 ps and rx 184 ps at SS; the tile's tx tree adds 193 ps at FF before routing | port-signoff-1, tile skew stage |
+| Unscheduled core skew | <= 100 ps | partition 66 ps; tile: partitions' core pins 20 to 50 ps after their target at FF | port-signoff-1 `clock_skew_ns`, tile skew stage |
+| Scheduled arrivals | within 15 ps of the schedule | SRAM clocks -7.7 to +4.5 ps at FF, before routing (estimate) | tile skew stage (`4_2_skew_schedule.rpt`) |
+| Idle standard-cell power | <= 15% of full load | not run (needs both routed levels); partition full load 7.77 mW | `scripts/idle_power.sh`; port-signoff-1 `power_mw` |
+| Static IR drop | 1.0% partition, 1.5% top | partition 0.25% (1.73 mV); tile not run | port-signoff-1 `ir` |
+| DRC and LVS | no class of error beyond a stock block's | partition: 0 violations, LVS by metal trace passes; tile not run | port-signoff-1 |
+| Scan chains | 36, each in one clock domain | partition 4 chains, 6,320 flops, shift simulation passes; placed tile 36 chains, 54,576 flops, passes | `tests/scan_shift.sh` |
+| Control outputs after reset | none unknown | 25 of 25 known | `tests/four_state.sh` (Icarus) |
 
 ## Closed and open
 
-Closed here: the specification and interface ([doc/](doc/index.rst)), the review table, the link credit protocol and the queue-manager pipeline checked in Murphi (`make model`), the RTL of both levels, the self-checking testbench (12 runs pass on the RTL, in sign-off's `bench` check), the depth sweep at `RX_FIFO_DEPTH` 8, 16 and 24, and placement of both levels within the setup target.
+Closed here: the specification and interface ([doc/](doc/index.rst)), the review table, the link credit protocol and the queue-manager pipeline checked in Murphi (`make model`), the RTL of both levels (frozen), the self-checking testbench, scan stitching with its shift simulation, the partition routed to GDS with its first full sign-off run, the tile's clock trees with the written skew schedule ([constraints/skew_schedule.tsv](constraints/skew_schedule.tsv)), and the project's own scripts for the four-state simulation, the hold-buffer and SLVT shares, idle power, flat timing and the clock targets.
 
-Open, with each miss in [signoff/pending](signoff/pending): the general draw of the mutant check, clock trees and the skew schedule, routing, GDS and views for hand-off, the full sign-off of both levels in both modes, scan stitching and its shift simulation, flat timing, the hold-buffer, idle-power and insertion scripts, hold at FF, and the tile outline's aspect.
+Open, with each miss in [signoff/pending](signoff/pending): the tile's global and detailed routing, its GDS and views and its sign-off run; the partition's remaining timing misses, which the ECO stage addresses; sign-off's `rtl` check, which finds registers merged by synthesis; flat timing and the clock-target figures on the routed tile; the general draw of the mutant check; and the tile outline's aspect.
 
 ## Use
 
-The project needs the machine's tools as installed: `signoff` (the sign-off command), OpenROAD and OpenSTA, Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `rumur` (Debian) runs the protocol models.
+The project needs the machine's tools as installed: `signoff` (the sign-off command), OpenROAD and OpenSTA, Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `rumur` and `jq` (Debian) run the protocol models and the four-state script.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: `make ci` (sign-off `lock,design,bench` at both levels, the latency probe and depth sweep, the partition through placement with its checks, the tile's synthesis and floorplan check, `signoff run --early` on both levels); it ends with `ci: N passed, N failed` |
-| `make port-place`, `make tile-place` | synthesis, floorplan, power grid, scan swap and placement of a level, a database per stage under `build/<level>/` |
-| `make check-floorplan pictures` | the floorplan and scan-target check on both placed levels, and the layout pictures |
+| `bash .ci/run` | the test command: `make ci` (sign-off `lock,design,bench,coverage` at both levels and `mutants` at the tile, the latency probe, depth sweep and four-state simulation, the partition through placement with its checks and views, the tile's synthesis and floorplan check, `signoff run --early` on both levels); it ends with `ci: N passed, N failed` |
+| `make signoff` | both levels from a clean checkout to GDS and views, `signoff run` on `signoff/port.toml` and `signoff/tile.toml`, and the project's own scripts (`scripts/signoff.sh`); hours |
+| `make port-final`, `make tile-final` | a level to GDS, a database per stage under `build/<level>/` (synthesis, floorplan, grid, scan swap, placement, chain stitching, clock tree, skew schedule at the tile, repair, global and detailed routing, ECO, extraction) |
+| `make port-views`, `make tile-views` | the hand-off views: LEF, Liberty one corner per session, netlist and SPEF |
+| `make check-floorplan pictures final-pictures` | the floorplan and scan-chain check on both placed levels, and the layout pictures |
 | `make model` | both Murphi models (outside CI) |
 | `make bench-tile`, `make bench-port` | the sign-off bench at one level |
 
-`THREADS` (default 4) sets the thread count of every flow step. `build/` can be a link to a cache folder; every result is rebuilt from committed files.
+`THREADS` (default 8) sets the thread count of every flow step and `DRT_THREADS` (default 14) that of detailed routing. `build/` can be a link to a cache folder; every result is rebuilt from committed files.
