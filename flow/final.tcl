@@ -1,7 +1,7 @@
 source flow/$::env(LEVEL)/setup.tcl
 
 set ::clock_tree_built 1
-load_stage $out_dir/5_3_eco.odb $macro_libs
+load_stage $out_dir/5_2_route.odb $macro_libs
 apply_timing $func_sdc
 
 # the database and DEF are written before extraction, which drops the

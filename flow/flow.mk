@@ -31,7 +31,7 @@ PICTURE_LEFS_tile := $(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PL
 .SECONDARY:
 
 .PHONY: flow-setup port-synth port-floorplan port-place port-views tile-synth tile-floorplan tile-place \
-  ci-port-views port-cts port-route port-final tile-views tile-cts tile-route tile-final ci-place ci-tile-floorplan check-floorplan pictures final-pictures
+  ci-port-views port-cts port-route port-eco port-final tile-views tile-cts tile-route tile-final ci-place ci-tile-floorplan check-floorplan pictures final-pictures
 
 # setup
 flow-setup: $(LIB_DIR)/done
@@ -134,10 +134,13 @@ build/%/5_2_route.odb: build/%/5_1_grt.odb flow/drt.tcl
 build/%/5_2_route.spef: build/%/5_2_route.odb flow/extract.tcl
 	LEVEL=$* $(OPENROAD) -log build/$*/5_2_extract.log flow/extract.tcl
 
+# The ECO stage is not yet part of the chain: its detailed routing stops with
+# DRT-1231 on pins that the edits did not touch (make port-eco).
+port-eco: build/port/5_3_eco.odb
 build/%/5_3_eco.odb: build/%/5_2_route.odb build/%/5_2_route.spef flow/%/eco.tcl
 	LEVEL=$* THREADS=$(DRT_THREADS) $(OPENROAD) -log build/$*/5_3_eco.log flow/$*/eco.tcl
 
-build/%/6_final.odb: build/%/5_3_eco.odb flow/final.tcl
+build/%/6_final.odb: build/%/5_2_route.odb flow/final.tcl
 	LEVEL=$* $(OPENROAD) -log build/$*/6_final.log flow/final.tcl
 
 # GDS: the kit's cell layouts, and at the tile the partition's, merged under the routed DEF

@@ -73,3 +73,18 @@ What followed:
 - The shift SDC timed the tester's budgets against the ideal scan clock, 207 ps ahead of the registers' mean, which gave the shift hold and removal misses and sign-off's ``sdc`` failure (``[-0.2074, 3.793] ns against the mean clock arrival``). It now counts from the mean.
 - The crossings are listed in ``signoff/port.toml``, and the one exception without a reason has one.
 - The ``rtl`` check finds 76 RTL registers without a partner in the final netlist (``u_transmit.u_credit.seen_freed[2][4]`` and others) and 36 netlist registers without a name, and the registers downstream of them then differ. Synthesis merges registers of equal function, and their names do not survive; sign-off's ``equiv`` check of the synthesized netlist against the RTL passes. This stays open.
+
+ECO attempts
+------------
+
+The ECO stage (``flow/port/eco.tcl``) took ``tx_clk_out`` from ``clknet_1_0__leaf_tx_clk`` ahead of the 13 delay buffers, added 103 hold buffers with every other cell locked, and removed the wires of the 207 nets that gained or lost a pin.
+Its incremental detailed routing stopped twice on pins that the edits did not touch, after one pass with 394 markers and again after two passes with 424 and then fewer:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_transmit.u_fifo.g_entry\[25\].word\[16\]$_DFF_P_/SE does not have access point
+   [ERROR DRT-1231] Pin u_transmit.u_fifo.g_entry\[12\].word\[39\]$_DFF_P_/SI does not have access point
+
+The fillers are taken out and placed again around the new buffers, which changes the neighbours of cells far from any edit, and with them their pins' access points.
+The stage is kept out of the chain until it routes: ``make port-final`` builds the final database from the routed one, as in this run, and ``make port-eco`` runs the stage alone.
+The next attempt should leave the fillers in place away from the new buffers, or remove every signal wire and keep the guides.

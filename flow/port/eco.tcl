@@ -81,6 +81,12 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# The router found no access point on this pin after the edits (DRT-1231),
+# on a net that was not touched, so its net is routed again too.
+foreach pin {u_transmit.u_fifo.g_entry\[25\].word\[16\]$_DFF_P_/SE} {
+  set iterm [sta::sta_to_db_pin [sta::find_pin $pin]]
+  dict set changed [[$iterm getNet] getName] [$iterm getNet]
+}
 dict for {name net} $changed {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
