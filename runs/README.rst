@@ -120,4 +120,24 @@ The sign-off runs' own figures are kept in ``runs/signoff.csv``.
      - not run
      - schedule within -6.4 to +8.4 ps
      - :doc:`2026-12-20-tile-clock-trials`
+   * - port-signoff-2
+     - sign-off of port-route-1 with the crossings listed and the shift SDC corrected, recorded in ``runs/signoff.csv``
+     - sign-off
+     - -5.1 ps
+     - -17.7 ps
+     - -123.5 ps (forwarded-clock output hold at SS), -16.9 ps (func hold at FF), -20.8 ps (shift removal)
+     - not judged
+     - 0 (drc passes)
+     - 4,433.1 um2 of cells, 7.77 mW
+     - :doc:`2026-12-20-port-route-1`
+   * - tile-route-1
+     - tile at RTL freeze, clock trees and skew schedule
+     - repair after the clock tree; global routing stopped with overflow
+     - -366.9 ps
+     - not recorded
+     - +7.6 ps
+     - not converged
+     - not run
+     - 363.31 x 247.86 um, 53.6%, 4,463 hold buffers (6.93%)
+     - :doc:`2026-12-20-tile-route-1`
 
