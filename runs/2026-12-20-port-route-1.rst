@@ -88,3 +88,18 @@ Its incremental detailed routing stopped twice on pins that the edits did not to
 The fillers are taken out and placed again around the new buffers, which changes the neighbours of cells far from any edit, and with them their pins' access points.
 The stage is kept out of the chain until it routes: ``make port-final`` builds the final database from the routed one, as in this run, and ``make port-eco`` runs the stage alone.
 The next attempt should leave the fillers in place away from the new buffers, or remove every signal wire and keep the guides.
+
+Sign-off run 2
+--------------
+
+The second full run, with the crossings listed and the shift SDC counting from the scan clock's mean, ended ``SIGNOFF FAIL port (not signed off): 21 passed; failed: crossings, sdc, exceptions, record; open: rtl, slack``.
+The four failures were the instruction to remove pending rows under which nothing failed any more (``fail pending/*: nothing fails under the pending row port:crossings: remove the row``); with the rows removed, a partial run of those four checks passes.
+The run was made with ``--record`` and wrote ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.005146 ns (at least 0), cfg_wr_addr[9] to u_receive.u_tables.write_enable[5]$_SDFF_PN0_/D; 6 of 12734 endpoints miss
+   fail output_hold/func/SS: -0.12348 ns (at least 0), tx_data[15]$_SDFF_PN0_/QN to tx_data[15]; 67 of 199 endpoints miss
+   fail hold/func/FF: -0.016898 ns (at least 0), rx_data[0] to u_receive.input_data[0]$_DFF_P_/D; 40 of 9632 endpoints miss
+   fail removal/shift/SS: -0.020803 ns (at least 0), rx_rst_n to u_rx_fifo_reset.stages[0]$_DFF_PN0_/RESETN; 6 of 20 endpoints miss
+   fail hold/shift/SS: -0.013313 ns (at least 0), u_receive.u_fifo.g_entry[10].word[1]$_DFF_P_/QN to u_receive.link_data[7]$_DFF_P_/SI; 57 of 12734 endpoints miss

@@ -21,11 +21,9 @@ step() {
   fi
 }
 
-# layout of both levels; nothing below can run without it
-if ! make port-final port-views tile-final tile-views final-pictures; then
-  echo "signoff: the layout did not build"
-  exit 1
-fi
+# layout of both levels; what needs a level that did not build fails below
+step build-port make port-final port-views build/port/6_final.png
+step build-tile make tile-final tile-views build/tile/6_final.png
 
 # sign-off: OPEN (exit 0) leaves the misses in signoff/pending
 step signoff-port signoff run signoff/port.toml -j 8
@@ -42,6 +40,8 @@ for level in port tile; do
 done
 step scan-shift-port bash tests/scan_shift.sh port
 step scan-shift-tile bash tests/scan_shift.sh tile
+step flat-timing bash tests/flat_checks.sh timing
+step clock-targets bash tests/flat_checks.sh clocks
 step four-state bash tests/four_state.sh
 step idle-power bash scripts/idle_power.sh run
 

@@ -6,7 +6,7 @@ The tile is two levels: the port partition `port_partition`, hardened once and p
 
 <img src="runs/images/tile_place.png" width="480" alt="placed tile: four partitions north, four south, the macro band between them"> <img src="runs/images/port_final.png" width="200" alt="routed port partition">
 
-The design is **not signed off**. The partition is routed to GDS and has had a full sign-off run in both modes (runs port-route-1 and port-signoff-1 in [runs/](runs/README.rst)); the tile is placed and has its clock trees and skew schedule, but its global routing did not converge, so it has no GDS and no full sign-off run yet. RTL is frozen at commit `dcffecd`.
+The design is **not signed off**. The partition is routed to GDS and has had two full sign-off runs in both modes (runs port-route-1, port-signoff-1 and port-signoff-2 in [runs/](runs/README.rst)), the second failed only slack and `rtl`, which stand in `signoff/pending`, and four pending rows that had nothing left to cover, since removed (crossings, sdc, exceptions and record then pass); the tile is placed and has its clock trees and skew schedule, but its global routing did not converge, so it has no GDS and no full sign-off run yet. RTL is frozen at commit `dcffecd`.
 
 ## Targets
 
@@ -15,9 +15,9 @@ Figures name the run or test that produced them; the runs are on commits `dcffec
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock | 0.941 ns | 0.941 ns in every run | SDC, bench, sign-off `period_ns` |
-| Setup, `func`, SS, with OCV | >= 0 | partition -5.1 ps (6 endpoints, `cfg_wr_addr` into the registered table write); tile not run (-366.9 ps after its clock tree, scan outputs) | port-signoff-1; tile 4_cts |
-| Hold, `func`, FF | >= 0 | partition -16.9 ps (`rx_data`), forwarded-clock output hold -82.5 ps; tile not run | port-signoff-1 |
-| `shift` mode, SS and FF | >= 0 | partition setup +559 ps, hold -208 ps (against the ideal scan clock, since corrected in the SDC) | port-signoff-1 |
+| Setup, `func`, SS, with OCV | >= 0 | partition -5.1 ps (6 endpoints, `cfg_wr_addr` into the registered table write); tile not run (-366.9 ps after its clock tree, scan outputs) | port-signoff-2; tile-route-1 |
+| Hold, `func`, FF | >= 0 | partition -16.9 ps (`rx_data`), output hold against the forwarded clock -82.5 ps (-123.5 ps at SS); tile +7.6 ps before routing | port-signoff-2; tile-route-1 |
+| `shift` mode, SS and FF | >= 0 | partition setup +559 ps, hold -13.3 ps (57 scan inputs), removal -20.8 ps (6 reset synchronizer flops) | port-signoff-2 |
 | Aggregate throughput | >= 544 Gb/s | 544.1 Gb/s | bench `rate` (`bench_core_gbps`) |
 | Testbench on RTL and netlists | every run passes | 12 of 12 on the RTL; on the partition's synthesized and final netlists from four starts | sign-off `bench`, `gatesim` (port-signoff-1) |
 | Mutants | 26 of 30 general, 14 of 20 control | tile 25 of 30 (open), 19 of 20; partition 30 of 30, 17 of 20 | sign-off `mutants` |
@@ -29,8 +29,8 @@ Figures name the run or test that produced them; the runs are on commits `dcffec
 | Tile utilization at freeze | 54% | 53.6% | `scripts/check_floorplan.tcl` |
 | Tile outline | about 1.6:1 | 363.31 x 247.86 um, 1.47:1 (open) | tile placement |
 | Routing layers | partition M1-M5, top M1-M7 | partition routed on M2-M5 with no violation; tile not routed | port-signoff-1 `routing` |
-| SLVT share | <= 28% of cells | partition 0.03% (9 of 26,487) | `scripts/slvt_share.tcl` on port-route-1 |
-| Hold buffers | < 8% partition, < 10% top, of cell area | partition 5.10% (3,102 buffers); tile 4,463 buffers at its clock stage, share not measured on a routed tile | `scripts/hold_buffers.tcl`, tile 4_cts |
+| SLVT share | <= 28% of cells | partition 0.03% (9 of 26,487); tile 1.85% (706 of 38,148) after its clock stage | `scripts/slvt_share.tcl` on port-route-1 and tile-route-1 |
+| Hold buffers | < 8% partition, < 10% top, of cell area | partition 5.10% (3,102 buffers); tile 6.93% (4,463 buffers) after its clock stage, not routed | `scripts/hold_buffers.tcl` on port-route-1 and tile-route-1 |
 | Core insertion delay | <= 600 ps | partition's own 214 ps at SS; tile not measured on a routed tile | port-signoff-1 `clock_arrival_core_clk` |
 | Port clock insertion delay | <= 350 ps | partition's own tx 180 ps and rx 184 ps at SS; the tile's tx tree adds 193 ps at FF before routing | port-signoff-1, tile skew stage |
 | Unscheduled core skew | <= 100 ps | partition 66 ps; tile: partitions' core pins 20 to 50 ps after their target at FF | port-signoff-1 `clock_skew_ns`, tile skew stage |
@@ -43,7 +43,7 @@ Figures name the run or test that produced them; the runs are on commits `dcffec
 
 ## Closed and open
 
-Closed here: the specification and interface ([doc/](doc/index.rst)), the review table, the link credit protocol and the queue-manager pipeline checked in Murphi (`make model`), the RTL of both levels (frozen), the self-checking testbench, scan stitching with its shift simulation, the partition routed to GDS with its first full sign-off run, the tile's clock trees with the written skew schedule ([constraints/skew_schedule.tsv](constraints/skew_schedule.tsv)), and the project's own scripts for the four-state simulation, the hold-buffer and SLVT shares, idle power, flat timing and the clock targets.
+Closed here: the specification and interface ([doc/](doc/index.rst)), the review table, the link credit protocol and the queue-manager pipeline checked in Murphi (`make model`), the RTL of both levels (frozen), the self-checking testbench, scan stitching with its shift simulation, the partition routed to GDS with its first full sign-off run, the tile's clock trees with the written skew schedule ([constraints/skew_schedule.tsv](constraints/skew_schedule.tsv)), and the project's own scripts for the four-state simulation, the scan shift and the hold-buffer and SLVT shares, run on what exists; the idle-power, flat-timing and clock-target scripts are in `make signoff` but have no routed tile to read yet.
 
 Open, with each miss in [signoff/pending](signoff/pending): the tile's global and detailed routing, its GDS and views and its sign-off run; the partition's remaining timing misses, which the ECO stage addresses; sign-off's `rtl` check, which finds registers merged by synthesis; flat timing and the clock-target figures on the routed tile; the general draw of the mutant check; and the tile outline's aspect.
 
