@@ -461,9 +461,10 @@ The insertion cap runs from the tile pin to any sink, partitions included.
 The core shares leave 20 ps of the cap unallocated, and the ``tx_clk`` shares use all of it because its trunk runs from the west edge to the east partitions.
 The receive clock enters at its own partition's pin, so its top share is only the wire to that pin and the partition's 120 ps leaves most of its cap unused.
 
-The core tree is built in three parts, each from a buffer beside the core clock pin.
+The core tree is built in three parts, each from a buffer beside the core clock pin, which a BUFx24 at the pin drives.
 The top's registers and clock gates get the tree builder's tree.
-The partitions' ``core_clk`` pins get a tree of their own, which delay buffers at its root bring to the top's mean register arrival less the partition's own latency from its clock pin to its registers, as the routed partition reports it.
+The partitions' ``core_clk`` pins get a tree of their own, with a leaf buffer at each pin, which delay buffers at its root bring to the top's mean register arrival less the partition's own latency from its clock pin to its registers, as the globally routed partition reports it.
+The partitions' ``tx_clk`` pins get a tree of the same kind from the ``tx_clk`` pin, with no target but the shortest arrival.
 The SRAM clock pins get one tree for each schedule entry, with a leaf buffer for each pair of pins within 20 µm, because the tree builder left macro pins on long leaf nets whose arrivals spread over 100 ps.
 The top's register tree is then delayed until every SRAM pin arrives ahead of its scheduled time, and delay buffers close each pin's remaining gap.
 The plan's trunk along the middle gap with taps to the partitions' inner edges was not built.
