@@ -7,7 +7,8 @@ create_clock -name scan_clk -period 10000 [get_ports {core_clk tx_clk p*_rx_clk}
 set_clock_uncertainty -setup 40 [get_clocks scan_clk]
 set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 
-# test_mode forces the clock gates on and bypasses the reset synchronizers
+# The tester holds test_mode high, which forces every clock gate on and
+# makes every reset synchronizer follow its pin.
 set_case_analysis 1 [get_ports test_mode]
 # scan_en selects the scan input of every scan flop
 set_case_analysis 1 [get_ports scan_en]
