@@ -31,11 +31,12 @@ Figures name the run or test that produced them; the runs are on commits `dcffec
 | Routing layers | partition M1-M5, top M1-M7 | partition routed on M2-M5 with no violation; tile not routed | port-signoff-1 `routing` |
 | SLVT share | <= 28% of cells | partition 0.03% (9 of 26,487); tile 1.85% (706 of 38,148) after its clock stage | `scripts/slvt_share.tcl` on port-route-1 and tile-route-1 |
 | Hold buffers | < 8% partition, < 10% top, of cell area | partition 5.10% (3,102 buffers); tile 6.93% (4,463 buffers) after its clock stage, not routed | `scripts/hold_buffers.tcl` on port-route-1 and tile-route-1 |
-| Core insertion delay | <= 600 ps | partition's own 214 ps at SS; tile not measured on a routed tile | port-signoff-1 `clock_arrival_core_clk` |
-| Port clock insertion delay | <= 350 ps | partition's own tx 180 ps and rx 184 ps at SS; the tile's tx tree adds 193 ps at FF before routing | port-signoff-1, tile skew stage |
-| Unscheduled core skew | <= 100 ps | partition 66 ps; tile: partitions' core pins 20 to 50 ps after their target at FF | port-signoff-1 `clock_skew_ns`, tile skew stage |
+| Core insertion delay | <= 600 ps | partition alone 211 to 249 ps at SS; tile not measured on a routed tile | `tests/flat_checks.sh clocks` (LEVEL=port) on port-signoff-2 |
+| Port clock insertion delay | <= 350 ps | partition alone tx up to 205 ps at SS; the tile's tx tree adds 193 ps at FF before routing | `tests/flat_checks.sh clocks` (LEVEL=port); tile-route-1 |
+| Unscheduled core skew | <= 100 ps | partition alone 37.8 ps at SS, 26.8 ps at FF; tile: partitions' core pins 20 to 50 ps after their target at FF | `tests/flat_checks.sh clocks` (LEVEL=port); tile-route-1 |
 | Scheduled arrivals | within 15 ps of the schedule | SRAM clocks -7.7 to +4.5 ps at FF, before routing (estimate) | tile skew stage (`4_2_skew_schedule.rpt`) |
 | Idle standard-cell power | <= 15% of full load | not run (needs both routed levels); partition full load 7.77 mW | `scripts/idle_power.sh`; port-signoff-1 `power_mw` |
+| Flat timing across the hierarchy | both modes, SS and FF | partition alone equals its sign-off figures (setup -5.1 ps, hold -123.5 ps at SS); tile not run | `tests/flat_checks.sh timing` (LEVEL=port) |
 | Static IR drop | 1.0% partition, 1.5% top | partition 0.25% (1.73 mV); tile not run | port-signoff-1 `ir` |
 | DRC and LVS | no class of error beyond a stock block's | partition: 0 violations, LVS by metal trace passes; tile not run | port-signoff-1 |
 | Scan chains | 36, each in one clock domain | partition 4 chains, 6,320 flops, shift simulation passes; placed tile 36 chains, 54,576 flops, passes | `tests/scan_shift.sh` |
@@ -43,7 +44,7 @@ Figures name the run or test that produced them; the runs are on commits `dcffec
 
 ## Closed and open
 
-Closed here: the specification and interface ([doc/](doc/index.rst)), the review table, the link credit protocol and the queue-manager pipeline checked in Murphi (`make model`), the RTL of both levels (frozen), the self-checking testbench, scan stitching with its shift simulation, the partition routed to GDS with its first full sign-off run, the tile's clock trees with the written skew schedule ([constraints/skew_schedule.tsv](constraints/skew_schedule.tsv)), and the project's own scripts for the four-state simulation, the scan shift and the hold-buffer and SLVT shares, run on what exists; the idle-power, flat-timing and clock-target scripts are in `make signoff` but have no routed tile to read yet.
+Closed here: the specification and interface ([doc/](doc/index.rst)), the review table, the link credit protocol and the queue-manager pipeline checked in Murphi (`make model`), the RTL of both levels (frozen), the self-checking testbench, scan stitching with its shift simulation, the partition routed to GDS with its first full sign-off run, the tile's clock trees with the written skew schedule ([constraints/skew_schedule.tsv](constraints/skew_schedule.tsv)), and the project's own scripts for the four-state simulation, the scan shift and the hold-buffer and SLVT shares, run on what exists; the flat-timing and clock-target scripts run on the partition alone, and they and the idle-power script have no routed tile to read yet.
 
 Open, with each miss in [signoff/pending](signoff/pending): the tile's global and detailed routing, its GDS and views and its sign-off run; the partition's remaining timing misses, which the ECO stage addresses; sign-off's `rtl` check, which finds registers merged by synthesis; flat timing and the clock-target figures on the routed tile; the general draw of the mutant check; and the tile outline's aspect.
 
