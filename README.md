@@ -4,13 +4,13 @@ An eight-port, output-queued shared-buffer switch tile for a lossless, cut-throu
 Cells of 64 bytes arrive on eight 64-bit links at 781.25 MHz, are striped word by word over eight SRAM banks by a rotating slot schedule, are linked into 32 output queues and leave under hop-by-hop credit flow control on four virtual lanes.
 The tile is two levels: the port partition `port_partition`, hardened once and placed eight times, and the top `switch_tile` with the crossbars, the 512-cell shared buffer (32 regfile macros), the queue manager (4 regfile and 2 SRAM macros) and the in-band configuration unit.
 
-<img src="runs/images/tile_place.png" width="480" alt="placed tile: four partitions north, four south, the macro band between them"> <img src="runs/images/port_final.png" width="200" alt="routed port partition">
+<img src="runs/images/tile_place.png" width="480" alt="placed tile: four partitions north, four south, the macro band between them">
 
-The design is **not signed off**. The partition is routed to GDS and has had two full sign-off runs in both modes (runs port-route-1, port-signoff-1 and port-signoff-2 in [runs/](runs/README.rst)), the second failed only slack and `rtl`, which stand in `signoff/pending`, and four pending rows that had nothing left to cover, since removed (crossings, sdc, exceptions and record then pass); the tile is placed and has its clock trees and skew schedule, but its global routing did not converge, so it has no GDS and no full sign-off run yet. RTL is frozen at commit `dcffecd`.
+The design is **not signed off**. The partition is routed to GDS and has had two full sign-off runs in both modes (runs port-route-1, port-signoff-1 and port-signoff-2 in [runs/](runs/README.rst)). The second run failed on slack and `rtl`, which stand in `signoff/pending`, and on four pending rows that no longer covered a failure; those rows are removed, and crossings, sdc, exceptions and record then pass. The tile is placed and has its clock trees and skew schedule, but its global routing did not converge, so it has no GDS and no sign-off run yet. The RTL is frozen at commit `dcffecd`.
 
 ## Targets
 
-Figures name the run or test that produced them; the runs are on commits `dcffecd` (RTL) to `6f5e434` of this branch. "not run" means no figure exists yet. SRAM figures rest on the typical-only macro views and are estimates.
+Figures name the run or test that produced them; the runs are on commits `dcffecd` (RTL) to `3e9f041` of this branch. "not run" means no figure exists yet. SRAM figures rest on the typical-only macro views and are estimates.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
