@@ -29,9 +29,8 @@ dict for {name limit} $limits {
   }
 }
 
-source [file join [file dirname [info script]] flat_design.tcl]
-
 # schedule
+set flat_level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "tile"}]
 set entries {}
 if {$flat_level eq "tile"} {
   set schedule [expr {[info exists ::env(SCHEDULE)] ? $::env(SCHEDULE) : "constraints/skew_schedule.tsv"}]
@@ -45,8 +44,8 @@ if {$flat_level eq "tile"} {
     if {[regexp {^\s*(#|$)} $line]} continue
     set fields [split $line \t]
     lassign $fields sinks clock corner offset reason
-    if {[llength $fields] != 5 || $sinks eq "" || [llength [get_clocks -quiet $clock]] != 1
-        || $corner ni {ss ff} || ![string is double -strict $offset] || [string trim $reason] eq ""} {
+    if {[llength $fields] != 5 || $sinks eq "" || $clock eq "" || $corner ni {ss ff}
+        || ![string is double -strict $offset] || [string trim $reason] eq ""} {
       fail "$schedule line $number does not parse: $line"
     }
     lappend entries [dict create sinks $sinks clock $clock corner $corner offset $offset line $number]
@@ -57,6 +56,14 @@ if {$flat_level eq "tile"} {
   }
 } else {
   puts "clock_targets: the partition has no scheduled offsets, so no schedule is read"
+}
+
+source [file join [file dirname [info script]] flat_design.tcl]
+
+foreach entry $entries {
+  if {[llength [get_clocks -quiet [dict get $entry clock]]] != 1} {
+    fail "line [dict get $entry line]: [dict get $entry clock] is no clock of the design"
+  }
 }
 
 # sinks
