@@ -62,20 +62,87 @@ proc swap_scan_flops {block} {
   return $count
 }
 
-# scan flops of one clock, as {inst x y} in a serpentine order: rows of
-# 10.8 um from south to north, west to east in even rows and back in odd ones
+# The clock gate in front of a flop: the ICG that drives its clock pin,
+# through buffers and inverters if the net has any yet, or "" for a flop on
+# the ungated tree.
+proc scan_clock_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$driver getName]
+    }
+    if {![regexp {^(BUF|INV|HB|CKINV)} $master]} {
+      return ""
+    }
+    set net "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return ""
+}
+
+# scan flops of one clock, as {inst row key} in chain order. A chain keeps
+# the flops behind one clock gate together, so that a shift path between
+# neighbours has no more skew than the gate's own subtree: stitched by
+# location alone, about every second shift path ran from one gate's branch
+# into another's and 4,031 of 6,370 partition endpoints missed hold in
+# shift, once the flow timed gated registers there (port-route-7). The gated
+# groups come first, ordered by their centres, and the ungated flops last,
+# since a shift path from a gated branch into the ungated tree launches late
+# and captures early. Within a group the order is serpentine: rows of 10.8 um
+# from south to north, west to east in even rows and back in odd ones.
 proc scan_flops_of_clock {block clock} {
   set row_height [expr {10.8 * [$block getDbUnitsPerMicron]}]
-  set flops {}
+  set groups [dict create]
   foreach cell [all_registers -clock [get_clocks $clock] -edge_triggered] {
     set inst [sta::sta_to_db_inst $cell]
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     lassign [$inst getLocation] x y
     set row [expr {int($y / $row_height)}]
     set key [expr {$row % 2 ? -$x : $x}]
-    lappend flops [list $inst $row $key]
+    dict lappend groups [scan_clock_gate $inst] [list $inst $row $key $x $y]
   }
-  return [lsort -integer -index 1 [lsort -integer -index 2 $flops]]
+  set gated {}
+  dict for {gate flops} $groups {
+    if {$gate eq ""} continue
+    set sx 0.0
+    set sy 0.0
+    foreach flop $flops {
+      set sx [expr {$sx + [lindex $flop 3]}]
+      set sy [expr {$sy + [lindex $flop 4]}]
+    }
+    set n [llength $flops]
+    set row [expr {int($sy / $n / $row_height)}]
+    lappend gated [list $gate $row [expr {$row % 2 ? -$sx / $n : $sx / $n}]]
+  }
+  set order {}
+  foreach group [lsort -integer -index 1 [lsort -real -index 2 $gated]] {
+    lappend order [lindex $group 0]
+  }
+  if {[dict exists $groups ""]} {
+    lappend order ""
+  }
+  set flops {}
+  foreach gate $order {
+    foreach flop [lsort -integer -index 1 [lsort -integer -index 2 [dict get $groups $gate]]] {
+      lappend flops [lrange $flop 0 2]
+    }
+  }
+  puts "scan: $clock [llength $flops] flops in [llength $gated] gated groups and [expr {[dict exists $groups ""] ? [llength [dict get $groups ""]] : 0}] ungated"
+  return $flops
 }
 
 # Chains that start and end at the west edge: the flops are cut into one
