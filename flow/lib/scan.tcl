@@ -146,29 +146,54 @@ proc scan_flops_of_clock {block clock} {
 }
 
 # Chains that start and end at the west edge: the flops are cut into one
-# strip a chain from south to north, and each strip is run east along its
-# lower half and back west along its upper half.
+# strip a chain from south to north. Each strip runs east through its ungated
+# flops and back west through the flops behind clock gates, one gate's flops
+# after another, so that, as in scan_flops_of_clock, a shift path crosses
+# from one branch of the tree into another only between groups.
 proc scan_loop_order {block clock count} {
   set flops {}
   foreach cell [all_registers -clock [get_clocks $clock] -edge_triggered] {
     set inst [sta::sta_to_db_inst $cell]
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     lassign [$inst getLocation] x y
-    lappend flops [list $inst $x $y]
+    lappend flops [list $inst $x $y [scan_clock_gate $inst]]
   }
   set flops [lsort -integer -index 2 $flops]
   set total [llength $flops]
   set order {}
+  set gated_groups 0
   for {set strip 0} {$strip < $count} {incr strip} {
     set first [expr {($total * $strip) / $count}]
     set last [expr {($total * ($strip + 1)) / $count - 1}]
-    set middle [expr {($first + $last + 1) / 2}]
-    set lower [lsort -integer -index 1 [lrange $flops $first [expr {$middle - 1}]]]
-    set upper [lsort -integer -decreasing -index 1 [lrange $flops $middle $last]]
-    foreach flop [concat $lower $upper] {
+    set ungated {}
+    set groups [dict create]
+    foreach flop [lrange $flops $first $last] {
+      set gate [lindex $flop 3]
+      if {$gate eq ""} {
+        lappend ungated $flop
+      } else {
+        dict lappend groups $gate $flop
+      }
+    }
+    foreach flop [lsort -integer -index 1 $ungated] {
       lappend order [lindex $flop 0]
     }
+    set centres {}
+    dict for {gate members} $groups {
+      set sx 0.0
+      foreach flop $members {
+        set sx [expr {$sx + [lindex $flop 1]}]
+      }
+      lappend centres [list $gate [expr {$sx / [llength $members]}]]
+    }
+    incr gated_groups [llength $centres]
+    foreach centre [lsort -real -decreasing -index 1 $centres] {
+      foreach flop [lsort -integer -decreasing -index 1 [dict get $groups [lindex $centre 0]]] {
+        lappend order [lindex $flop 0]
+      }
+    }
   }
+  puts "scan: $clock $total flops in $count loops, $gated_groups gated pieces"
   return $order
 }
 
