@@ -103,29 +103,8 @@ set_input_delay {*}$core_reference -min 0 [get_ports {scan_in[2] scan_in[3]}]
 set_output_delay {*}$core_reference -max 565 [get_ports {scan_out[2] scan_out[3]}]
 set_output_delay {*}$core_reference -min 0 [get_ports {scan_out[2] scan_out[3]}]
 
-# crossings
-# Gray-coded FIFO pointers enter the first stage of their synchronizer. The
-# bound of one core period keeps the bits' skew below a pointer step.
-set gray_first_stages [get_cells {u_receive.u_fifo.u_*_gray_sync.first_stage*
-  u_transmit.u_fifo.u_*_gray_sync.first_stage*}]
-set_max_delay 941 -ignore_clock_latency -to $gray_first_stages
-set_false_path -hold -to $gray_first_stages
-
-# FIFO entries are read only after the write pointer that covers them has
-# passed its two-stage synchronizer, so one core period is ample.
-set fifo_storage [get_cells {u_receive.u_fifo.g_entry*.word* u_transmit.u_fifo.g_entry*.word*}]
-set_max_delay 941 -ignore_clock_latency -from $fifo_storage
-set_false_path -hold -from $fifo_storage
-
-# In the credit-word handshake the request and done toggles cross through
-# sync_2ff, and the held snapshot is captured in the tx domain only after its
-# toggle has been synchronized.
-set toggle_first_stages [get_cells {u_transmit.u_done_sync.first_stage* u_transmit.u_link.u_snapshot_sync.first_stage*}]
-set_max_delay 941 -ignore_clock_latency -to $toggle_first_stages
-set_false_path -hold -to $toggle_first_stages
-set snapshot [get_cells {u_transmit.snapshot_word* u_transmit.snapshot_need*}]
-set_max_delay 941 -ignore_clock_latency -from $snapshot -to [get_clocks tx_clk]
-set_false_path -hold -from $snapshot -to [get_clocks tx_clk]
+# crossings, and the quiet-period reset inside the partition
+source [file join [file dirname [info script]] port_crossings.sdc]
 
 # Reset pins assert asynchronously and are released through reset_sync in
 # each domain, so only the path to the synchronizers' flops is bounded.
@@ -137,10 +116,3 @@ set reset_flops [get_cells {u_core_reset.stages* u_rx_reset.stages* u_rx_core_re
   u_tx_reset.stages* u_tx_core_reset.stages* u_tx_fifo_reset.stages*}]
 set_max_delay 941 -ignore_clock_latency -from $reset_pins -to $reset_flops
 set_false_path -hold -from $reset_pins -to $reset_flops
-
-# After a core reset the quiet-period register holds the rx and tx domains in
-# reset, and reaches their reset_sync cells asynchronously like the pins do.
-set quiet [get_cells quiet_rst_n*]
-set quiet_flops [get_cells {u_quiet_reset.stages* u_rx_quiet_reset.stages* u_tx_quiet_reset.stages*}]
-set_max_delay 941 -ignore_clock_latency -from $quiet -to $quiet_flops
-set_false_path -hold -from $quiet -to $quiet_flops

@@ -10,7 +10,7 @@ YOSYS := yosys -q -c
 design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
 PORT_RTL := $(call design_files,port)
 TILE_RTL := $(call design_files,tile)
-PORT_SDC := constraints/port_func.sdc constraints/port_shift.sdc
+PORT_SDC := constraints/port_func.sdc constraints/port_crossings.sdc constraints/port_shift.sdc
 TILE_SDC := constraints/tile_func.sdc constraints/tile_shift.sdc
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
 PORT_SETUP := flow/port/setup.tcl $(FLOW_LIB)
@@ -97,12 +97,12 @@ $(PORT_LEF): build/port/3_place.checked flow/port/abstract.tcl
 	$(OPENROAD) -log build/port/abstract.log flow/port/abstract.tcl
 
 $(PORT_LIBS) &: build/port/6_final.odb flow/port/views.tcl flow/forwarded_clock.tcl flow/derated_checks.tcl \
-  constraints/port_func.sdc
+  constraints/port_func.sdc constraints/port_crossings.sdc
 	for corner in ss tt ff; do \
 	  CORNER=$$corner $(OPENROAD) -log build/port/views_$$corner.log flow/port/views.tcl || exit 1; \
 	done
 
-$(PORT_PLACE_LIBS) &: build/port/3_place.checked flow/port/views.tcl flow/derated_checks.tcl constraints/port_func.sdc
+$(PORT_PLACE_LIBS) &: build/port/3_place.checked flow/port/views.tcl flow/derated_checks.tcl constraints/port_func.sdc constraints/port_crossings.sdc
 	for corner in ss ff; do \
 	  CORNER=$$corner VIEWS_STAGE=3_place VIEWS_DIR=build/port/place_views \
 	    $(OPENROAD) -log build/port/place_views_$$corner.log flow/port/views.tcl || exit 1; \
@@ -112,7 +112,7 @@ $(PORT_PLACE_LIBS) &: build/port/3_place.checked flow/port/views.tcl flow/derate
 # partition's views and balance against its latency, so that they can start
 # while the partition is detail-routed.
 $(PORT_GRT_LIBS) build/port/clock_latency.tsv &: build/port/5_1_grt.odb flow/port/views.tcl flow/derated_checks.tcl \
-  flow/port/latency.tcl constraints/port_func.sdc
+  flow/port/latency.tcl constraints/port_func.sdc constraints/port_crossings.sdc
 	for corner in ss ff; do \
 	  CORNER=$$corner VIEWS_STAGE=5_1_grt VIEWS_DIR=build/port/grt_views \
 	    $(OPENROAD) -log build/port/grt_views_$$corner.log flow/port/views.tcl || exit 1; \
@@ -264,7 +264,7 @@ $(filter-out %.sdc,$(HANDOFF_tile)) &: build/tile/6_final.gds $(TILE_VIEWS) cons
 	cp build/tile/6_final_pg.v build/views/tile/switch_tile_pg.v
 	for corner in ss tt ff; do cp build/tile/6_final.spef build/views/tile/switch_tile_$$corner.spef; done
 
-build/views/port/port_partition_%.sdc: build/port/6_final.odb flow/handoff_sdc.tcl constraints/port_%.sdc $(PORT_SETUP)
+build/views/port/port_partition_%.sdc: build/port/6_final.odb flow/handoff_sdc.tcl constraints/port_%.sdc constraints/port_crossings.sdc $(PORT_SETUP)
 	mkdir -p build/views/port
 	LEVEL=port MODE=$* $(OPENROAD) -log build/views/port/sdc_$*.log flow/handoff_sdc.tcl
 

@@ -214,6 +214,25 @@ set warnings [regexp -all -line -inline {^(?:Warning|Error).*$} $text]
 if {[llength $warnings]} {
   fail "read_sdc $sdc: [llength $warnings] warnings, first: [lindex $warnings 0]"
 }
+# Inside each partition the partition's own crossing exceptions hold, as in
+# its own sign-off; the tile's constraints name only the tile's paths.
+if {$flat_level eq "tile"} {
+  set crossings constraints/port_crossings.sdc
+  foreach partition $partitions {
+    current_instance $partition
+    sta::redirect_string_begin
+    set failed [catch {read_sdc $crossings} message]
+    set text [sta::redirect_string_end]
+    current_instance
+    if {$failed} {
+      fail "read_sdc $crossings in $partition: $message"
+    }
+    set warnings [regexp -all -line -inline {^(?:Warning|Error).*$} $text]
+    if {[llength $warnings]} {
+      fail "read_sdc $crossings in $partition: [llength $warnings] warnings, first: [lindex $warnings 0]"
+    }
+  }
+}
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
