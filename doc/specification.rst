@@ -703,8 +703,9 @@ Shift-mode hold is repaired in the partition in a stage of its own after the clo
 The forwarded clock's shift budget counts from the ``tx_clk`` pin, because ``tx_clk_out`` is a buffered copy of that pin and passes no register.
 
 Chains are stitched by location after global placement, from ``scan_in[i]`` through each flop's SI, from its QN to the next SI, and from the last QN through a buffer to ``scan_out[i]``.
-In a partition each clock's flops are ordered in rows of 10.8 µm, alternately west to east and back, and the core flops are cut into two chains.
-At the top the core flops are cut into four strips from south to north, and each chain runs east along the lower half of its strip and back west along the upper half, so that it starts and ends beside its pins on the west edge.
+A chain visits the flops behind one clock gate together, so that a shift path passes from one gate's branch of the tree into another's only between groups: stitched by location alone, about every second shift path crossed branches, and with gated registers timed in shift 4,031 of the partition's 6,370 endpoints came within the 10 ps hold margin (run port-route-7).
+In a partition each clock's gated groups come first, ordered by their centres, and its ungated flops last, since a path from a gated branch into the ungated tree launches late and captures early; within a group the flops are ordered in rows of 10.8 µm, alternately west to east and back, and the core flops are cut into two chains.
+At the top the core flops are cut into four strips from south to north, and each chain runs east through its strip's ungated flops and back west through its gated flops, one gate's flops after another, so that it starts and ends beside its pins on the west edge.
 No chain ends on a synchronizer's first stage, whose output would then be timed as a crossing.
 In the partition every input, ``scan_in`` included, gets a buffer beside its pin in the clock stage, because the placer's port buffering runs before the chains are stitched and skips the inputs under case analysis.
 The partitions' chain outputs reach ``scan_out[31:0]`` through an AND gate with ``scan_en``, so those pins are held low in the functional mode.
