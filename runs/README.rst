@@ -340,3 +340,13 @@ The sign-off runs' own figures are kept in ``runs/signoff.csv``.
      - not run
      - 29,166 cells synthesized, 30,319 placed
      - :doc:`2026-12-21-tile-place-5`
+   * - tile-place-6
+     - tile builds of ``fa59a74`` and of the old synthesis script, crossbar cones, placement density
+     - placement and global-routing probe
+     - +33.1 ps (``fa59a74``), -48.9 ps (density 0.80)
+     - not recorded
+     - not recorded
+     - 961 (``fa59a74``), 1,960 (old synthesis script), 2,511 at best on the current netlist
+     - not run
+     - 29,257 and 29,611 cells synthesized
+     - :doc:`2026-12-21-tile-place-6`
