@@ -68,6 +68,12 @@ Trials
    * - x5
      - as x1 with a wirelength-driven second placement
      - diverged the same way (``GPL-0305``, overflow 1.058)
+   * - x10
+     - before global placement, each cone with its registers in an inclusive region of its own, whose boxes cover only free rows: a bank's pin channels and the stretches between its macro pairs, an output's half of the middle gap under its partition (280 to 852 µm² a region for about 72 µm² of cells)
+     - global placement warned of divergence (``GPL-0323``) at iteration 320 and stopped with 0.37 overflow; legalized and probed: overflow 69,792 (M2 10,476 / M4 27,264 / M6 28,185) at the regions' edges, so the distributed crossbar is not judged by it
+   * - x11
+     - as x10 with exclusive regions
+     - the same divergence at iteration 320; the probe was stopped
    * - x7
      - global placement at a target density of 0.72 against 0.64
      - 219 / 1,306 / 1,632 / 3,177, setup -62.5 ps
@@ -93,7 +99,7 @@ The cause is the crossbar's place at the centre, which the gated RTL and the syn
 No placement setting brings the current netlist below 2,500, and moving the selects without placing the rest around them is far worse, so the flow and floorplan are unchanged by this run, and the tile stays open in ``signoff/pending`` (``tile_routing``).
 
 The trials count as the third attempt at the tile's routing on the gated RTL, after tile-place-5's placement settings and centre channels and its register fences.
-What the next attempt needs is the plan's distributed crossbar held by the placer itself: the selects kept as modules through synthesis so that each can be grouped with its registers, and regions that cover only free rows (the fences of tile-place-5 and the fixed cones here both made global placement diverge).
+What the next attempt needs is the plan's distributed crossbar held by the placer itself, which this OpenROAD's global placement did not give in any form tried (register fences in tile-place-5, fixed cones, and regions over free rows here all diverged), or a floorplan whose centre holds the whole centred crossbar (about 75 µm from x = 188 to 263 µm) clear of macro columns, which the band's nine macro pairs a row leave no room for at the current outline.
 Not run: any of these placements past the probe (clock tree, routing, timing).
 
-Scripts: ``scripts/crossbar_cones.tcl`` (the cones, their centroids and the moves of x1, x3 and x5); the builds of ``fa59a74`` and of the old synthesis script were made in work trees at those commits.
+Scripts: ``scripts/crossbar_cones.tcl`` (the cones, their centroids and the moves of x1, x3 and x5; the regions of x10 were made with its procedures in a probe script that is not kept); the builds of ``fa59a74`` and of the old synthesis script were made in work trees at those commits.
