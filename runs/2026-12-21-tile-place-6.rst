@@ -87,6 +87,8 @@ Trials
      - density 0.95
      - 198 / 967 / 1,335 / 2,511, setup -65.7 ps
 
+With the old synthesis script's netlist at a density of 0.80 (x12) the overflow is 1,791 (M2 154 / M4 699 / M6 930), setup -46.9 ps: the two gains add, and the sum is still nearly twice tile-route-3's figure.
+
 A denser placement packs the centred crossbar closer and takes about a quarter off the overflow up to a density of 0.80, and nothing more beyond it; the overflow stays on the same two columns (x = 193 to 217 µm):
 
 .. image:: images/tile_congestion_density80.png
