@@ -144,7 +144,12 @@ for {set attempt 1} {1} {incr attempt} {
     error "eco: detailed routing stopped: $message"
   }
   foreach {match pin} $pins {
-    set iterm [$block findITerm [string map {\\ {}} $pin]]
+    # The router prints the name as the database holds it, brackets escaped;
+    # an unescaped name is tried too.
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {\\ {}} $pin]]
+    }
     if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
       error "eco: no net at $pin"
     }
