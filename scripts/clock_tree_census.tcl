@@ -6,7 +6,9 @@
 #   CENSUS_ODB=build/port/4_1_tree.odb openroad -exit -no_init scripts/clock_tree_census.tcl
 #
 # Prints one line per class and fails on a clock pin with no net or a tree
-# cell that it cannot class.
+# cell that it cannot class. With CENSUS_CLASSES set, it also writes each
+# tree cell, gate, register and macro with its class (clock, gated or free,
+# kind) to that file, for scripts/power_by_class.sh.
 if {![info exists ::env(CENSUS_ODB)] || ![file exists $::env(CENSUS_ODB)]} {
   error "census: CENSUS_ODB names no database"
 }
@@ -32,6 +34,7 @@ proc walk {clock net gated depth} {
     set master [[$inst getMaster] getName]
     set pin [[$iterm getMTerm] getName]
     set side [expr {$gated ? "gated" : "free"}]
+    set name [$inst getName]
     if {[regexp {^(BUF|CKINV|INV|HB)} $master]} {
       set out [[$inst findITerm Y] getNet]
       set out_loads [expr {$out eq "NULL" ? {} : [loads $out]}]
@@ -47,6 +50,7 @@ proc walk {clock net gated depth} {
         }
       }
       dict incr census "$clock $side buffers"
+      dict set ::classes $name "$clock $side buffer"
       dict incr census "$clock $side buffers $master"
       dict incr census "$clock $side buffers depth $depth"
       if {[llength $out_loads] == 1 && [lindex $kinds 0] eq "buffer"} {
@@ -61,6 +65,7 @@ proc walk {clock net gated depth} {
     } elseif {[string match ICG* $master]} {
       if {$pin ne "CLK"} continue
       dict incr census "$clock $side gates"
+      dict set ::classes $name "$clock $side gate"
       set out [[$inst findITerm GCLK] getNet]
       set fanout [expr {$out eq "NULL" ? 0 : [llength [loads $out]]}]
       dict incr census "$clock $side gates driving [expr {$fanout > 4 ? "more than 4" : $fanout}] pins"
@@ -69,6 +74,7 @@ proc walk {clock net gated depth} {
       }
     } elseif {[regexp {^(DFF|SDF|DHL|DLL|ASYNC)} $master] && $pin in {CLK CLKN}} {
       dict incr census "$clock $side registers"
+      dict set ::classes $name "$clock $side register"
       if {!$gated} {
         set name [$inst getName]
         set parts [split $name .]
@@ -78,6 +84,7 @@ proc walk {clock net gated depth} {
       }
     } elseif {[string match fakeram* $master] || [string match fakeregfile* $master]} {
       dict incr census "$clock $side macros"
+      dict set ::classes $name "$clock $side macro"
     } else {
       error "census: $clock reaches [$inst getName] ($master/$pin), which it cannot class"
     }
@@ -85,6 +92,7 @@ proc walk {clock net gated depth} {
 }
 
 set census [dict create]
+set classes [dict create]
 foreach clock $clocks {
   set bterm [$block findBTerm $clock]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -94,4 +102,13 @@ foreach clock $clocks {
 }
 foreach key [lsort [dict keys $census]] {
   puts [format "census: %-70s %6d" $key [dict get $census $key]]
+}
+
+if {[info exists ::env(CENSUS_CLASSES)]} {
+  set handle [open $::env(CENSUS_CLASSES) w]
+  dict for {name class} $classes {
+    puts $handle "[string map {\\ {}} $name]\t$class"
+  }
+  close $handle
+  puts "census: [dict size $classes] classed cells in $::env(CENSUS_CLASSES)"
 }
