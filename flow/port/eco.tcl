@@ -130,8 +130,10 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-# A pin that still has no access point stops the router. Its net loses its
-# wires as well, and routing starts again, three times at most.
+# A pin that still has no access point stops the router. Its net and the
+# nets of the cells beside it lose their wires as well, and routing starts
+# again, three times at most. In port-route-7 a scan flop's SE pin, beside
+# none of the ECO's cells, lost its access this way.
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {
@@ -153,10 +155,27 @@ for {set attempt 1} {1} {incr attempt} {
     if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
       error "eco: no net at $pin"
     }
-    if {[set wire [$net getWire]] ne "NULL"} {
-      odb::dbWire_destroy $wire
+    # The pin's own net and the nets of every cell within a row of it lose
+    # their wires, since a neighbour's wire can take the pin's last access.
+    set box [[$iterm getInst] getBBox]
+    set x_min [expr {[$box xMin] - $halo}]
+    set y_min [expr {[$box yMin] - $halo}]
+    set x_max [expr {[$box xMax] + $halo}]
+    set y_max [expr {[$box yMax] + $halo}]
+    set nets [dict create [$net getName] $net]
+    foreach other [$block getInsts] {
+      if {[$other isFixed]} continue
+      set ob [$other getBBox]
+      if {[$ob xMax] >= $x_min && [$ob xMin] <= $x_max && [$ob yMax] >= $y_min && [$ob yMin] <= $y_max} {
+        set nets [add_inst_nets $nets $other]
+      }
     }
-    puts "eco: $pin has no access point, [$net getName] is routed again"
+    dict for {name other_net} $nets {
+      if {[set wire [$other_net getWire]] ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    puts "eco: $pin has no access point, [$net getName] and [expr {[dict size $nets] - 1}] nets beside it are routed again"
   }
 }
 write_db $out_dir/5_3_eco.odb
