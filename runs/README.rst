@@ -350,3 +350,23 @@ The sign-off runs' own figures are kept in ``runs/signoff.csv``.
      - not run
      - 29,257 and 29,611 cells synthesized
      - :doc:`2026-12-21-tile-place-6`
+   * - port-route-7
+     - partition on the second idle-power RTL, flow library fix, chains kept by clock gate
+     - detailed routing (0 violations); ECO routing in its last attempt at the end of the session; final stage on the detailed route
+     - +17.4 ps (final, before the ECO)
+     - 0
+     - +3.1 ps (final, before the ECO)
+     - 0
+     - 0 (detailed routing)
+     - 23,149 cells synthesized; hold buffers 2.44% (1,461), SLVT 3.94%
+     - :doc:`2026-12-21-port-route-7`
+   * - port-idle-3
+     - power of port-route-7's detailed route at TT, workload and idle
+     - sign-off power check
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 7.222 mW full load, 1.836 mW idle, 25.4%
+     - :doc:`2026-12-21-port-idle-3`

@@ -11,8 +11,9 @@ The RTL changed after its freeze at `dcffecd` for idle power (run port-idle-1, 4
 A review of that change added two rules: a header or credit word inside a cell is a header error, and a `CREDIT` follows every `ACK`.
 Since then the partition's credit counts and its cell buffer's cell state load through leaf gates too (second idle-power attempt, after run port-idle-2 measured 29.1%), and the flag that holds the answer to a lowered `CREDIT_LIMIT` counts grants in flight (design review case D10, found by the `hotspot` run).
 The testbench, mutants, coverage and the latency probe pass on that RTL, and the credit model, which the last two changes do not touch, passed before them.
-The partition was rebuilt to GDS on the first gated RTL (port-route-5, which repeats port-route-4's figures and routing passes exactly), and a clock-tree census and tree trials at placement (port-tree-1) set clusters of 30 within 60 µm for its next run.
-The tile on the gated RTL does not route: its global route did not converge in two hours, with about three times the overflow of the last placement that routed, over the macro columns at the band's centre (run tile-place-5), so the tile's routed figures below still come from tile-route-3 and tile-signoff-1, before the change.
+The partition was routed on that RTL with the flow's clock-gate library fix, so that the flow times gated registers in `shift` as sign-off does (port-route-7): its scan chains now keep each clock gate's flops together, which took the shift-mode hold repair from 3,693 buffers without convergence to 724 and the partition's hold buffers from 5.03% to 2.44% of its cell area.
+Sign-off on its detailed route before the ECO (port-signoff-5) leaves one shift-mode hold miss of 0.5 fs, which the ECO's buffers repair by the flow, and measures idle power at 25.4% of full load (port-idle-3); the ECO's routing did not finish in this session.
+The tile on the gated RTL does not route: its global route did not converge in two hours, with about three times the overflow of the last placement that routed, over the two macro columns east of the band's centre, where all sixteen crossbar selects lie (runs tile-place-5 and tile-place-6: three attempts, 2,511 at best), so the tile's routed figures below still come from tile-route-3 and tile-signoff-1, before the change.
 Every open item is in [signoff/pending](signoff/pending), and the closure table is [runs/closure.rst](runs/closure.rst).
 
 ## Targets
@@ -35,17 +36,17 @@ Figures name the run or test that produced them, on this branch's commits from `
 | Partition outline | 7,100 to 7,300 um2 at 58% | 91.58 x 77.76 um, 7,121.6 um2, 58.8% at the floorplan | port-signoff-4 `goals`; floorplan of port-route-5 and of CI |
 | Tile outline | 88,000 to 90,300 um2, 1.6:1 within 3%, 54% | 377.14 x 238.14 um, 89,811 um2, 1.584:1, 53.0%, band 78.30 um | `scripts/check_floorplan.tcl` (in CI) |
 | Routing layers | partition M1-M5, top M1-M7 | partition routed on M2-M5 with no violation (port-route-5 by the flow); tile on the gated RTL: global route does not converge (3,517 overflow after five extra iterations, 2,934 with a centre channel); tile routed before the change on M2-M7 with 35 violations left | port-signoff-3 `routing`; port-route-5; tile-place-5; tile-route-3 |
-| SLVT share | <= 28% of cells | partition 3.69% (980 of 26,581) in port-route-5; tile 0.66% (221 of 33,390) after its clock stage in tile-route-3 | `scripts/slvt_share.tcl` |
-| Hold buffers | < 8% partition, < 10% top, of cell area | partition 5.03% (3,089 buffers) in port-route-5; tile 3.94% (2,362) after its clock stage in tile-route-3, and 9.39% (6,080) after the ECO's hold repair on that routed tile (estimate) | `scripts/hold_buffers.tcl` on port-route-5, tile-route-3 and tile-eco-1 |
+| SLVT share | <= 28% of cells | partition 3.94% (990 of 25,104) in port-route-7; tile 0.66% (221 of 33,390) after its clock stage in tile-route-3 | `scripts/slvt_share.tcl` |
+| Hold buffers | < 8% partition, < 10% top, of cell area | partition 2.44% (1,461 buffers) in port-route-7 before its ECO, with the chains kept by clock gate (5.03%, 3,089, in port-route-5); tile 3.94% (2,362) after its clock stage in tile-route-3, and 9.39% (6,080) after the ECO's hold repair on that routed tile (estimate) | `scripts/hold_buffers.tcl` on port-route-7, tile-route-3 and tile-eco-1 |
 | Core insertion delay | <= 600 ps | partition alone 162.0 to 219.9 ps at SS with its root gates, over its 200 ps share (port-route-5; 191.4 ps at placement with larger clusters, port-tree-1); tile 597.8 ps at SS and 395.0 ps at FF on the new clock stage's global route (estimate, no 10 ps in hand); routed tile-route-3 617.4 ps | `tests/flat_checks.sh clocks` on port-route-5 (flow extraction); tile-clock-1; tile-signoff-1 |
 | Port clock insertion delay | <= 350 ps | partition alone tx 123.4 to 146.9 ps and rx up to 155.0 ps at SS (port-route-5); tile `tx_clk` 310.2 ps at SS and 205.0 ps at FF on the new clock stage's global route (estimate); routed tile-route-3 507.5 ps | `tests/flat_checks.sh clocks` on port-route-5; tile-clock-1; tile-signoff-1 |
 | Unscheduled core skew | <= 100 ps | partition alone 57.9 ps at SS, 39.9 ps at FF (port-route-5); tile 152.9 ps at SS and 128.2 ps at FF on the new clock stage's global route, inside the top's own trees below their taps (estimate) | `tests/flat_checks.sh clocks`; tile-clock-1 |
 | Scheduled arrivals | within 15 ps of the schedule, at SS and FF | every entry within 15 ps at SS and FF on the new clock stage's global route (bank write clocks -93.3 to -71.8 ps against -80 ps at SS, estimate); routed tile-route-3 -125.9 to +28.0 ps | tile-clock-1; tile-signoff-1 |
-| Idle standard-cell power | <= 15% of full load | partition 2.208 mW idle against 7.593 mW, 29.1% (first attempt; 49.0% in port-idle-1); second attempt in the RTL, not yet measured (port-route-6 unrouted); tile not measured | port-idle-2; port-route-6 |
+| Idle standard-cell power | <= 15% of full load | partition 1.836 mW idle against 7.222 mW, 25.4% (second attempt, on port-route-7 before its ECO; 29.1% in port-idle-2, 49.0% in port-idle-1); the 53 free-running core tree buffers draw 0.724 mW of it; tile not measured | port-idle-3, port-signoff-5 |
 | Flat timing across the hierarchy | both modes, SS and FF | partition alone equals its sign-off figures (setup -1.4 ps at SS, shift hold -22.0 ps at FF); tile -754.8 ps setup at SS in `func`, from cross-domain paths inside the partitions that the tile's constraints do not except, and -209.2 ps setup and -63.7 ps hold across the partition boundary | `tests/flat_checks.sh timing` on port-signoff-3 and on tile-route-3 |
 | Static IR drop | 1.0% partition, 1.5% top | partition 0.22% (1.57 mV); tile 2.357% on VDD (16.5 mV) and 1.489% on VSS, at the band's east end | port-signoff-4 `ir`; `ir` on tile-route-3 with its supply pins connected (tile-eco-1) |
 | DRC and LVS | no class of error beyond a stock block's | partition on the gated RTL: 0 violations, drc and LVS pass; tile before the change: drc passes, LVS finds 13 shorts at the 35 routing markers | port-signoff-4; tile-signoff-1 |
-| Scan chains | 36, each in one clock domain | partition 4 chains, 6,370 flops on the routed gated partition, shift simulation passes (port-route-5); placed tile 36 chains, 54,576 flops, passes | `tests/scan_shift.sh` |
+| Scan chains | 36, each in one clock domain | partition 4 chains, 6,370 flops, ordered by clock gate, shift simulation passes on the routed partition (port-route-7); placed tile 36 chains, 54,576 flops, passes (before the tile's chains were ordered by gate) | `tests/scan_shift.sh` |
 | Control outputs after reset | none unknown | 25 of 25 known | `tests/four_state.sh` (Icarus) |
 
 ## Closed and open
