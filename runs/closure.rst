@@ -83,8 +83,8 @@ A row gives the class as found, the cause, the fix and the run that carried it, 
      - setup -1.4 ps (SS), shift hold -21.4 ps on 593 endpoints (FF), removal -17.8 ps, ``tx_clk_out`` output hold -22.0 ps
      - small margins left by the flow's repair
      - ECO stage on the routed database; the flow's library copies without the gates' falling-arc condition, so that gated registers are timed in ``shift``
-     - port-signoff-4
-     - setup +9.9 ps, removal and output hold met; shift hold -22.0 ps at FF on 399 gated endpoints, which the flow left untimed (library fix not yet rebuilt)
+     - port-signoff-4; port-route-7 and port-signoff-5
+     - setup +9.9 ps, removal and output hold met; shift hold -22.0 ps at FF on 399 gated endpoints, which the flow left untimed. With the library fix the flow saw 4,031 endpoints in shift, because chains stitched by location crossed between gate branches at every second step; chains kept by clock gate: 724 buffers, and sign-off on the detailed route before the ECO finds one endpoint short by 0.5 fs at FF, func met at every corner
    * - partition
      - electrical
      - ``scan_in[1]`` without a buffer
@@ -104,8 +104,8 @@ A row gives the class as found, the cause, the fix and the run that carried it, 
      - partition 49.0% of full load (limit 15%)
      - an idle link repeated a credit word in every word time, 1,310 flops and the trees ungated
      - idle words between credit refreshes, leaf and root clock gates; then gates on the credit counts and cell state and larger tree clusters
-     - port-idle-2; port-route-6
-     - partition 29.1% of full load; the second attempt not yet measured
+     - port-idle-2; port-route-6, port-route-7
+     - partition 29.1% of full load after the first attempt, 25.4% after the second (port-idle-3: 1.836 mW against 7.222 mW; 53 free-running core tree buffers draw 0.724 mW)
    * - partition
      - core insertion with the root gates
      - 161.9 to 219.8 ps at SS against the 200 ps share (port-route-4)
