@@ -79,3 +79,52 @@ That database is the one that run port-signoff-5 and the idle measurement port-i
 - SLVT 3.94% (990 of 25,104 cells, ``scripts/slvt_share.tcl``).
 - Scan shift simulation on its netlist: ``scan-shift: PASS port 4 chains, 6370 flops``.
 - Clock-tree census (``scripts/clock_tree_census.tcl``): 53 free-running core tree buffers and 239 ungated core registers (63 and 387 in port-route-5); 20 and 95 on ``rx_clk``, 15 and 128 on ``tx_clk``.
+
+port-signoff-5
+--------------
+
+``signoff run signoff/port.toml`` in the second work tree (6 jobs, 30 minutes beside the ECO's routing):
+
+.. code-block:: text
+
+   OPEN  slack        38 of 39 items passed
+           fail hold/shift/FF: -0.000456 ns (at least 0), u_transmit.u_fifo.g_entry[29].word[29]$_DFF_P_/QN to u_transmit.u_fifo.g_entry[29].word[30]$_DFF_P_/SI; 1 of 12842 endpoints miss, by 0.000456 ns in all
+   FAIL  record       18 of 22 items passed
+           fail cell_area_um2: 4360.4, recorded as 4476.8 (within 89.5)
+           fail hold_slack_ns: -0.000456, recorded as -0.021979 (within 0.0188)
+           fail power_mw: 7.2224, recorded as 7.5934 (within 0.152)
+           fail wire_length_um: 1.2953e+05, recorded as 1.2694e+05 (within 2.54e+03)
+   SIGNOFF FAIL port (not signed off): 26 passed; failed: record; open: slack; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Every other check passes: lock, placement, size, structure, design, equiv, lvs, grid, parasitics, electrical, corners, crossings, exceptions, constrained, clocks, sdc, routing, bench, coverage, rtl, power, gatesim, ir, drc, mutants and goals.
+The ``record`` check fails because the figures moved from port-signoff-4's; they were recorded again with ``--record --only`` on the checks that give them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - port-signoff-4 (port-route-5 after its ECO)
+     - port-signoff-5 (port-route-7 before its ECO)
+   * - Setup, ``func``, SS
+     - +9.9 ps
+     - +23.1 ps
+   * - Hold, ``func``, FF
+     - +2.8 ps
+     - +3.1 ps
+   * - Hold, ``shift``, FF / TT / SS
+     - -22.0 / -14.1 / -3.2 ps (399, 127, 2 endpoints)
+     - -0.5 fs (1 endpoint) / +9.0 / +26.2 ps
+   * - Cell area
+     - 4,476.8 µm²
+     - 4,360.4 µm²
+   * - Power at full load (TT)
+     - 7.593 mW
+     - 7.222 mW
+   * - IR drop
+     - 0.22% (1.57 mV)
+     - 0.27% (1.92 mV)
+   * - Port skew, clock-pin slew at TT
+     - 57.7 ps, 59.6 ps
+     - 52.4 ps, 56.5 ps
+
+The one shift-mode miss is a step inside one clock gate's group of transmit FIFO entries, which the ECO's shift session repairs by the flow (+5.6 ps); no sign-off run on the ECO database exists yet, so ``port:slack`` stays in ``signoff/pending``.
