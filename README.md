@@ -23,11 +23,11 @@ Figures name the run or test that produced them, on this branch's commits from `
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock | 0.941 ns | 0.941 ns in every run | SDC, bench, sign-off `period_ns` |
-| Setup, `func`, SS, with OCV | >= 0 | partition +9.9 ps on the gated RTL; tile -159.2 ps on 440 endpoints before the change, with no timing repair after the tree (estimate) | port-signoff-4; tile-signoff-1 |
-| Hold, `func`, FF | >= 0 | partition +2.8 ps, met with the forwarded-clock windows; tile -127.1 ps on 975 endpoints before the change, with no timing repair after the tree (estimate) | port-signoff-4; tile-signoff-1 |
-| `shift` mode, SS and FF | >= 0 | partition hold -22.0 ps at FF on 399 endpoints behind leaf clock gates, which the flow left untimed (library copies fixed, not yet rebuilt); removal and `tx_clk_out` output hold met | port-signoff-4 |
+| Setup, `func`, SS, with OCV | >= 0 | partition +23.1 ps on the second idle-power RTL (port-route-7 before its ECO); tile -159.2 ps on 440 endpoints before the change, with no timing repair after the tree (estimate) | port-signoff-5; tile-signoff-1 |
+| Hold, `func`, FF | >= 0 | partition +3.1 ps, met with the forwarded-clock windows (port-route-7 before its ECO); tile -127.1 ps on 975 endpoints before the change, with no timing repair after the tree (estimate) | port-signoff-5; tile-signoff-1 |
+| `shift` mode, SS and FF | >= 0 | partition hold -0.5 fs at FF on one endpoint of 12,842, +9.0 ps at TT, +26.2 ps at SS, on the detailed route before the ECO, whose 37 shift-mode hold buffers repair it by the flow (+5.6 ps; the ECO's routing did not finish in the session); -22.0 ps on 399 endpoints in port-signoff-4, before the flow timed gated registers in shift and the chains were kept by clock gate; removal and `tx_clk_out` output hold met | port-signoff-5; port-route-7 |
 | Aggregate throughput | >= 544 Gb/s | 544.1 Gb/s | bench `rate` (`bench_core_gbps`) |
-| Testbench on RTL and netlists | every run passes | 12 of 12 on the RTL at both levels, six of them from random register starts, `hotspot` with the lowered-limit sweep; 24 of 24 on the gated partition's netlist; the tile's netlist not run on the gated RTL | sign-off `bench`; `gatesim` (port-signoff-4) |
+| Testbench on RTL and netlists | every run passes | 12 of 12 on the RTL at both levels, six of them from random register starts, `hotspot` with the lowered-limit sweep; 24 of 24 on the routed partition's netlist (port-signoff-5); the tile's netlist not run on the gated RTL | sign-off `bench`; `gatesim` (port-signoff-5) |
 | Mutants | 26 of 30 general, 14 of 20 control | tile 27 of 30, 19 of 20; partition 30 of 30, 17 of 20, on the RTL with the credit-count gates and the D10 fix | sign-off `mutants` |
 | Coverage | 90% of lines and branches | tile 100% and 98.4%; partition 100% and 99.3% | sign-off `coverage`, in CI from freeze |
 | Fixed latency, partition to partition | <= 16 core cycles | 15 cycles, all 512 input, output and slot-phase cases | `tests/latency_probe.sh` |
@@ -44,8 +44,8 @@ Figures name the run or test that produced them, on this branch's commits from `
 | Scheduled arrivals | within 15 ps of the schedule, at SS and FF | every entry within 15 ps at SS and FF on the new clock stage's global route (bank write clocks -93.3 to -71.8 ps against -80 ps at SS, estimate); routed tile-route-3 -125.9 to +28.0 ps | tile-clock-1; tile-signoff-1 |
 | Idle standard-cell power | <= 15% of full load | partition 1.836 mW idle against 7.222 mW, 25.4% (second attempt, on port-route-7 before its ECO; 29.1% in port-idle-2, 49.0% in port-idle-1); the 53 free-running core tree buffers draw 0.724 mW of it; tile not measured | port-idle-3, port-signoff-5 |
 | Flat timing across the hierarchy | both modes, SS and FF | partition alone equals its sign-off figures (setup -1.4 ps at SS, shift hold -22.0 ps at FF); tile -754.8 ps setup at SS in `func`, from cross-domain paths inside the partitions that the tile's constraints do not except, and -209.2 ps setup and -63.7 ps hold across the partition boundary | `tests/flat_checks.sh timing` on port-signoff-3 and on tile-route-3 |
-| Static IR drop | 1.0% partition, 1.5% top | partition 0.22% (1.57 mV); tile 2.357% on VDD (16.5 mV) and 1.489% on VSS, at the band's east end | port-signoff-4 `ir`; `ir` on tile-route-3 with its supply pins connected (tile-eco-1) |
-| DRC and LVS | no class of error beyond a stock block's | partition on the gated RTL: 0 violations, drc and LVS pass; tile before the change: drc passes, LVS finds 13 shorts at the 35 routing markers | port-signoff-4; tile-signoff-1 |
+| Static IR drop | 1.0% partition, 1.5% top | partition 0.27% (1.92 mV) on port-route-7; tile 2.357% on VDD (16.5 mV) and 1.489% on VSS, at the band's east end | port-signoff-5 `ir`; `ir` on tile-route-3 with its supply pins connected (tile-eco-1) |
+| DRC and LVS | no class of error beyond a stock block's | partition on the second idle-power RTL: 0 routing violations, drc and LVS pass (port-signoff-5); tile before the change: drc passes, LVS finds 13 shorts at the 35 routing markers | port-signoff-5; tile-signoff-1 |
 | Scan chains | 36, each in one clock domain | partition 4 chains, 6,370 flops, ordered by clock gate, shift simulation passes on the routed partition (port-route-7); placed tile 36 chains, 54,576 flops, passes (before the tile's chains were ordered by gate) | `tests/scan_shift.sh` |
 | Control outputs after reset | none unknown | 25 of 25 known | `tests/four_state.sh` (Icarus) |
 
@@ -53,7 +53,7 @@ Figures name the run or test that produced them, on this branch's commits from `
 
 Closed here: the specification and interface ([doc/](doc/index.rst)), with the link's idle words and credit refresh and the outcome wherever simultaneous requests meet; the review tables, the revision's cases V1 to V5, its review W1 to W4 and the lowered-limit fault D10 among them; the link credit protocol (with the new send rule) and the queue-manager pipeline checked in Murphi (`make model`); the RTL of both levels with its leaf and root clock gates; the self-checking testbench with random register starts and the new link checks; scan stitching with its shift simulation; the partition's flow with registers kept through synthesis, the capture registers on the receive tree, a shift-mode hold stage and the ECO stage in the chain, and the partition's sign-off classes `rtl`, `clocks` and `electrical` (port-signoff-4); the tile's supply connection and port buffers at every stage, its clock stage on globally routed clock nets, and its ECO stage; the hand-off views with their check against flat timing; the integration notes; and the project's own scripts for the four-state simulation, the scan shift, the hold-buffer and SLVT shares, the floorplan and outline, flat timing and the clock targets, idle power and the views.
 
-Open, with each miss in [signoff/pending](signoff/pending): the tile on the gated RTL, whose global route does not converge over the band's centre columns (tile-place-5), and with it every tile figure on the gated RTL (clocks, routing, timing, IR, LVS, idle power); the partition's shift-mode hold on gated registers (-22.0 ps at FF, the flow's library fix not yet rebuilt); idle power (29.1% of full load in the partition, a second attempt built but not measured); the partition's gated core tree over its share; flat timing with the partitions' own exceptions; the earliest output arrivals of the block views; and release 1.0.
+Open, with each miss in [signoff/pending](signoff/pending): the tile on the gated RTL, whose global route does not converge over the band's centre columns, where all sixteen crossbar selects lie (tile-place-5, tile-place-6), and with it every tile figure on the gated RTL (clocks, routing, timing, IR, LVS, idle power); the partition's shift-mode hold (one endpoint 0.5 fs short at FF on the detailed route, which its ECO repairs by the flow; the ECO's routing and a sign-off run on it are still to come); idle power (25.4% of full load in the partition after the second attempt, port-idle-3); the partition's gated core tree over its share; flat timing with the partitions' own exceptions; the earliest output arrivals of the block views; and release 1.0.
 
 ## Use
 
