@@ -43,7 +43,7 @@ Figures name the run or test that produced them, on this branch's commits from `
 | Unscheduled core skew | <= 100 ps | partition alone 57.9 ps at SS, 39.9 ps at FF (port-route-5); tile 152.9 ps at SS and 128.2 ps at FF on the new clock stage's global route, inside the top's own trees below their taps (estimate) | `tests/flat_checks.sh clocks`; tile-clock-1 |
 | Scheduled arrivals | within 15 ps of the schedule, at SS and FF | every entry within 15 ps at SS and FF on the new clock stage's global route (bank write clocks -93.3 to -71.8 ps against -80 ps at SS, estimate); routed tile-route-3 -125.9 to +28.0 ps | tile-clock-1; tile-signoff-1 |
 | Idle standard-cell power | <= 15% of full load | partition 1.836 mW idle against 7.222 mW, 25.4% (second attempt, on port-route-7 before its ECO; 29.1% in port-idle-2, 49.0% in port-idle-1); the 53 free-running core tree buffers draw 0.724 mW of it; tile not measured | port-idle-3, port-signoff-5 |
-| Flat timing across the hierarchy | both modes, SS and FF | partition alone equals its sign-off figures (setup -1.4 ps at SS, shift hold -22.0 ps at FF); tile -754.8 ps setup at SS in `func`, from cross-domain paths inside the partitions that the tile's constraints do not except, and -209.2 ps setup and -63.7 ps hold across the partition boundary | `tests/flat_checks.sh timing` on port-signoff-3 and on tile-route-3 |
+| Flat timing across the hierarchy | both modes, SS and FF | partition alone equals its sign-off figures (setup -1.4 ps at SS, shift hold -22.0 ps at FF); tile -754.8 ps setup at SS in `func`, from cross-domain paths inside the partitions that the tile's constraints do not except, and -209.2 ps setup and -63.7 ps hold across the partition boundary; since then the script applies each partition's own crossing exceptions inside the partition (the partition's own flat run is unchanged by it), not yet run at the tile | `tests/flat_checks.sh timing` on port-signoff-3 and on tile-route-3 |
 | Static IR drop | 1.0% partition, 1.5% top | partition 0.27% (1.92 mV) on port-route-7; tile 2.357% on VDD (16.5 mV) and 1.489% on VSS, at the band's east end | port-signoff-5 `ir`; `ir` on tile-route-3 with its supply pins connected (tile-eco-1) |
 | DRC and LVS | no class of error beyond a stock block's | partition on the second idle-power RTL: 0 routing violations, drc and LVS pass (port-signoff-5); tile before the change: drc passes, LVS finds 13 shorts at the 35 routing markers | port-signoff-5; tile-signoff-1 |
 | Scan chains | 36, each in one clock domain | partition 4 chains, 6,370 flops, ordered by clock gate, shift simulation passes on the routed partition (port-route-7); placed tile 36 chains, 54,576 flops, passes (before the tile's chains were ordered by gate) | `tests/scan_shift.sh` |
@@ -53,7 +53,7 @@ Figures name the run or test that produced them, on this branch's commits from `
 
 Closed here: the specification and interface ([doc/](doc/index.rst)), with the link's idle words and credit refresh and the outcome wherever simultaneous requests meet; the review tables, the revision's cases V1 to V5, its review W1 to W4 and the lowered-limit fault D10 among them; the link credit protocol (with the new send rule) and the queue-manager pipeline checked in Murphi (`make model`); the RTL of both levels with its leaf and root clock gates; the self-checking testbench with random register starts and the new link checks; scan stitching with its shift simulation; the partition's flow with registers kept through synthesis, the capture registers on the receive tree, a shift-mode hold stage and the ECO stage in the chain, and the partition's sign-off classes `rtl`, `clocks` and `electrical` (port-signoff-4); the tile's supply connection and port buffers at every stage, its clock stage on globally routed clock nets, and its ECO stage; the hand-off views with their check against flat timing; the integration notes; and the project's own scripts for the four-state simulation, the scan shift, the hold-buffer and SLVT shares, the floorplan and outline, flat timing and the clock targets, idle power and the views.
 
-Open, with each miss in [signoff/pending](signoff/pending): the tile on the gated RTL, whose global route does not converge over the band's centre columns, where all sixteen crossbar selects lie (tile-place-5, tile-place-6), and with it every tile figure on the gated RTL (clocks, routing, timing, IR, LVS, idle power); the partition's shift-mode hold (one endpoint 0.5 fs short at FF on the detailed route, which its ECO repairs by the flow; the ECO's routing and a sign-off run on it are still to come); idle power (25.4% of full load in the partition after the second attempt, port-idle-3); the partition's gated core tree over its share; flat timing with the partitions' own exceptions; the earliest output arrivals of the block views; and release 1.0.
+Open, with each miss in [signoff/pending](signoff/pending): the tile on the gated RTL, whose global route does not converge over the band's centre columns, where all sixteen crossbar selects lie (tile-place-5, tile-place-6), and with it every tile figure on the gated RTL (clocks, routing, timing, IR, LVS, idle power); the partition's shift-mode hold (one endpoint 0.5 fs short at FF on the detailed route, which its ECO repairs by the flow; the ECO's routing and a sign-off run on it are still to come); idle power (25.4% of full load in the partition after the second attempt, port-idle-3); the partition's gated core tree over its share; flat timing at the tile, whose script now applies the partitions' own crossing exceptions inside each partition (run at the partition only, unchanged; no routed tile on the gated RTL to run it on); the earliest output arrivals of the block views; and release 1.0.
 
 ## Use
 
