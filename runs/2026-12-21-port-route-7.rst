@@ -128,3 +128,15 @@ The ``record`` check fails because the figures moved from port-signoff-4's; they
      - 52.4 ps, 56.5 ps
 
 The one shift-mode miss is a step inside one clock gate's group of transmit FIFO entries, which the ECO's shift session repairs by the flow (+5.6 ps); no sign-off run on the ECO database exists yet, so ``port:slack`` stays in ``signoff/pending``.
+
+Clock insertion on the flow's extraction of the same database (``LEVEL=port VIEWS=flow tests/flat_checks.sh clocks``):
+
+.. code-block:: text
+
+   clock_targets: insertion core_clk            5020    164.3    182.1    203.1    600.0
+   clock_targets: insertion rx_clk              1083    130.6    136.6    145.8    350.0
+   clock_targets: insertion tx_clk               287    115.0    130.7    135.9    350.0
+   clock_targets: unscheduled core_clk skew 38.7 ps over 5020 sinks (164.3 to 203.1), limit 100.0
+   clock_targets: unscheduled core_clk skew 38.2 ps over 5020 sinks (108.3 to 146.5), limit 100.0   (FF)
+
+The clusters of 30 within 60 µm took the core tree's latest sink from 219.9 to 203.1 ps at SS and its skew from 57.9 to 38.7 ps; it is still 3.1 ps over the 200 ps share, and the ``tx_clk`` tree's latest sink came to 135.9 ps (146.9 ps before).
