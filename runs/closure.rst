@@ -111,8 +111,8 @@ A row gives the class as found, the cause, the fix and the run that carried it, 
      - 161.9 to 219.8 ps at SS against the 200 ps share (port-route-4)
      - each root gate drives about a thousand registers behind a second buffer level, and the tree builder's latency balancing puts delay buffers above the leaf gates
      - clusters of 30 within 60 µm, one level fewer on most branches
-     - port-tree-1 (placement)
-     - latest sink 191.4 ps against 201.6 ps, skew 32.8 ps against 57.8 ps at SS, on placement parasitics; about 210 ps expected after routing
+     - port-tree-1 (placement); port-route-7
+     - latest sink 191.4 ps against 201.6 ps, skew 32.8 ps against 57.8 ps at SS, on placement parasitics; routed: 164.3 to 203.1 ps at SS, skew 38.7 ps, 3.1 ps over the share
    * - tile
      - global routing on the gated RTL
      - no convergence in two hours; 3,517 overflow after five extra iterations, against 1,204 for the placement that routed
