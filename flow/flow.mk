@@ -153,12 +153,13 @@ tile-eco: build/tile/5_3_eco.odb
 build/tile/5_3_eco.odb: build/tile/5_2_route.odb build/tile/5_2_route.spef flow/tile/eco.tcl
 	LEVEL=tile THREADS=$(DRT_THREADS) $(OPENROAD) -log build/tile/5_3_eco.log flow/tile/eco.tcl
 
-# The partition's ECO reads one mode's constraints a session, shift-mode hold
-# first.
+# The partition's ECO reads one mode's constraints and one corner a session:
+# shift-mode hold, functional hold, then functional setup and the routing.
 port-eco: build/port/5_3_eco.odb
-build/port/5_3_eco.odb: build/port/5_2_route.odb build/port/5_2_route.spef flow/port/eco.tcl $(PORT_SETUP) $(PORT_SDC)
-	MODE=shift $(OPENROAD) -log build/port/5_3_eco_shift.log flow/port/eco.tcl
-	MODE=func THREADS=$(DRT_THREADS) $(OPENROAD) -log build/port/5_3_eco.log flow/port/eco.tcl
+build/port/5_3_eco.odb: build/port/5_2_route.odb build/port/5_2_route.spef flow/port/eco.tcl flow/lib/database.tcl $(PORT_SETUP) $(PORT_SDC)
+	STEP=shift $(OPENROAD) -log build/port/5_3_eco_shift.log flow/port/eco.tcl
+	STEP=hold $(OPENROAD) -log build/port/5_3_eco_hold.log flow/port/eco.tcl
+	STEP=setup THREADS=$(DRT_THREADS) $(OPENROAD) -log build/port/5_3_eco.log flow/port/eco.tcl
 
 # both levels' final stages start from the ECO database
 build/port/6_final.odb: build/port/5_3_eco.odb

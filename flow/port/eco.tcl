@@ -1,48 +1,211 @@
 source flow/port/setup.tcl
+source flow/lib/database.tcl
 
-# ECO on the routed partition, against the routed parasitics, one mode a
-# session: shift-mode hold first, then functional setup and hold, and the
-# routing of both.
-set mode $::env(MODE)
+# ECO on the routed partition, against the routed parasitics, in three
+# sessions of one mode and one corner each:
+#   STEP=shift  shift-mode hold at FF
+#   STEP=hold   functional hold at FF
+#   STEP=setup  functional setup at SS, then the routing of whatever changed
+# With both corners loaded in one session, OpenSTA gave the partition's
+# shift-mode hold up to 8.4 ps worse than sign-off on the in_data chain
+# (run port-eco-2), where one corner loaded gave sign-off's figures to the
+# hundredth of a picosecond; so each session loads the one corner it repairs.
+#
+# A register that launches a hold miss, or comes within the margin, is first
+# made slower by the next threshold voltage of the same footprint (SLVT to
+# LVT, LVT to RVT): its wires stay as they are. Buffers are added only where
+# that leaves a miss, and only then do cells move and nets get routed again.
+set step $::env(STEP)
 set ::clock_tree_built 1
-if {$mode eq "shift"} {
-  load_stage $out_dir/5_2_route.odb $macro_libs
-  apply_timing $shift_sdc
-} else {
-  load_stage $out_dir/5_3_eco_shift.odb $macro_libs
-  apply_timing $func_sdc
+set swap_margin 5
+set swap_file $out_dir/5_3_eco_swaps.tsv
+switch $step {
+  shift {
+    set input 5_2_route
+    set corner ff
+    set sdc $shift_sdc
+  }
+  hold {
+    set input 5_3_eco_shift
+    set corner ff
+    set sdc $func_sdc
+  }
+  setup {
+    set input 5_3_eco_hold
+    set corner ss
+    set sdc $func_sdc
+  }
+  default {
+    error "eco: unknown step $step"
+  }
 }
+load_stage $out_dir/$input.odb $macro_libs [list $corner]
+apply_timing $sdc
+# the extraction named the nets so
+rename_instance_nets
 read_spef $out_dir/5_2_route.spef
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set block [ord::get_db_block]
-report_timing_summary 5_3_eco_${mode}_before
+if {$step eq "shift"} {
+  file delete $swap_file
+}
 
-# Only the new cells move: every other cell is locked while they are placed.
-remove_fillers
+proc worst_slack {path_delay} {
+  set path [lindex [find_timing_paths -path_delay $path_delay -sort_by_slack] 0]
+  if {$path eq ""} {
+    return "none"
+  }
+  return [format %.2f [sta::time_sta_ui [$path slack]]]
+}
+
+proc report_step {name} {
+  global out_dir corner step
+  set delay [expr {$step eq "setup" ? "max" : "min"}]
+  report_checks -path_delay $delay -group_path_count 5 -digits 2 > $out_dir/$name.rpt
+  report_checks -path_delay $delay -slack_max $::swap_margin -group_path_count 1000 -endpoint_path_count 1 \
+    -format end >> $out_dir/$name.rpt
+  puts "$name: worst [expr {$delay eq "max" ? "setup" : "hold"}] [worst_slack $delay] ps ($corner)"
+}
+report_step 5_3_eco_${step}_before
+
+proc slower_master {name} {
+  if {[regexp {^(.*_ASAP7_75t_)SL$} $name -> stem]} {
+    return ${stem}L
+  }
+  if {[regexp {^(.*_ASAP7_75t_)L$} $name -> stem]} {
+    return ${stem}R
+  }
+  return ""
+}
+
+
+# a register: a clocked cell that is not a clock gate
+proc is_register {inst} {
+  set master [$inst getMaster]
+  if {[string match ICG* [$master getName]]} {
+    return 0
+  }
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# hold: swap the launching registers of every endpoint within the margin,
+# until no endpoint within it has a register left to swap
+proc swap_hold_launchers {} {
+  global swap_margin swap_file step
+  set swapped 0
+  set handle [open $swap_file a]
+  for {set round 1} {$round <= 2} {incr round} {
+    set count 0
+    foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $swap_margin] {
+      # a register's path starts at its output pin, an input's at its port
+      set start [sta::sta_to_db_pin [[[$path path] start_path] pin]]
+      if {$start eq "NULL" || $start eq ""} continue
+      set inst [$start getInst]
+      if {![is_register $inst]} continue
+      set from [[$inst getMaster] getName]
+      set to [slower_master $from]
+      if {$to eq ""} continue
+      set slack [format %.2f [sta::time_sta_ui [$path slack]]]
+      $inst swapMaster [[ord::get_db] findMaster $to]
+      puts $handle [join [list $step [$inst getName] $from $to $slack] \t]
+      incr count
+    }
+    incr swapped $count
+    if {!$count} break
+  }
+  close $handle
+  puts "eco: $step: $swapped registers swapped to a slower threshold voltage, worst hold now [worst_slack min] ps"
+}
+
+# setup: a swapped register whose paths no longer meet setup takes its
+# first master back
+proc check_swapped_setup {} {
+  global swap_file
+  if {![file exists $swap_file]} {
+    return
+  }
+  set handle [open $swap_file]
+  set lines [split [string trim [read $handle]] \n]
+  close $handle
+  set kept 0
+  foreach line $lines {
+    if {$line eq ""} continue
+    lassign [split $line \t] swap_step name from to
+    set inst [find_inst_escaped $name]
+    set worst ""
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      # the database keeps the netlist's escapes; a pattern escapes brackets
+      set plain [string map {\\ {}} [$inst getName]/[[$iterm getMTerm] getName]]
+      set pin [get_pins -quiet [string map [list "\[" "\\\[" "\]" "\\\]"] $plain]]
+      if {![llength $pin]} {
+        error "eco: setup: no pin $plain in the timing graph"
+      }
+      set path [lindex [find_timing_paths -path_delay max -through $pin -sort_by_slack] 0]
+      if {$path eq ""} continue
+      set slack [sta::time_sta_ui [$path slack]]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    if {$worst ne "" && $worst < 0} {
+      $inst swapMaster [[ord::get_db] findMaster $from]
+      puts "eco: setup: $name back to $from, its setup was [format %.2f $worst] ps; its hold repair is lost"
+    } else {
+      incr kept
+    }
+  }
+  puts "eco: setup: $kept swapped registers meet setup"
+}
+
 set existing {}
 foreach inst [$block getInsts] {
   dict set existing [$inst getName] 1
 }
-global_route -start_incremental
-if {$mode eq "shift"} {
-  repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 1
+
+if {$step eq "setup"} {
+  check_swapped_setup
+  set need_cells [expr {[worst_slack max] ne "none" && [worst_slack max] < 0}]
 } else {
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp
-  unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 1
-  set_case_analysis 0 [get_ports scan_en]
+  swap_hold_launchers
+  set need_cells [expr {[worst_slack min] ne "none" && [worst_slack min] < 0}]
 }
 
-set placed {}
-foreach inst [$block getInsts] {
-  if {[dict exists $existing [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend placed $inst
+# Buffers and sizing only for what is left: the fillers make room, and every
+# other cell is locked while the new ones are placed.
+if {$need_cells} {
+  remove_fillers
+  global_route -start_incremental
+  switch $step {
+    shift {
+      repair_timing -hold -hold_margin 0 -setup_margin 0 -max_buffer_percent 1
+    }
+    hold {
+      unset_case_analysis [get_ports scan_en]
+      repair_timing -hold -hold_margin 0 -setup_margin 0 -max_buffer_percent 1
+      set_case_analysis 0 [get_ports scan_en]
+    }
+    setup {
+      repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp
+    }
   }
-}
-detailed_placement
-foreach inst $placed {
-  $inst setPlacementStatus PLACED
+
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $existing [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend placed $inst
+    }
+  }
+  detailed_placement
+  foreach inst $placed {
+    $inst setPlacementStatus PLACED
+  }
 }
 
 # the nets of new and resized cells lose their wires
@@ -73,30 +236,32 @@ foreach inst $added {
 set dbu [$block getDbUnitsPerMicron]
 set halo [expr {round(0.27 * $dbu)}]
 set bin [expr {2 * $dbu}]
-set bins {}
-foreach inst [$block getInsts] {
-  if {[$inst isFixed]} continue
-  set box [$inst getBBox]
-  for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
-    for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
-      dict lappend bins $x,$y $inst
+set neighbours {}
+if {[llength $added]} {
+  set bins {}
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed]} continue
+    set box [$inst getBBox]
+    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+      for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+        dict lappend bins $x,$y $inst
+      }
     }
   }
-}
-set neighbours {}
-foreach inst $added {
-  set box [$inst getBBox]
-  set x_min [expr {[$box xMin] - $halo}]
-  set y_min [expr {[$box yMin] - $halo}]
-  set x_max [expr {[$box xMax] + $halo}]
-  set y_max [expr {[$box yMax] + $halo}]
-  for {set x [expr {$x_min / $bin}]} {$x <= $x_max / $bin} {incr x} {
-    for {set y [expr {$y_min / $bin}]} {$y <= $y_max / $bin} {incr y} {
-      if {![dict exists $bins $x,$y]} continue
-      foreach neighbour [dict get $bins $x,$y] {
-        set other [$neighbour getBBox]
-        if {[$other xMax] >= $x_min && [$other xMin] <= $x_max && [$other yMax] >= $y_min && [$other yMin] <= $y_max} {
-          dict set neighbours [$neighbour getName] $neighbour
+  foreach inst $added {
+    set box [$inst getBBox]
+    set x_min [expr {[$box xMin] - $halo}]
+    set y_min [expr {[$box yMin] - $halo}]
+    set x_max [expr {[$box xMax] + $halo}]
+    set y_max [expr {[$box yMax] + $halo}]
+    for {set x [expr {$x_min / $bin}]} {$x <= $x_max / $bin} {incr x} {
+      for {set y [expr {$y_min / $bin}]} {$y <= $y_max / $bin} {incr y} {
+        if {![dict exists $bins $x,$y]} continue
+        foreach neighbour [dict get $bins $x,$y] {
+          set other [$neighbour getBBox]
+          if {[$other xMax] >= $x_min && [$other xMin] <= $x_max && [$other yMax] >= $y_min && [$other yMin] <= $y_max} {
+            dict set neighbours [$neighbour getName] $neighbour
+          }
         }
       }
     }
@@ -111,30 +276,50 @@ dict for {name net} $changed {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: $mode: [llength $added] cells added, [dict size $neighbours] cells beside them, [dict size $changed] nets to reroute"
-global_route -end_incremental
-report_timing_summary 5_3_eco_$mode
+puts "eco: $step: [llength $added] cells added, [dict size $neighbours] cells beside them, [dict size $changed] nets to reroute"
+if {$need_cells} {
+  global_route -end_incremental
+}
+report_step 5_3_eco_$step
 
-if {$mode eq "shift"} {
-  write_db $out_dir/5_3_eco_shift.odb
+if {$step ne "setup"} {
+  write_db $out_dir/5_3_eco_$step.odb
   exit
 }
 
-set fill_cells {}
-foreach vt {L R SL} {
-  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fill_cells ${cell}_ASAP7_75t_$vt
+# Routing, only where a session left nets without wires
+set fillers 0
+foreach inst [$block getInsts] {
+  if {[string match FILLER* [[$inst getMaster] getName]] || [string match DECAP* [[$inst getMaster] getName]]} {
+    incr fillers
   }
 }
-filler_placement $fill_cells
-global_connect
+if {!$fillers} {
+  set fill_cells {}
+  foreach vt {L R SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+      lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+  }
+  filler_placement $fill_cells
+  global_connect
+}
 check_placement -verbose
+
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+puts "eco: $unrouted nets without wires"
 
 # A pin that still has no access point stops the router. Its net and the
 # nets of the cells beside it lose their wires as well, and routing starts
 # again, three times at most. In port-route-7 a scan flop's SE pin, beside
 # none of the ECO's cells, lost its access this way.
-for {set attempt 1} {1} {incr attempt} {
+for {set attempt 1} {$unrouted} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {
     detailed_route -output_drc $out_dir/5_3_eco_drc.rpt -droute_end_iter 10 -verbose 1
