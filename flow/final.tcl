@@ -18,8 +18,6 @@ write_verilog -include_pwr_gnd $out_dir/6_final_pg.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/6_final.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $out_dir/6_final.spef
-}
+read_spef_corners $out_dir/6_final.spef
 report_timing_summary 6_final
 report_check_types -max_slew -max_capacitance -violators > $out_dir/6_final.electrical.rpt

@@ -9,7 +9,7 @@ load_stage $out_dir/6_final.odb $macro_libs
 # both corners are loaded only to pick the reference registers, so the
 # forwarded-clock checks are kept
 set ::skip_forwarded_clock 0
-read_spef $out_dir/6_final.spef
+read_spef_corners $out_dir/6_final.spef
 apply_timing constraints/${level}_$mode.sdc
 
 file mkdir build/views/$level

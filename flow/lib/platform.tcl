@@ -36,8 +36,20 @@ proc read_libraries {macro_libs {corners {ss ff}}} {
 
 proc load_stage {odb macro_libs {corners {ss ff}}} {
   set ::skip_forwarded_clock [expr {[llength $corners] > 1}]
+  set ::loaded_corners $corners
   read_db $odb
   read_libraries $macro_libs $corners
+}
+
+# With several corners loaded, read_spef without a corner left the fast
+# corner on no extracted parasitics: in the partition's ECO a clock leaf
+# buffer took 9.7 ps at FF where sign-off has 28.9 ps, and shift hold read
+# 8.4 ps short on paths that meet (run port-eco-2). Each loaded corner reads
+# the file.
+proc read_spef_corners {file} {
+  foreach corner $::loaded_corners {
+    read_spef -corner $corner $file
+  }
 }
 
 # a constraint that matches nothing is an error, not a warning

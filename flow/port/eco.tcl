@@ -6,10 +6,11 @@ source flow/lib/database.tcl
 #   STEP=shift  shift-mode hold at FF
 #   STEP=hold   functional hold at FF
 #   STEP=setup  functional setup at SS, then the routing of whatever changed
-# With both corners loaded in one session, OpenSTA gave the partition's
-# shift-mode hold up to 8.4 ps worse than sign-off on the in_data chain
-# (run port-eco-2), where one corner loaded gave sign-off's figures to the
-# hundredth of a picosecond; so each session loads the one corner it repairs.
+# Each session loads the one corner that it repairs, as sign-off times one
+# corner at a time. The stage's earlier form loaded both and read the SPEF
+# once, which left FF on no extracted parasitics: it saw shift-mode hold on
+# the in_data chain 8.4 ps short where sign-off has it met, and missed the
+# one endpoint that sign-off fails (run port-eco-2).
 #
 # A register that launches a hold miss, or comes within the margin, is first
 # made slower by the next threshold voltage of the same footprint (SLVT to
@@ -43,7 +44,7 @@ load_stage $out_dir/$input.odb $macro_libs [list $corner]
 apply_timing $sdc
 # the extraction named the nets so
 rename_instance_nets
-read_spef $out_dir/5_2_route.spef
+read_spef_corners $out_dir/5_2_route.spef
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set block [ord::get_db_block]
 if {$step eq "shift"} {

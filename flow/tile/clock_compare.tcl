@@ -9,7 +9,7 @@ set ::clock_tree_built 1
 load_stage $odb $macro_libs
 apply_timing $func_sdc
 set_propagated_clock [all_clocks]
-read_spef $spef
+read_spef_corners $spef
 sta::worst_slack_cmd max
 
 # routed arrivals from the skew stage
