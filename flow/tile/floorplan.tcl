@@ -75,10 +75,28 @@ for {set n 0} {$n < 4} {incr n} {
 set pair_width [expr {2 * $ram_width + $pin_channel}]
 set free_x [snap [expr {$edge_margin + $config_width}] 0.432]
 set row_x [snap [expr {$free_x + $pair_width + 4 * $macro_halo}] 0.432]
-set pair_step [expr {floor((($die_width - $edge_margin - $row_x) - $pair_width) / 8 / 0.432) * 0.432}]
-if {$pair_step < $pair_width + 2 * $macro_halo} {
+# The pairs stand $pair_gap apart, and what the row's even spacing leaves
+# over opens a channel free of macros after the first $centre_channel_after
+# pairs (the link pair counted), where the crossbar's logic gathers: with the
+# pairs spread evenly, the crossbar lay over the two macro columns next to
+# the band's centre, where only M6 carries horizontal wires (runs
+# tile-place-5 and tile-place-6).
+set even_step [expr {floor((($die_width - $edge_margin - $row_x) - $pair_width) / 8 / 0.432) * 0.432}]
+set pair_step [expr {ceil(($pair_width + $pair_gap) / 0.432) * 0.432}]
+if {$pair_gap < 2 * $macro_halo || $even_step < $pair_step} {
   error "floorplan: nine macro pairs do not fit in a row"
 }
+set channel_extra [expr {8 * ($even_step - $pair_step)}]
+proc pair_x {index} {
+  global row_x pair_step channel_extra centre_channel_after
+  set x [expr {$row_x + $index * $pair_step}]
+  if {$index >= $centre_channel_after} {
+    set x [expr {$x + $channel_extra}]
+  }
+  return $x
+}
+puts [format "floorplan: macro pairs %.3f um apart, a %.2f um channel after pair %d" \
+  [expr {$pair_step - $pair_width}] [expr {$pair_step - $pair_width + $channel_extra}] [expr {$centre_channel_after - 1}]]
 proc place_pair {west east x y} {
   global ram_width pin_channel
   place_macro -macro_name [$west getName] -location [list $x $y] -orientation MY
@@ -88,9 +106,9 @@ place_pair [dict get $link_rams 0] [dict get $link_rams 1] $row_x $north_row_y
 place_pair [dict get $link_rams 2] [dict get $link_rams 3] $row_x $south_row_y
 for {set bank 0} {$bank < 4} {incr bank} {
   foreach {row_y row_bank} [list $north_row_y $bank $south_row_y [expr {7 - $bank}]] {
-    set x [expr {$row_x + (2 * $bank + 1) * $pair_step}]
+    set x [pair_x [expr {2 * $bank + 1}]]
     place_pair [dict get $bank_rams $row_bank 0] [dict get $bank_rams $row_bank 1] $x $row_y
-    set x [expr {$row_x + (2 * $bank + 2) * $pair_step}]
+    set x [pair_x [expr {2 * $bank + 2}]]
     place_pair [dict get $bank_rams $row_bank 2] [dict get $bank_rams $row_bank 3] $x $row_y
   }
 }

@@ -41,6 +41,6 @@ repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
 buffer_ports
 buffer_switching_ports $port_buffer
 
-global_placement -timing_driven -density [expr {$utilization + 0.10}]
+global_placement -timing_driven -density $place_density
 
 write_db $out_dir/3_1_gpl.odb

@@ -24,12 +24,22 @@ set macro_gap 8.8
 set macro_halo 0.54
 set partition_halo 0.54
 set pin_channel 10.8
+# macro pairs 3.2 um apart, and a channel in the band after the link pair
+# and three bank pairs (between bank 1's pairs in the north row and bank 6's
+# in the south), under the crossbar (run tile-place-7)
+set pair_gap 3.2
+set centre_channel_after 4
 set config_width 40.0
 set edge_margin 2.16
 # rows between the link edges and the partitions, for the link pins' buffers
 set link_edge_margin 0.54
 set pin_layer_vertical M5
 set pin_layer_horizontal M4
+
+# Global placement packs the centred crossbar at a target density of 0.80:
+# at 0.64 its cells spread over the macro columns next to the band's
+# centre (run tile-place-6).
+set place_density 0.80
 
 # routing
 # Clock nets that drive no register (the trunks, taps and pads and the tree
