@@ -47,16 +47,25 @@ if {$level eq "tile"} {
   setparam -unset RX_FIFO_DEPTH t:port_partition
 }
 
-# Register arrays become one register per word here, as the RTL names them,
-# rather than a memory that synthesis sizes up to a power of two. Registers
-# are then kept apart and unrecoded, so that each register of the RTL keeps
-# its own partner in the netlist for the equivalence proofs.
-memory_collect
-memory_map
-setattr -set keep 1 t:$*ff*
+# In the partition, register arrays become one register per word here, as
+# the RTL names them, rather than a memory that synthesis sizes up to a power
+# of two. Registers are then kept apart and unrecoded, so that each register
+# of the RTL keeps its own partner in the netlist for the equivalence proofs
+# (run port-signoff-3: 756 registers differed).
+# The tile's registers merge and recode as synthesis chooses: its rtl check
+# passed so in tile-signoff-1, and with the partition's setting the placed
+# tile left 3,082 global-routing overflow against 1,283 at the same
+# floorplan and density (run tile-place-7).
+set synth_args {}
+if {$level eq "port"} {
+  memory_collect
+  memory_map
+  setattr -set keep 1 t:$*ff*
+  lappend synth_args -nofsm
+}
 
 # generic synthesis
-synth -top $top -flatten -noabc -nofsm
+synth -top $top -flatten -noabc {*}$synth_args
 opt_clean -purge
 tee -o $out_dir/synth_depth.rpt ltp -noff
 splitnets

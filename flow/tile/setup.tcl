@@ -24,9 +24,10 @@ set macro_gap 8.8
 set macro_halo 0.54
 set partition_halo 0.54
 set pin_channel 10.8
-# macro pairs 3.2 um apart, and a channel in the band after the link pair
-# and three bank pairs (between bank 1's pairs in the north row and bank 6's
-# in the south), under the crossbar (run tile-place-7)
+# macro pairs 3.58 um apart (3.2 um on the column grid), and a 27.8 um
+# channel in the band after the link pair and three bank pairs (between bank
+# 1's pairs in the north row and bank 6's in the south), under the crossbar
+# (run tile-place-7)
 set pair_gap 3.2
 set centre_channel_after 4
 set config_width 40.0
