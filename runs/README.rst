@@ -370,3 +370,13 @@ The sign-off runs' own figures are kept in ``runs/signoff.csv``.
      - not run
      - 7.222 mW full load, 1.836 mW idle, 25.4%
      - :doc:`2026-12-21-port-idle-3`
+   * - port-eco-2
+     - ECO of port-route-7 with one corner a session and slower-Vt registers, then sign-off (port-signoff-6 and port-signoff-7)
+     - ECO (5 registers LVT to RVT, no cell added, no routing), final stage, sign-off
+     - +17.4 ps (final); sign-off +23.1 ps
+     - 0
+     - +5.2 ps (final); sign-off +4.9 ps in ``shift`` and +5.2 ps in ``func``, at FF
+     - 0
+     - 0 (detailed routing); sign-off ``drc`` and ``lvs`` pass
+     - 4,360.4 µm² of cells; hold buffers 2.44%, SLVT 3.94% (unchanged)
+     - :doc:`2026-12-21-port-eco-2`

@@ -82,9 +82,9 @@ A row gives the class as found, the cause, the fix and the run that carried it, 
      - setup and shift hold
      - setup -1.4 ps (SS), shift hold -21.4 ps on 593 endpoints (FF), removal -17.8 ps, ``tx_clk_out`` output hold -22.0 ps
      - small margins left by the flow's repair
-     - ECO stage on the routed database; the flow's library copies without the gates' falling-arc condition, so that gated registers are timed in ``shift``
-     - port-signoff-4; port-route-7 and port-signoff-5
-     - setup +9.9 ps, removal and output hold met; shift hold -22.0 ps at FF on 399 gated endpoints, which the flow left untimed. With the library fix the flow saw 4,031 endpoints in shift, because chains stitched by location crossed between gate branches at every second step; chains kept by clock gate: 724 buffers, and sign-off on the detailed route before the ECO finds one endpoint short by 0.5 fs at FF, func met at every corner
+     - ECO stage on the routed database; the flow's library copies without the gates' falling-arc condition, so that gated registers are timed in ``shift``; the ECO with one corner a session and slower-Vt launching registers ahead of buffers
+     - port-signoff-4; port-route-7 and port-signoff-5; port-eco-2 and port-signoff-6
+     - setup +9.9 ps, removal and output hold met; shift hold -22.0 ps at FF on 399 gated endpoints, which the flow left untimed. With the library fix the flow saw 4,031 endpoints in shift, because chains stitched by location crossed between gate branches at every second step; chains kept by clock gate: 724 buffers, and sign-off on the detailed route before the ECO finds one endpoint short by 0.46 ps at FF, func met at every corner. The ECO's buffers had aimed at the wrong endpoints: with two corners loaded and ``read_spef`` read once, FF had no extracted parasitics. Five LVT scan flops swapped to RVT, no cell added, no routing: closed, every slack item passes (port-signoff-6)
    * - partition
      - electrical
      - ``scan_in[1]`` without a buffer

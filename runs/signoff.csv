@@ -10,14 +10,14 @@ port,core_area_um2,6760.45
 port,die_area_um2,7121.57
 port,excepted_endpoints,6652
 port,exceptions,18
-port,hold_slack_ns,-0.000456
+port,hold_slack_ns,0.00486
 port,max_delays_ns,0.941
 port,multicycles,-1
 port,period_ns,0.941
-port,power_mw,7.22244
+port,power_mw,7.2222
 port,setup_slack_ns,0.023091
 port,synth_cells,23149
-port,timed_endpoints,26119
+port,timed_endpoints,26125
 port,wire_length_um,129531
 tile,bench_core_gbps,544.1
 tile,bench_idle_end_ns,706.9

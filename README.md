@@ -6,14 +6,14 @@ The tile is two levels: the port partition `port_partition`, hardened once and p
 
 <img src="runs/images/tile_final.png" width="480" alt="routed tile: four partitions north, four south, the macro band between them">
 
-The design is **not signed off**.
+The partition is signed off: `signoff run` gives SIGNOFF PASS on the routed partition of port-route-7 after its ECO (run port-signoff-7, record port-eco-2). The tile is **not signed off**.
 The RTL changed after its freeze at `dcffecd` for idle power (run port-idle-1, 49.0% of full load against 15%): an idle link now carries idle words and a credit refresh every 64 word times, every register group that moves cells loads through a leaf clock gate, and the partition has two gates near its core root.
 A review of that change added two rules: a header or credit word inside a cell is a header error, and a `CREDIT` follows every `ACK`.
 Since then the partition's credit counts and its cell buffer's cell state load through leaf gates too (second idle-power attempt, after run port-idle-2 measured 29.1%), and the flag that holds the answer to a lowered `CREDIT_LIMIT` counts grants in flight (design review case D10, found by the `hotspot` run).
 The testbench, mutants, coverage and the latency probe pass on that RTL, and the credit model, which the last two changes do not touch, passed before them.
 The partition was routed on that RTL with the flow's clock-gate library fix, so that the flow times gated registers in `shift` as sign-off does (port-route-7): its scan chains now keep each clock gate's flops together, which took the shift-mode hold repair from 3,693 buffers without convergence to 724 and the partition's hold buffers from 5.03% to 2.44% of its cell area.
-Sign-off on its detailed route before the ECO (port-signoff-5) leaves one shift-mode hold miss of 0.5 fs, which the ECO's buffers repair by the flow, and measures idle power at 25.4% of full load (port-idle-3); the ECO's routing did not finish in this session.
-The tile on the gated RTL does not route: its global route did not converge in two hours, with about three times the overflow of the last placement that routed, over the two macro columns east of the band's centre, where all sixteen crossbar selects lie (runs tile-place-5 and tile-place-6: three attempts, 2,511 at best), so the tile's routed figures below still come from tile-route-3 and tile-signoff-1, before the change.
+Sign-off on its detailed route before the ECO (port-signoff-5) left one shift-mode hold miss of 0.46 ps and measured idle power at 25.4% of full load (port-idle-3). The ECO had aimed its buffers at the wrong endpoints, because with two corners loaded and the SPEF read once the fast corner had no extracted parasitics; it now works one corner a session and first swaps the launching registers of near misses to a slower threshold voltage, which needs no routing: five LVT scan flops became RVT, and every check passes (port-eco-2, port-signoff-7).
+The tile on the gated RTL does not route: its global route did not converge in two hours, with about three times the overflow of the last placement that routed, over the two macro columns east of the band's centre, where all sixteen crossbar selects lie (runs tile-place-5 and tile-place-6: three attempts, 2,511 at best), so the tile's routed figures below still come from tile-route-3 and tile-signoff-1, before the change. A channel free of macros under the crossbar, a denser placement and the tile's earlier synthesis setting bring the placed tile to 1,283 overflow, near the 1,204 of the placement that routed (tile-place-7); a tile built so from synthesis is in progress (tile-route-5).
 Every open item is in [signoff/pending](signoff/pending), and the closure table is [runs/closure.rst](runs/closure.rst).
 
 ## Targets
@@ -23,11 +23,11 @@ Figures name the run or test that produced them, on this branch's commits from `
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock | 0.941 ns | 0.941 ns in every run | SDC, bench, sign-off `period_ns` |
-| Setup, `func`, SS, with OCV | >= 0 | partition +23.1 ps on the second idle-power RTL (port-route-7 before its ECO); tile -159.2 ps on 440 endpoints before the change, with no timing repair after the tree (estimate) | port-signoff-5; tile-signoff-1 |
-| Hold, `func`, FF | >= 0 | partition +3.1 ps, met with the forwarded-clock windows (port-route-7 before its ECO); tile -127.1 ps on 975 endpoints before the change, with no timing repair after the tree (estimate) | port-signoff-5; tile-signoff-1 |
-| `shift` mode, SS and FF | >= 0 | partition hold -0.5 fs at FF on one endpoint of 12,842, +9.0 ps at TT, +26.2 ps at SS, on the detailed route before the ECO, whose 37 shift-mode hold buffers repair it by the flow (+5.6 ps; the ECO's routing did not finish in the session); -22.0 ps on 399 endpoints in port-signoff-4, before the flow timed gated registers in shift and the chains were kept by clock gate; removal and `tx_clk_out` output hold met | port-signoff-5; port-route-7 |
+| Setup, `func`, SS, with OCV | >= 0 | partition +23.1 ps on the second idle-power RTL (port-route-7 after its ECO, signed off); tile -159.2 ps on 440 endpoints before the change, with no timing repair after the tree (estimate) | port-signoff-7; tile-signoff-1 |
+| Hold, `func`, FF | >= 0 | partition +5.2 ps, met with the forwarded-clock windows (port-route-7 after its ECO, signed off); tile -127.1 ps on 975 endpoints before the change, with no timing repair after the tree (estimate) | port-signoff-6; tile-signoff-1 |
+| `shift` mode, SS and FF | >= 0 | partition hold +4.9 ps at FF, +14.3 ps at TT, +29.8 ps at SS after the ECO's threshold-voltage swaps (-0.46 ps on one endpoint before it, port-signoff-5); removal and `tx_clk_out` output hold met | port-signoff-6, port-signoff-7 |
 | Aggregate throughput | >= 544 Gb/s | 544.1 Gb/s | bench `rate` (`bench_core_gbps`) |
-| Testbench on RTL and netlists | every run passes | 12 of 12 on the RTL at both levels, six of them from random register starts, `hotspot` with the lowered-limit sweep; 24 of 24 on the routed partition's netlist (port-signoff-5); the tile's netlist not run on the gated RTL | sign-off `bench`; `gatesim` (port-signoff-5) |
+| Testbench on RTL and netlists | every run passes | 12 of 12 on the RTL at both levels, six of them from random register starts, `hotspot` with the lowered-limit sweep; 24 of 24 on the routed partition's netlist after its ECO (port-signoff-7); the tile's netlist not run on the gated RTL | sign-off `bench`; `gatesim` (port-signoff-5) |
 | Mutants | 26 of 30 general, 14 of 20 control | tile 27 of 30, 19 of 20; partition 30 of 30, 17 of 20, on the RTL with the credit-count gates and the D10 fix | sign-off `mutants` |
 | Coverage | 90% of lines and branches | tile 100% and 98.4%; partition 100% and 99.3% | sign-off `coverage`, in CI from freeze |
 | Fixed latency, partition to partition | <= 16 core cycles | 15 cycles, all 512 input, output and slot-phase cases | `tests/latency_probe.sh` |
@@ -37,23 +37,23 @@ Figures name the run or test that produced them, on this branch's commits from `
 | Tile outline | 88,000 to 90,300 um2, 1.6:1 within 3%, 54% | 377.14 x 238.14 um, 89,811 um2, 1.584:1, 53.0%, band 78.30 um | `scripts/check_floorplan.tcl` (in CI) |
 | Routing layers | partition M1-M5, top M1-M7 | partition routed on M2-M5 with no violation (port-route-5 by the flow); tile on the gated RTL: global route does not converge (3,517 overflow after five extra iterations, 2,934 with a centre channel); tile routed before the change on M2-M7 with 35 violations left | port-signoff-3 `routing`; port-route-5; tile-place-5; tile-route-3 |
 | SLVT share | <= 28% of cells | partition 3.94% (990 of 25,104) in port-route-7; tile 0.66% (221 of 33,390) after its clock stage in tile-route-3 | `scripts/slvt_share.tcl` |
-| Hold buffers | < 8% partition, < 10% top, of cell area | partition 2.44% (1,461 buffers) in port-route-7 before its ECO, with the chains kept by clock gate (5.03%, 3,089, in port-route-5); tile 3.94% (2,362) after its clock stage in tile-route-3, and 9.39% (6,080) after the ECO's hold repair on that routed tile (estimate) | `scripts/hold_buffers.tcl` on port-route-7, tile-route-3 and tile-eco-1 |
+| Hold buffers | < 8% partition, < 10% top, of cell area | partition 2.44% (1,461 buffers) in port-route-7, unchanged by its ECO, with the chains kept by clock gate (5.03%, 3,089, in port-route-5); tile 3.94% (2,362) after its clock stage in tile-route-3, and 9.39% (6,080) after the ECO's hold repair on that routed tile (estimate) | `scripts/hold_buffers.tcl` on port-route-7, tile-route-3 and tile-eco-1 |
 | Core insertion delay | <= 600 ps | partition alone 164.3 to 203.1 ps at SS with its root gates and clusters of 30 within 60 µm, 3.1 ps over its 200 ps share (port-route-7; 219.9 ps in port-route-5); tile 597.8 ps at SS and 395.0 ps at FF on the new clock stage's global route (estimate, no 10 ps in hand); routed tile-route-3 617.4 ps | `tests/flat_checks.sh clocks` on port-route-7 (flow extraction); tile-clock-1; tile-signoff-1 |
 | Port clock insertion delay | <= 350 ps | partition alone tx 115.0 to 135.9 ps and rx up to 145.8 ps at SS (port-route-7); tile `tx_clk` 310.2 ps at SS and 205.0 ps at FF on the new clock stage's global route (estimate); routed tile-route-3 507.5 ps | `tests/flat_checks.sh clocks` on port-route-7; tile-clock-1; tile-signoff-1 |
 | Unscheduled core skew | <= 100 ps | partition alone 38.7 ps at SS, 38.2 ps at FF (port-route-7); tile 152.9 ps at SS and 128.2 ps at FF on the new clock stage's global route, inside the top's own trees below their taps (estimate) | `tests/flat_checks.sh clocks`; tile-clock-1 |
 | Scheduled arrivals | within 15 ps of the schedule, at SS and FF | every entry within 15 ps at SS and FF on the new clock stage's global route (bank write clocks -93.3 to -71.8 ps against -80 ps at SS, estimate); routed tile-route-3 -125.9 to +28.0 ps | tile-clock-1; tile-signoff-1 |
 | Idle standard-cell power | <= 15% of full load | partition 1.836 mW idle against 7.222 mW, 25.4% (second attempt, on port-route-7 before its ECO; 29.1% in port-idle-2, 49.0% in port-idle-1); the 53 free-running core tree buffers draw 0.724 mW of it; tile not measured | port-idle-3, port-signoff-5 |
 | Flat timing across the hierarchy | both modes, SS and FF | partition alone equals its sign-off figures (setup -1.4 ps at SS, shift hold -22.0 ps at FF); tile -754.8 ps setup at SS in `func`, from cross-domain paths inside the partitions that the tile's constraints do not except, and -209.2 ps setup and -63.7 ps hold across the partition boundary; since then the script applies each partition's own crossing exceptions inside the partition (the partition's own flat run is unchanged by it), not yet run at the tile | `tests/flat_checks.sh timing` on port-signoff-3 and on tile-route-3 |
-| Static IR drop | 1.0% partition, 1.5% top | partition 0.27% (1.92 mV) on port-route-7; tile 2.357% on VDD (16.5 mV) and 1.489% on VSS, at the band's east end | port-signoff-5 `ir`; `ir` on tile-route-3 with its supply pins connected (tile-eco-1) |
-| DRC and LVS | no class of error beyond a stock block's | partition on the second idle-power RTL: 0 routing violations, drc and LVS pass (port-signoff-5); tile before the change: drc passes, LVS finds 13 shorts at the 35 routing markers | port-signoff-5; tile-signoff-1 |
+| Static IR drop | 1.0% partition, 1.5% top | partition 0.27% (1.92 mV) on port-route-7; tile 2.357% on VDD (16.5 mV) and 1.489% on VSS, at the band's east end | port-signoff-5 and port-signoff-7 `ir`; `ir` on tile-route-3 with its supply pins connected (tile-eco-1) |
+| DRC and LVS | no class of error beyond a stock block's | partition on the second idle-power RTL: 0 routing violations, drc and LVS pass (port-signoff-7); tile before the change: drc passes, LVS finds 13 shorts at the 35 routing markers | port-signoff-5; tile-signoff-1 |
 | Scan chains | 36, each in one clock domain | partition 4 chains, 6,370 flops, ordered by clock gate, shift simulation passes on the routed partition (port-route-7); placed tile 36 chains, 54,576 flops, passes (before the tile's chains were ordered by gate) | `tests/scan_shift.sh` |
 | Control outputs after reset | none unknown | 25 of 25 known | `tests/four_state.sh` (Icarus) |
 
 ## Closed and open
 
-Closed here: the specification and interface ([doc/](doc/index.rst)), with the link's idle words and credit refresh and the outcome wherever simultaneous requests meet; the review tables, the revision's cases V1 to V5, its review W1 to W4 and the lowered-limit fault D10 among them; the link credit protocol (with the new send rule) and the queue-manager pipeline checked in Murphi (`make model`); the RTL of both levels with its leaf and root clock gates; the self-checking testbench with random register starts and the new link checks; scan stitching with its shift simulation; the partition's flow with registers kept through synthesis, the capture registers on the receive tree, a shift-mode hold stage and the ECO stage in the chain, and the partition's sign-off classes `rtl`, `clocks` and `electrical` (port-signoff-4); the tile's supply connection and port buffers at every stage, its clock stage on globally routed clock nets, and its ECO stage; the hand-off views with their check against flat timing; the integration notes; and the project's own scripts for the four-state simulation, the scan shift, the hold-buffer and SLVT shares, the floorplan and outline, flat timing and the clock targets, idle power and the views.
+Closed here: the specification and interface ([doc/](doc/index.rst)), with the link's idle words and credit refresh and the outcome wherever simultaneous requests meet; the review tables, the revision's cases V1 to V5, its review W1 to W4 and the lowered-limit fault D10 among them; the link credit protocol (with the new send rule) and the queue-manager pipeline checked in Murphi (`make model`); the RTL of both levels with its leaf and root clock gates; the self-checking testbench with random register starts and the new link checks; scan stitching with its shift simulation; the partition's flow with registers kept through synthesis, the capture registers on the receive tree, a shift-mode hold stage and the ECO stage in the chain, and the partition's sign-off: every class passes, SIGNOFF PASS on port-route-7 after its ECO (port-signoff-7; the partition built again from this branch's head is still to be signed off); the tile's supply connection and port buffers at every stage, its clock stage on globally routed clock nets, and its ECO stage; the hand-off views with their check against flat timing; the integration notes; and the project's own scripts for the four-state simulation, the scan shift, the hold-buffer and SLVT shares, the floorplan and outline, flat timing and the clock targets, idle power and the views.
 
-Open, with each miss in [signoff/pending](signoff/pending): the tile on the gated RTL, whose global route does not converge over the band's centre columns, where all sixteen crossbar selects lie (tile-place-5, tile-place-6), and with it every tile figure on the gated RTL (clocks, routing, timing, IR, LVS, idle power); the partition's shift-mode hold (one endpoint 0.5 fs short at FF on the detailed route, which its ECO repairs by the flow; the ECO's routing and a sign-off run on it are still to come); idle power (25.4% of full load in the partition after the second attempt, port-idle-3); the partition's gated core tree over its share; flat timing at the tile, whose script now applies the partitions' own crossing exceptions inside each partition (run at the partition only, unchanged; no routed tile on the gated RTL to run it on); the earliest output arrivals of the block views; and release 1.0.
+Open, with each miss in [signoff/pending](signoff/pending): the tile on the gated RTL, whose global route does not converge over the band's centre columns, where all sixteen crossbar selects lie (tile-place-5, tile-place-6; 1,283 at placement with the centre channel in tile-place-7, routing in progress), and with it every tile figure on the gated RTL (clocks, routing, timing, IR, LVS, idle power); idle power (25.4% of full load in the partition after the second attempt, port-idle-3); the partition's gated core tree over its share; flat timing at the tile, whose script now applies the partitions' own crossing exceptions inside each partition (run at the partition only, unchanged; no routed tile on the gated RTL to run it on); the earliest output arrivals of the block views; and release 1.0.
 
 ## Use
 
