@@ -350,6 +350,16 @@ The sign-off runs' own figures are kept in ``runs/signoff.csv``.
      - not run
      - 29,257 and 29,611 cells synthesized
      - :doc:`2026-12-21-tile-place-6`
+   * - tile-place-7
+     - tile with a 27.8 µm centre channel and placement density 0.80, on the earlier synthesis script's netlist (x13) and on the current one (x15)
+     - placement and global-routing probe
+     - -35.4 ps (x13), -50.5 ps (x15)
+     - not recorded
+     - -14.1 ps (x15)
+     - 1,283 (x13), 3,082 (x15) after five extra iterations
+     - not run
+     - 29,611 cells synthesized (x13)
+     - :doc:`2026-12-21-tile-place-7`
    * - port-route-7
      - partition on the second idle-power RTL, flow library fix, chains kept by clock gate
      - detailed routing (0 violations); ECO routing in its last attempt at the end of the session; final stage on the detailed route
