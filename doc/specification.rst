@@ -124,6 +124,7 @@ The link memory holds one 64-bit entry per cell, with the next cell's address an
 An enqueue is therefore one write and a dequeue one read.
 A cell's address is freed after its word 7 has been read, and one credit for its input lane goes back to its input partition on ``cr_*``.
 
+The top's registers merge and recode as synthesis chooses, where the partition's are kept apart for its equivalence proofs: kept at the top, they left the placed tile with 3,082 global-routing overflow against 1,283 (run tile-place-7).
 The top synthesizes to 29,257 cells of its own, against the 19,000 first planned, and is placed with 30,195, including the link pins' buffers and one tie cell for each regfile's tied write mask. The top's planned size is therefore about 29,000 cells, and the tile about 212,000 with its eight partitions of about 22,900.
 
 All SRAMs, clock gates and synchronizers are used through wrappers.
@@ -383,7 +384,9 @@ A bank is therefore 33.44 µm plus two channels wide.
 Banks 0 to 3 run west to east in the north row and banks 4 to 7 east to west in the south row, so bank 3 faces bank 4 and bank 7 faces bank 0, and the address ring is closed and short.
 The queue manager's link macros sit as a pair at the west end of each row, beside banks 0 and 7.
 The two ``fakeram7_256x32`` (8.36 × 42 µm) are taller than a macro row, so they stand as a facing pair across the band at its west end, west of the link pairs, where no crossbar needs the gap.
-Each macro row then holds its link pair and eight bank pairs, spread evenly over the band's length.
+Each macro row then holds its link pair and eight bank pairs, 3.58 µm apart (3.2 µm on the column grid), and what even spacing would leave between the pairs is gathered into one 27.8 µm channel free of macros after the link pair and three bank pairs (x = 193 to 221 µm, between bank 1's two pairs in the north row and bank 6's in the south).
+The crossbar's selects gather at the band's centre, because each reads eight input buses that every bank's select shares; over the macros only M6 carries horizontal wires, and with the pairs spread evenly the crossbar's nets overflowed global routing over the two macro columns at the centre.
+The channel holds that logic off the macros, and the tile is placed at a target density of 0.80, which packs it (runs tile-place-5 to tile-place-7).
 The input and output registers sit in the middle gap under their partitions, next to both macro rows, because the one-cycle read path ends in the output registers.
 
 Routing across the band
