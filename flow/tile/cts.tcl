@@ -279,11 +279,43 @@ foreach net [$block getNets] {
 # the tree below the register taps and the clock gates
 # The tree builder's rules are left off, since global routing at the tile
 # runs without them (GRT-0273 on some 200 tap nets).
+# The tree builder clones a tap buffer whose clock gates lie far apart, as it
+# clones clock gates, and joins the clone's input to the trunk (run
+# tile-route-5: ODB-0373 on clock_trunk_core_clk_3, where tap gate 3 fed the
+# gates of banks 3 to 5). The trunk nets are open to that for the tree
+# builder alone. Each clone then takes its tap's name, so that the skew stage
+# pads it as a tap of its own; any other change to a trunk net stops here.
 detailed_placement
 repair_clock_inverters
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    dict set held_nets [$net getName] [lmap iterm [$net getITerms] {$iterm getId}]
+    $net setDoNotTouch 0
+  }
+}
 clock_tree_synthesis -clk_nets [join $tree_nets] -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
   -repair_clock_nets -dont_use_dummy_load -apply_ndr none
+dict for {name ids} $held_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "cts: the tree builder removed $name"
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getId] in $ids} continue
+    set inst [$iterm getInst]
+    if {![regexp {^clone_(\d+)_(clock_tap_(register|gate)_\d+)$} [$inst getName] -> count tap]} {
+      error "cts: the tree builder joined [$inst getName] to $name"
+    }
+    $inst rename ${tap}_clone_$count
+    puts "cts: the tree builder cloned $tap on $name as [$inst getName]"
+  }
+  if {[llength [$net getITerms]] < [llength $ids]} {
+    error "cts: the tree builder took loads off $name"
+  }
+  $net setDoNotTouch 1
+}
 detailed_placement
 check_placement -verbose
 
