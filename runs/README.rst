@@ -3,7 +3,7 @@ Runs
 
 Every run that decided something has a record beside this table.
 Figures are from the flow's own reports (``build/<level>/<stage>.log``), at SS for setup and FF for hold, with 5% OCV and 10% on the SRAMs, unless the row names a sign-off run.
-The flow's sessions load both corners and leave the forwarded-clock checks to sign-off.
+The flow's sessions load both corners and leave the forwarded-clock checks to sign-off; a session that reads a SPEF reads it for each loaded corner (before port-eco-2, the partition's ECO read it once, which left FF on estimates), and the partition's ECO loads one corner a session.
 SRAM timing rests on the typical-only macro views, so the tile's figures are estimates.
 The sign-off runs' own figures are kept in ``runs/signoff.csv``.
 
