@@ -6,9 +6,10 @@ The chip places 24 copies as a two-level fat tree, and the tiles are joined only
 Each link crosses into the receiving tile's core domain through a FIFO, so every tile's ``core_clk`` is asynchronous to its neighbours' and needs no balancing between tiles.
 Every pin, word format and register is specified in :doc:`interface`, and the sizes and budgets used here are derived in :doc:`specification`.
 
-The tile is not signed off.
-The views described here are written from the routed partition of run port-route-2 and the routed tile of run tile-route-3, which was signed off with misses in run tile-signoff-1.
-Both databases were built from the RTL before the link's idle words and credit refresh were specified, so they implement the earlier rule of a credit word in every idle word time.
+The partition is signed off on the current RTL: run port-signoff-7 gives SIGNOFF PASS on the routed partition of run port-route-7 after its ECO (run port-eco-2).
+The tile is not signed off, and has no routed database on the current RTL.
+The tile's views described here were written from the routed tile of run tile-route-3, which was signed off with misses in run tile-signoff-1; that database and the partition of run port-route-2 inside it were built from the RTL before the link's idle words and credit refresh were specified, so they implement the earlier rule of a credit word in every idle word time.
+Figures of the partition below name the run that measured them; where a newer run on the current RTL measured the same figure, both are given.
 Figures name the run that measured them, and every figure that rests on the typical-only SRAM views is an estimate.
 
 Outline and pins
@@ -121,7 +122,7 @@ The drops of the two levels add, so the limit is shared between them, and the ch
    * - Partition
      - 1.0%
      - 7.0 mV
-     - 0.24% (1.68 mV) on ``VDD``, 0.23% on ``VSS``, run port-signoff-3
+     - 0.26% (1.82 mV) on ``VDD``, 0.27% (1.92 mV) on ``VSS``, run port-signoff-7 (0.24% and 0.23% in run port-signoff-3)
    * - Top
      - 1.5%
      - 10.5 mV
@@ -145,9 +146,9 @@ The top's IR analysis counts each partition instance at the power of its own sig
      - 1.1 mA each
      - Specification's assumption
    * - One partition under the ``workload`` run
-     - 8.28 mW
-     - 11.8 mA
-     - Run port-signoff-3, at TT
+     - 7.22 mW
+     - 10.3 mA
+     - Run port-signoff-7, at TT (8.28 mW in run port-signoff-3, on the RTL before the clock gates)
    * - Whole tile under the ``workload`` run
      - 353.0 mW
      - 504 mA
@@ -155,7 +156,8 @@ The top's IR analysis counts each partition instance at the power of its own sig
 
 Sign-off's power check of run tile-signoff-1 counts the 38 SRAMs at 216.5 mW by their typical-only Liberty, against the 55.6 mW that the specification assumes for the IR share, so the tile's total rests mostly on the SRAM views and is an estimate.
 The chip's supply should be sized for the tile's total until the SRAMs have characterized views.
-Idle standard-cell power must be at most 15% of full load, and the partition of run port-idle-1 measured 3.81 mW idle, 49.0% of full load, before the idle words and clock gates that answer it.
+Idle standard-cell power must be at most 15% of full load; the partition measured 3.81 mW idle, 49.0% of full load, in run port-idle-1, before the idle words and clock gates, and 1.836 mW against 7.222 mW, 25.4%, in run port-idle-3 on the current RTL (the routed partition of port-route-7 before its ECO, which changed five registers' threshold voltage only).
+The tile's idle power has not been measured.
 
 Clocks
 ------
