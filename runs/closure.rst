@@ -84,7 +84,7 @@ A row gives the class as found, the cause, the fix and the run that carried it, 
      - small margins left by the flow's repair
      - ECO stage on the routed database; the flow's library copies without the gates' falling-arc condition, so that gated registers are timed in ``shift``; the ECO with one corner a session and slower-Vt launching registers ahead of buffers
      - port-signoff-4; port-route-7 and port-signoff-5; port-eco-2 and port-signoff-6
-     - setup +9.9 ps, removal and output hold met; shift hold -22.0 ps at FF on 399 gated endpoints, which the flow left untimed. With the library fix the flow saw 4,031 endpoints in shift, because chains stitched by location crossed between gate branches at every second step; chains kept by clock gate: 724 buffers, and sign-off on the detailed route before the ECO finds one endpoint short by 0.46 ps at FF, func met at every corner. The ECO's buffers had aimed at the wrong endpoints: with two corners loaded and ``read_spef`` read once, FF had no extracted parasitics. Five LVT scan flops swapped to RVT, no cell added, no routing: closed, every slack item passes (port-signoff-6)
+     - setup +9.9 ps, removal and output hold met; shift hold -22.0 ps at FF on 399 gated endpoints, which the flow left untimed. With the library fix the flow saw 4,031 endpoints in shift, because chains stitched by location crossed between gate branches at every second step; chains kept by clock gate: 724 buffers, and sign-off on the detailed route before the ECO finds one endpoint short by 0.46 ps at FF, func met at every corner. The ECO's buffers had aimed at the wrong endpoints: with two corners loaded and ``read_spef`` read once, FF had no extracted parasitics. Five LVT scan flops swapped to RVT, no cell added, no routing: closed, every slack item passes (port-signoff-6); the partition built by make from a clean checkout swaps six and signs off (port-signoff-8)
    * - partition
      - electrical
      - ``scan_in[1]`` without a buffer
@@ -119,4 +119,4 @@ A row gives the class as found, the cause, the fix and the run that carried it, 
      - the crossbar's ingress registers and selects gather at the die's centre between the two middle macro columns, where 1,980 nets cross against about 1,120 buses that the crossbar needs
      - placement settings and a centre channel tried; none below 2,934. Then traced: tile-route-3's commit rebuilt gives 961 and the old synthesis script 1,960, so no single change is the cause; all sixteen crossbar selects lie at the centre; selects moved to their banks (125,125), fixed (placement diverged), fenced over free rows (diverged); densities 0.72 to 0.95
      - tile-place-5, tile-place-6
-     - open: 2,511 at best (density 0.95), after three attempts
+     - 2,511 at best (density 0.95) after three attempts; fourth attempt (centre channel, density 0.80, the tile's own synthesis setting): 1,283 and 1,464 at placement (tile-place-7, tile-route-5), the clock stage's global route unfinished after two hours; open

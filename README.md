@@ -6,14 +6,14 @@ The tile is two levels: the port partition `port_partition`, hardened once and p
 
 <img src="runs/images/tile_final.png" width="480" alt="routed tile: four partitions north, four south, the macro band between them">
 
-The partition is signed off: `signoff run` gives SIGNOFF PASS on the routed partition of port-route-7 after its ECO (run port-signoff-7, record port-eco-2). The tile is **not signed off**.
+The partition is signed off: built by `make` from a clean checkout of this branch (commit `f1b6225`; the commits after it change the tile's scripts, the tile's branch of the synthesis script and documents), it gives SIGNOFF PASS with every check, the record included (run port-signoff-8, record tile-route-5), as did port-route-7's database after its ECO (port-signoff-7, record port-eco-2). The tile is **not signed off**.
 The RTL changed after its freeze at `dcffecd` for idle power (run port-idle-1, 49.0% of full load against 15%): an idle link now carries idle words and a credit refresh every 64 word times, every register group that moves cells loads through a leaf clock gate, and the partition has two gates near its core root.
 A review of that change added two rules: a header or credit word inside a cell is a header error, and a `CREDIT` follows every `ACK`.
 Since then the partition's credit counts and its cell buffer's cell state load through leaf gates too (second idle-power attempt, after run port-idle-2 measured 29.1%), and the flag that holds the answer to a lowered `CREDIT_LIMIT` counts grants in flight (design review case D10, found by the `hotspot` run).
 The testbench, mutants, coverage and the latency probe pass on that RTL, and the credit model, which the last two changes do not touch, passed before them.
 The partition was routed on that RTL with the flow's clock-gate library fix, so that the flow times gated registers in `shift` as sign-off does (port-route-7): its scan chains now keep each clock gate's flops together, which took the shift-mode hold repair from 3,693 buffers without convergence to 724 and the partition's hold buffers from 5.03% to 2.44% of its cell area.
 Sign-off on its detailed route before the ECO (port-signoff-5) left one shift-mode hold miss of 0.46 ps and measured idle power at 25.4% of full load (port-idle-3). The ECO had aimed its buffers at the wrong endpoints, because with two corners loaded and the SPEF read once the fast corner had no extracted parasitics; it now works one corner a session and first swaps the launching registers of near misses to a slower threshold voltage, which needs no routing: five LVT scan flops became RVT, and every check passes (port-eco-2, port-signoff-7).
-The tile on the gated RTL does not route: its global route did not converge in two hours, with about three times the overflow of the last placement that routed, over the two macro columns east of the band's centre, where all sixteen crossbar selects lie (runs tile-place-5 and tile-place-6: three attempts, 2,511 at best), so the tile's routed figures below still come from tile-route-3 and tile-signoff-1, before the change. A channel free of macros under the crossbar, a denser placement and the tile's earlier synthesis setting bring the placed tile to 1,283 overflow, near the 1,204 of the placement that routed (tile-place-7); a tile built so from synthesis is in progress (tile-route-5).
+The tile on the gated RTL does not route: its global route did not converge in two hours, with about three times the overflow of the last placement that routed, over the two macro columns east of the band's centre, where all sixteen crossbar selects lie (runs tile-place-5 and tile-place-6: three attempts, 2,511 at best), so the tile's routed figures below still come from tile-route-3 and tile-signoff-1, before the change. A channel free of macros under the crossbar, a denser placement and the tile's earlier synthesis setting bring the placed tile to 1,283 overflow, near the 1,204 of the placement that routed (tile-place-7); a tile built so from synthesis (tile-route-5) leaves 1,464 at placement and was still in the clock stage's first full global route after two hours when this was written.
 Every open item is in [signoff/pending](signoff/pending), and the closure table is [runs/closure.rst](runs/closure.rst).
 
 ## Targets
@@ -23,9 +23,9 @@ Figures name the run or test that produced them, on this branch's commits from `
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock | 0.941 ns | 0.941 ns in every run | SDC, bench, sign-off `period_ns` |
-| Setup, `func`, SS, with OCV | >= 0 | partition +23.1 ps on the second idle-power RTL (port-route-7 after its ECO, signed off); tile -159.2 ps on 440 endpoints before the change, with no timing repair after the tree (estimate) | port-signoff-7; tile-signoff-1 |
-| Hold, `func`, FF | >= 0 | partition +5.2 ps, met with the forwarded-clock windows (port-route-7 after its ECO, signed off); tile -127.1 ps on 975 endpoints before the change, with no timing repair after the tree (estimate) | port-signoff-6; tile-signoff-1 |
-| `shift` mode, SS and FF | >= 0 | partition hold +4.9 ps at FF, +14.3 ps at TT, +29.8 ps at SS after the ECO's threshold-voltage swaps (-0.46 ps on one endpoint before it, port-signoff-5); removal and `tx_clk_out` output hold met | port-signoff-6, port-signoff-7 |
+| Setup, `func`, SS, with OCV | >= 0 | partition +22.1 ps built from a clean checkout (port-signoff-8), +23.1 ps on port-route-7 after its ECO, both signed off; tile -159.2 ps on 440 endpoints before the change, with no timing repair after the tree (estimate) | port-signoff-8, port-signoff-7; tile-signoff-1 |
+| Hold, `func`, FF | >= 0 | partition +5.8 ps built from a clean checkout (port-signoff-8), +5.2 ps on port-route-7 after its ECO, met with the forwarded-clock windows; tile -127.1 ps on 975 endpoints before the change, with no timing repair after the tree (estimate) | port-signoff-8, port-signoff-6; tile-signoff-1 |
+| `shift` mode, SS and FF | >= 0 | partition hold +5.7 ps at FF, +14.7 ps at TT, +31.0 ps at SS built from a clean checkout (port-signoff-8), +4.9 ps at FF on port-route-7, after the ECO's threshold-voltage swaps (-0.46 ps on one endpoint before them, port-signoff-5); removal and `tx_clk_out` output hold met | port-signoff-8, port-signoff-6, port-signoff-7 |
 | Aggregate throughput | >= 544 Gb/s | 544.1 Gb/s | bench `rate` (`bench_core_gbps`) |
 | Testbench on RTL and netlists | every run passes | 12 of 12 on the RTL at both levels, six of them from random register starts, `hotspot` with the lowered-limit sweep; 24 of 24 on the routed partition's netlist after its ECO (port-signoff-7); the tile's netlist not run on the gated RTL | sign-off `bench`; `gatesim` (port-signoff-5) |
 | Mutants | 26 of 30 general, 14 of 20 control | tile 27 of 30, 19 of 20; partition 30 of 30, 17 of 20, on the RTL with the credit-count gates and the D10 fix | sign-off `mutants` |
@@ -51,9 +51,9 @@ Figures name the run or test that produced them, on this branch's commits from `
 
 ## Closed and open
 
-Closed here: the specification and interface ([doc/](doc/index.rst)), with the link's idle words and credit refresh and the outcome wherever simultaneous requests meet; the review tables, the revision's cases V1 to V5, its review W1 to W4 and the lowered-limit fault D10 among them; the link credit protocol (with the new send rule) and the queue-manager pipeline checked in Murphi (`make model`); the RTL of both levels with its leaf and root clock gates; the self-checking testbench with random register starts and the new link checks; scan stitching with its shift simulation; the partition's flow with registers kept through synthesis, the capture registers on the receive tree, a shift-mode hold stage and the ECO stage in the chain, and the partition's sign-off: every class passes, SIGNOFF PASS on port-route-7 after its ECO (port-signoff-7; the partition built again from this branch's head is still to be signed off); the tile's supply connection and port buffers at every stage, its clock stage on globally routed clock nets, and its ECO stage; the hand-off views with their check against flat timing; the integration notes; and the project's own scripts for the four-state simulation, the scan shift, the hold-buffer and SLVT shares, the floorplan and outline, flat timing and the clock targets, idle power and the views.
+Closed here: the specification and interface ([doc/](doc/index.rst)), with the link's idle words and credit refresh and the outcome wherever simultaneous requests meet; the review tables, the revision's cases V1 to V5, its review W1 to W4 and the lowered-limit fault D10 among them; the link credit protocol (with the new send rule) and the queue-manager pipeline checked in Murphi (`make model`); the RTL of both levels with its leaf and root clock gates; the self-checking testbench with random register starts and the new link checks; scan stitching with its shift simulation; the partition's flow with registers kept through synthesis, the capture registers on the receive tree, a shift-mode hold stage and the ECO stage in the chain, and the partition's sign-off: SIGNOFF PASS on the partition that `make` builds from a clean checkout (port-signoff-8) and on port-route-7 after its ECO (port-signoff-7); the tile's supply connection and port buffers at every stage, its clock stage on globally routed clock nets, and its ECO stage; the hand-off views with their check against flat timing; the integration notes; and the project's own scripts for the four-state simulation, the scan shift, the hold-buffer and SLVT shares, the floorplan and outline, flat timing and the clock targets, idle power and the views.
 
-Open, with each miss in [signoff/pending](signoff/pending): the tile on the gated RTL, whose global route does not converge over the band's centre columns, where all sixteen crossbar selects lie (tile-place-5, tile-place-6; 1,283 at placement with the centre channel in tile-place-7, routing in progress), and with it every tile figure on the gated RTL (clocks, routing, timing, IR, LVS, idle power); idle power (25.4% of full load in the partition after the second attempt, port-idle-3); the partition's gated core tree over its share; flat timing at the tile, whose script now applies the partitions' own crossing exceptions inside each partition (run at the partition only, unchanged; no routed tile on the gated RTL to run it on); the earliest output arrivals of the block views; and release 1.0.
+Open, with each miss in [signoff/pending](signoff/pending): the tile on the gated RTL, whose global route does not converge over the band's centre columns, where all sixteen crossbar selects lie (tile-place-5, tile-place-6; 1,283 and 1,464 at placement with the centre channel in tile-place-7 and tile-route-5, whose clock stage had not finished its global route), and with it every tile figure on the gated RTL (clocks, routing, timing, IR, LVS, idle power); idle power (25.4% of full load in the partition after the second attempt, port-idle-3); the partition's gated core tree over its share; flat timing at the tile, whose script now applies the partitions' own crossing exceptions inside each partition (run at the partition only, unchanged; no routed tile on the gated RTL to run it on); the earliest output arrivals of the block views; and release 1.0.
 
 ## Use
 
