@@ -113,7 +113,7 @@ The ``record`` check fails because the figures moved from port-signoff-4's; they
      - +3.1 ps
    * - Hold, ``shift``, FF / TT / SS
      - -22.0 / -14.1 / -3.2 ps (399, 127, 2 endpoints)
-     - -0.5 fs (1 endpoint) / +9.0 / +26.2 ps
+     - -0.46 ps (1 endpoint) / +9.0 / +26.2 ps
    * - Cell area
      - 4,476.8 µm²
      - 4,360.4 µm²
