@@ -53,6 +53,36 @@ As in x13, nearly all of it lies on the macro column just west of the channel (x
 .. image:: images/tile_route5_placement_congestion.png
    :width: 480
 
+Two probes on this build's netlist and partition views moved only the channel along the row (``centre_channel_after``, probe scripts outside the repository):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Channel
+     - Setup at placement (SS)
+     - Overflow M2 / M4 / M6 / total
+   * - committed
+     - after bank 1's first pair, x = 193 to 221 µm
+     - -40.5 ps
+     - 174 / 602 / 682 / 1,464
+   * - y3
+     - after bank 0, x = 162 to 190 µm
+     - -46.6 ps
+     - 97 / 468 / 730 / 1,296
+   * - y5
+     - after bank 1, x = 224 to 252 µm
+     - -37.1 ps
+     - 151 / 635 / 769 / 1,560
+
+In y3 the overflow moved onto the macro column east of the channel (x = 208 to 217 µm), where the crossbar stayed:
+
+.. image:: images/tile_route5_channel_after2.png
+   :width: 480
+
+So the crossbar gathers at x = 185 to 230 µm wherever the channel is, and whichever macro column stands there carries the overflow; the 27.8 µm channel covers only part of it.
+The differences between the three positions (-11% to +7%) are within what small netlist changes moved the figure in tile-place-6, so the committed position was kept.
+
 The clock stage first stopped in the tree builder (``ODB-0373``: it cloned tap buffer ``clock_tap_gate_3``, whose clock gates of banks 3 to 5 lie about 90 µm apart, and joined the clone to the held trunk net).
 With the stage's fix (the trunk nets released for the tree builder alone, a cloned tap renamed as a tap), the clock stage built the trunks and tree:
 
