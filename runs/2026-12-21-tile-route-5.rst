@@ -74,6 +74,10 @@ Two probes on this build's netlist and partition views moved only the channel al
      - after bank 1, x = 224 to 252 µm
      - -37.1 ps
      - 151 / 635 / 769 / 1,560
+   * - y6
+     - pairs 1.42 µm apart (1.08 µm asked), a 42.9 µm channel after bank 1's first pair, x = 186 to 229 µm
+     - -75.1 ps
+     - 193 / 891 / 623 / 1,708
 
 In y3 the overflow moved onto the macro column east of the channel (x = 208 to 217 µm), where the crossbar stayed:
 
@@ -82,6 +86,7 @@ In y3 the overflow moved onto the macro column east of the channel (x = 208 to 2
 
 So the crossbar gathers at x = 185 to 230 µm wherever the channel is, and whichever macro column stands there carries the overflow; the 27.8 µm channel covers only part of it.
 The differences between the three positions (-11% to +7%) are within what small netlist changes moved the figure in tile-place-6, so the committed position was kept.
+A channel wide enough for the whole crossbar (y6) did worse, 1,708, with more overflow on M4 in the middle gap and setup 35 ps worse at placement, as the 48 µm channel of tile-place-5 (t6) gained nothing over t5: packing the other macro pairs closer costs the band's other columns what the channel gains.
 
 The clock stage first stopped in the tree builder (``ODB-0373``: it cloned tap buffer ``clock_tap_gate_3``, whose clock gates of banks 3 to 5 lie about 90 µm apart, and joined the clone to the held trunk net).
 With the stage's fix (the trunk nets released for the tree builder alone, a cloned tap renamed as a tap), the clock stage built the trunks and tree:
