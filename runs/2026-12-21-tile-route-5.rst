@@ -96,7 +96,14 @@ With the stage's fix (the trunk nets released for the tree builder alone, a clon
    cts: 331 registers and 93 clock gates on 8 taps
    cts: the tree builder cloned clock_tap_gate_3 on clock_trunk_core_clk_3 as clock_tap_gate_3_clone_1
 
-The skew stage then started its full global route of every net (``global_route -congestion_iterations 50``, which stops the stage if overflow is left) at 18:57 and was still in it, on one thread, more than two hours later (FastRoute's maze routing, read from the running process; the log is written at the end), as in tile-place-5, where this stage was stopped after two hours at 3,517 probe overflow.
-The placement that routed in tile-route-3 left 1,204 in its probe and converged after 21 extra iterations, at two to three minutes an iteration.
+The skew stage then ran its full global route of every net (``global_route -congestion_iterations 50``, which stops the stage if overflow is left) from 18:57 to 21:32 on one thread, and stopped with 11 overflow left, one track each in 11 global-routing cells:
+
+::
+
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+   Error: skew.tcl, 20 GRT-0116
+
+Ten lie over the south macro row (y = 101.5 to 114.0 µm, below the middle gap at 114.6 to 123.5 µm) and one at the north row's top edge (y = 157.9 µm), at x = 184.7 to 240.5 µm, on the macro columns on either side of the channel and over the channel's south end, with capacities of 4 and 8 tracks (``build/tile/4_2_congestion.rpt``); their nets are crossbar nets (``u_bank7.selected_data``, ``u_ingress7.in_data``, unnamed select nets) and three clock nets below ``clock_tap_gate_2`` and ``clock_tap_register_2``.
+In tile-place-5 the same stage did not finish in two hours from a placement with 3,517 probe overflow; the placement that routed in tile-route-3 converged after 21 extra iterations from 1,204.
 Not run: the rest of the tile (global routing stage, detailed routing, ECO, final stage, sign-off).
-The stage was left running when this record was written; the next step, if it does not converge, is to take demand off the congested column (the east macro of the pair west of the channel, whose pin channel holds bank 1's and bank 6's write registers), judged by the probe.
+The next run has to take those 11 tracks off the south row's columns beside the channel or let the skew stage's global route end with them, since detailed routing can take up a residue of this size (tile-route-3 routed from a converged global route and left 35 markers); each full global route of this tile costs two and a half hours on one thread, so the stage's restart should start from the routed guides rather than from scratch.

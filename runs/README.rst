@@ -392,11 +392,11 @@ The sign-off runs' own figures are kept in ``runs/signoff.csv``.
      - :doc:`2026-12-21-port-eco-2`
    * - tile-route-5
      - partition and tile by ``make`` from a clean checkout of this branch (``f1b6225``, tile from ``0491afe``); partition signed off (port-signoff-8)
-     - partition: sign-off; tile: clock stage's global route, unfinished after two hours
+     - partition: sign-off; tile: clock stage's full global route, stopped after 50 iterations (2 h 35 min) with 11 overflow (GRT-0116)
      - partition +17.1 ps (final), sign-off +22.1 ps; tile -40.5 ps (placement)
      - partition 0
      - partition +5.8 ps (final), sign-off +5.7 ps; tile -13.8 ps (placement)
-     - tile 1,464 (probe at placement)
+     - tile 1,464 (probe at placement), 11 after the clock stage's 50 iterations
      - partition 0 after eight passes, ``drc`` and ``lvs`` pass
      - partition 4,360.4 µm², hold buffers 2.44%, SLVT 3.94%; tile 29,611 cells synthesized
      - :doc:`2026-12-21-tile-route-5`

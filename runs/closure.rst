@@ -119,4 +119,4 @@ A row gives the class as found, the cause, the fix and the run that carried it, 
      - the crossbar's ingress registers and selects gather at the die's centre between the two middle macro columns, where 1,980 nets cross against about 1,120 buses that the crossbar needs
      - placement settings and a centre channel tried; none below 2,934. Then traced: tile-route-3's commit rebuilt gives 961 and the old synthesis script 1,960, so no single change is the cause; all sixteen crossbar selects lie at the centre; selects moved to their banks (125,125), fixed (placement diverged), fenced over free rows (diverged); densities 0.72 to 0.95
      - tile-place-5, tile-place-6
-     - 2,511 at best (density 0.95) after three attempts; fourth attempt (centre channel, density 0.80, the tile's own synthesis setting): 1,283 and 1,464 at placement (tile-place-7, tile-route-5), the clock stage's global route unfinished after two hours; open
+     - 2,511 at best (density 0.95) after three attempts; fourth attempt (centre channel, density 0.80, the tile's own synthesis setting): 1,283 and 1,464 at placement (tile-place-7, tile-route-5), the clock stage's full global route ends with 11 overflow after 50 iterations (GRT-0116); open
