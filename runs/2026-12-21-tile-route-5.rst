@@ -1,7 +1,7 @@
 Tile from synthesis with the centre channel, and the partition from a clean checkout (tile-route-5)
 ==================================================================================================
 
-A work tree of this branch (``f1b6225`` for the partition, ``0491afe`` for the tile, which differ only in tile scripts and documents) was built by ``make`` into an empty build folder: the partition to its GDS (``make build/port/6_final.gds``, ``THREADS`` 8, ``DRT_THREADS`` 14), and beside it the tile to global routing (``make build/tile/5_1_grt.odb``, 8 threads), with the changes of run tile-place-7 (centre channel, placement density 0.80, the tile's own synthesis setting).
+A work tree of this branch (``f1b6225`` for the partition up to detailed routing, ``0491afe`` for its ECO and final stage and for the tile; the commits between change the tile's scripts, the tile's branch of the synthesis script and documents) was built by ``make`` into an empty build folder: the partition to its GDS (``make build/port/6_final.gds``, ``THREADS`` 8, ``DRT_THREADS`` 14), and beside it the tile to global routing (``make build/tile/5_1_grt.odb``, 8 threads), with the changes of run tile-place-7 (centre channel, placement density 0.80, the tile's own synthesis setting).
 
 Partition
 ---------
@@ -53,7 +53,7 @@ As in x13, nearly all of it lies on the macro column just west of the channel (x
 .. image:: images/tile_route5_placement_congestion.png
    :width: 480
 
-Two probes on this build's netlist and partition views moved only the channel along the row (``centre_channel_after``, probe scripts outside the repository):
+Three probes on this build's netlist and partition views changed only the channel (its place along the row by ``centre_channel_after``, and in y6 its width by ``pair_gap``; probe scripts outside the repository):
 
 .. list-table::
    :header-rows: 1
@@ -106,4 +106,4 @@ The skew stage then ran its full global route of every net (``global_route -cong
 Ten lie over the south macro row (y = 101.5 to 114.0 µm, below the middle gap at 114.6 to 123.5 µm) and one at the north row's top edge (y = 157.9 µm), at x = 184.7 to 240.5 µm, on the macro columns on either side of the channel and over the channel's south end, with capacities of 4 and 8 tracks (``build/tile/4_2_congestion.rpt``); their nets are crossbar nets (``u_bank7.selected_data``, ``u_ingress7.in_data``, unnamed select nets) and three clock nets below ``clock_tap_gate_2`` and ``clock_tap_register_2``.
 In tile-place-5 the same stage did not finish in two hours from a placement with 3,517 probe overflow; the placement that routed in tile-route-3 converged after 21 extra iterations from 1,204.
 Not run: the rest of the tile (global routing stage, detailed routing, ECO, final stage, sign-off).
-The next run has to take those 11 tracks off the south row's columns beside the channel or let the skew stage's global route end with them, since detailed routing can take up a residue of this size (tile-route-3 routed from a converged global route and left 35 markers); each full global route of this tile costs two and a half hours on one thread, so the stage's restart should start from the routed guides rather than from scratch.
+The next run has to take those 11 tracks off the south row's columns beside the channel or let the skew stage's global route end with them, where detailed routing may take up a residue of this size, which has not been tried (tile-route-3 started detailed routing from a converged global route and left 35 markers); each full global route of this tile costs two and a half hours on one thread, so the stage's restart should start from the routed guides rather than from scratch.
