@@ -52,14 +52,19 @@ set max_layer M7
 # global-routing reserve beyond its straps and M7 a tenth.
 set upper_layer_adjustment {M6 0.0 M7 0.10}
 set clock_min_layer M6
-# Hold repair under incremental global routing placed about 80 buffers a
-# minute at the tile, where the ECO stage against extraction placed 3,718 in
-# two minutes (run tile-eco-1). The tile repairs setup and hold on the global
-# route's parasitics outside incremental routing and is then routed globally
-# again, so that the ECO stage after detailed routing has only what
-# extraction adds.
+# A full global route of the tile on the gated RTL takes 2 h 35 min (run
+# tile-route-5), so the tile is routed globally once, in the skew stage. The
+# repair stage after the tree and the global-routing stage start from its
+# guides and route again only the nets that their repairs change. The bulk of
+# hold repair is done after the tree on placement parasitics, since hold
+# repair timed on the global route under incremental routing placed about 80
+# buffers a minute at the tile (run tile-eco-1); the global-routing stage
+# repairs what is left on the global route's parasitics.
 set global_route_repairs {setup hold}
-set global_route_full_after_repair 1
+set repair_from_guides 1
+set global_route_from_guides 1
+# congested global-routing cells left to detailed routing
+set max_global_route_congestion 50
 # port buffers, as buffer_ports chose them
 set port_buffer BUFx2_ASAP7_75t_L
 

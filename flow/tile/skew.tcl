@@ -1,5 +1,6 @@
 source flow/tile/setup.tcl
 source flow/lib/clock.tcl
+source flow/lib/database.tcl
 
 load_stage $out_dir/4_1_tree.odb $macro_libs
 apply_timing $func_sdc
@@ -17,7 +18,15 @@ set_global_routing_layer_adjustment $min_layer-$max_layer $routing_adjustment
 foreach {layer value} $upper_layer_adjustment {
   set_global_routing_layer_adjustment $layer $value
 }
-global_route -congestion_iterations 50 -congestion_report_file $out_dir/4_2_congestion.rpt
+clear_tree_rules
+# This is the tile's one full global route: the repair and routing stages
+# after it start from the guides that it leaves in the database. On the gated
+# RTL it ends with a residue of some ten congested cells after its 50
+# iterations (2 h 35 min), which stopped the stage when congestion was not
+# allowed (GRT-0116, run tile-route-5). The residue is left to detailed
+# routing, up to $max_global_route_congestion congested cells.
+global_route -allow_congestion -verbose -congestion_iterations 50 -congestion_report_file $out_dir/4_2_congestion.rpt
+check_global_route_congestion $out_dir/4_2_congestion.rpt $max_global_route_congestion
 global_route -start_incremental
 
 # Where the last routed and extracted tile put a tap later than its global
