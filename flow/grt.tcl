@@ -12,30 +12,22 @@ if {[info exists upper_layer_adjustment]} {
   }
 }
 
-# At the tile only the trunk segments keep their wide rule (clear_tree_rules).
+# At the tile the clock nets are routed at the default width (clear_clock_rules).
 if {$level eq "tile"} {
-  clear_tree_rules
+  clear_clock_rules
 }
-set from_guides [expr {[info exists global_route_from_guides] && $global_route_from_guides}]
-if {$from_guides} {
-  # the guides of the clock stage's global route, with the repaired nets
-  # routed again (the tile)
-  start_routing_from_guides
-} else {
-  global_route -congestion_iterations 50 -congestion_report_file $out_dir/5_1_congestion.rpt -verbose
-  estimate_parasitics -global_routing
-}
+full_global_route $out_dir/5_1_congestion.rpt
+estimate_parasitics -global_routing
 report_timing_summary 5_1_grt_before_repair
 
 # repair against the routed wires, hold with the scan enable free as after the tree
-# Repairs run under incremental global routing, so that only the changed nets
-# are routed again. At the tile the bulk of hold repair is done after the tree
-# (repair stage), since timed on the global route under incremental routing it
-# placed about 80 buffers a minute there (run tile-eco-1); a level may instead
-# repair outside incremental routing and route globally again in full
-# (global_route_full_after_repair).
+# At the tile the repairs run on the global route's parasitics outside
+# incremental routing, and the tile is then routed globally again: hold repair
+# under incremental routing placed about 80 buffers a minute there, where the
+# same repair against fixed parasitics placed 3,718 in two minutes and a full
+# global route took 6 to 20 (runs tile-eco-1, tile-clock-1).
 set incremental [expr {![info exists global_route_full_after_repair] || !$global_route_full_after_repair}]
-if {$incremental && !$from_guides} {
+if {$incremental} {
   global_route -start_incremental
 }
 repair_design
@@ -52,13 +44,9 @@ if {"hold" in $repairs} {
 # rows, up to about 45 um from the nearest row.
 detailed_placement -max_displacement {60 60}
 if {$incremental} {
-  if {$from_guides} {
-    global_route -end_incremental -allow_congestion -verbose
-  } else {
-    global_route -end_incremental -congestion_report_file $out_dir/5_1_congestion_repair.rpt
-  }
+  global_route -end_incremental -congestion_report_file $out_dir/5_1_congestion_repair.rpt
 } else {
-  global_route -congestion_iterations 50 -congestion_report_file $out_dir/5_1_congestion_repair.rpt
+  full_global_route $out_dir/5_1_congestion_repair.rpt
 }
 estimate_parasitics -global_routing
 

@@ -8,20 +8,6 @@ load_stage $out_dir/$repair_input $macro_libs
 apply_timing $func_sdc
 set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
 set_wire_rc -clock -layer M5
-# At the tile the input is globally routed (the skew stage). Its guides are
-# kept: the nets that the repairs change are marked by the incremental router
-# and routed again at the end, while the repairs themselves are timed on
-# placement parasitics as before (timed on the global route, incremental
-# hold repair placed about 80 buffers a minute there, run tile-eco-1).
-set from_guides [expr {[info exists repair_from_guides] && $repair_from_guides}]
-if {$from_guides} {
-  set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
-  set_global_routing_layer_adjustment $min_layer-$max_layer $routing_adjustment
-  foreach {layer value} $upper_layer_adjustment {
-    set_global_routing_layer_adjustment $layer $value
-  }
-  start_routing_from_guides
-}
 estimate_parasitics -placement
 report_timing_summary [file rootname $repair_input]
 
@@ -43,12 +29,7 @@ set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 optimize_mirroring
 check_placement -verbose
-if {$from_guides} {
-  global_route -end_incremental -allow_congestion -verbose
-  estimate_parasitics -global_routing
-} else {
-  estimate_parasitics -placement
-}
+estimate_parasitics -placement
 
 report_timing_summary 4_cts
 connect_supplies

@@ -79,11 +79,13 @@ proc find_inst_escaped {name} {
   error "no instance $name"
 }
 
-# Global-routing cells that a congestion report lists as over capacity. A
-# report that cannot be read fails the stage.
+# Global-routing cells that a congestion report lists as over capacity. The
+# router writes the report only when congestion is left at its end, so the
+# caller removes any earlier report before routing, and a missing report
+# counts as none. A report that is there but cannot be read fails the stage.
 proc global_route_congestion {report} {
-  if {![file readable $report]} {
-    error "global route: congestion report $report is missing"
+  if {![file exists $report]} {
+    return 0
   }
   set handle [open $report]
   set count 0
@@ -104,43 +106,34 @@ proc check_global_route_congestion {report limit} {
   puts "global route: $count congested cells (at most $limit left to detailed routing)"
 }
 
-# Incremental global routing from the guides in the database. A stage that
-# starts from a globally routed database loads its guides and routes again
-# only the nets that its edits change. The router is started first: started
-# after the guides are loaded, it forgets their usage and routes the changed
-# nets over an empty grid. Every net with two or more pins must have guides,
-# or the router would start from nothing. Guides read back from a database
-# count more usage than the route that wrote them (on the partition's global
-# route, 451 overflow where the route had none, with nothing changed), so
-# the stages that route from guides allow congestion and leave the judgement
-# to detailed routing; the full global route's own report is the one judged.
-proc start_routing_from_guides {} {
-  set missing 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getTermCount] < 2} continue
-    if {[llength [$net getGuides]] == 0} {
-      incr missing
-    }
-  }
-  if {$missing} {
-    error "global route: $missing nets have no guides in the database"
-  }
-  global_route -start_incremental
-  estimate_parasitics -global_routing
-}
-
-# At the tile only the trunk segments (clock_trunk_*) keep their wide rule.
-# With the tree builder's rules on some 750 clock nets the router kept
-# dropping rules and restarting its iterations (GRT-0273), so the taps and
-# the tree builder's nets are routed at the default width. The skew stage
-# and the routing stage route with the same rules.
-proc clear_tree_rules {} {
+# At the tile every clock net is routed at the default width. With the tree
+# builder's rules on some 200 tap nets the router kept dropping rules and
+# restarting its iterations (GRT-0273). With the wide rule on the trunk
+# segments alone (8 nets along the band on M6, the only horizontal layer over
+# the SRAM columns), the skew stage's global route still had 4,169
+# congested cells after 7 iterations and 11 after 50 (2 h 35 min), against
+# 1,092 after 7 without it (run tile-route-6). The skew stage and the routing
+# stage route with the same rules.
+proc clear_clock_rules {} {
   set cleared 0
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] ne "NULL" && ![string match clock_trunk_* [$net getName]]} {
+    if {[$net getNonDefaultRule] ne "NULL"} {
       $net setNonDefaultRule NULL
       incr cleared
     }
   }
-  puts "clock rules: cleared on $cleared nets, kept on the trunk segments"
+  puts "clock rules: cleared on $cleared nets"
+}
+
+# A full global route. A level may leave a residue of congested cells to detailed routing
+# (max_global_route_congestion); the partition leaves none.
+proc full_global_route {report} {
+  global global_route_iterations max_global_route_congestion
+  file delete $report
+  if {[info exists max_global_route_congestion]} {
+    global_route -allow_congestion -verbose -congestion_iterations $global_route_iterations -congestion_report_file $report
+    check_global_route_congestion $report $max_global_route_congestion
+  } else {
+    global_route -verbose -congestion_iterations 50 -congestion_report_file $report
+  }
 }

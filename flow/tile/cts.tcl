@@ -93,9 +93,8 @@ puts "cts: core_clk has [llength $partition_pins] partition pins, [llength $regi
 
 # trunk layout
 # Both trunks start beside their pins and reach their easternmost sink. Each
-# segment between two repeaters is one tap point, and only the segments'
-# nets get the wide rule.
-create_ndr -name clock_trunk -width $trunk_ndr_width -spacing $trunk_ndr_spacing
+# segment between two repeaters is one tap point. The segments are routed at
+# the default width (see clear_clock_rules).
 set east 0.0
 foreach iterm [concat $partition_pins $register_pins {*}[dict values $macro_groups]] {
   set east [expr {max($east, [lindex [pin_location $iterm] 0])}]
@@ -117,7 +116,6 @@ proc build_trunk {clock y start east pitch} {
     [$repeater findITerm A] connect $input
     set input [clock_net clock_trunk_${clock}_$index]
     [$repeater findITerm Y] connect $input
-    assign_ndr -ndr clock_trunk -net [$input getName]
     lappend segments $input
   }
   return $segments

@@ -85,7 +85,7 @@ set_global_routing_layer_adjustment $min_layer-$max_layer $routing_adjustment
 foreach {layer value} $upper_layer_adjustment {
   set_global_routing_layer_adjustment $layer $value
 }
-global_route -congestion_iterations 50 -congestion_report_file $out_dir/5_3_congestion.rpt
+full_global_route $out_dir/5_3_congestion.rpt
 
 set fill_cells {}
 foreach vt {L R SL} {

@@ -52,18 +52,20 @@ set max_layer M7
 # global-routing reserve beyond its straps and M7 a tenth.
 set upper_layer_adjustment {M6 0.0 M7 0.10}
 set clock_min_layer M6
-# A full global route of the tile on the gated RTL takes 2 h 35 min (run
-# tile-route-5), so the tile is routed globally once, in the skew stage. The
-# repair stage after the tree and the global-routing stage start from its
-# guides and route again only the nets that their repairs change. The bulk of
-# hold repair is done after the tree on placement parasitics, since hold
-# repair timed on the global route under incremental routing placed about 80
-# buffers a minute at the tile (run tile-eco-1); the global-routing stage
-# repairs what is left on the global route's parasitics.
+# Hold repair under incremental global routing placed about 80 buffers a
+# minute at the tile, where the ECO stage against extraction placed 3,718 in
+# two minutes (run tile-eco-1). The tile repairs setup and hold on the global
+# route's parasitics outside incremental routing and is then routed globally
+# again, so that the ECO stage after detailed routing has only what
+# extraction adds.
 set global_route_repairs {setup hold}
-set repair_from_guides 1
-set global_route_from_guides 1
-# congested global-routing cells left to detailed routing
+set global_route_full_after_repair 1
+# The tile's full global routes (the skew stage's and the routing stage's
+# two) stop after 25 congestion iterations, with up to 50 congested cells
+# left to detailed routing. Without the trunks' wide rule the skew stage's
+# route fell from 1,092 congested cells after 7 iterations to 15 after 18,
+# and then stayed between 3 and 6 (run tile-route-6).
+set global_route_iterations 25
 set max_global_route_congestion 50
 # port buffers, as buffer_ports chose them
 set port_buffer BUFx2_ASAP7_75t_L
@@ -76,15 +78,15 @@ set droute_end_iter 20
 set eco_hold_buffer_percent 10
 
 # clock trunks along the band and the skew schedule
-# The trunk segments' nets alone have a rule of the kit's next legal width on
-# M6 and M7, with three times the default spacing. Global routing accepts it
-# on these eight nets, while on every trunk and tap net together with the tree
-# builder's rules it stopped (GRT-0228). At the default width the router
-# detoured the segments through the band's M6, one of them over M2 to M5, and
-# the tx_clk trunk took 368 ps to its farthest pin. Pads are chained in front
-# of taps and clock gates. The three pad cells differ in how much slower they
-# are at SS than at FF, and their steps were measured in a chain on the placed
-# tile.
+# The trunk segments are routed at the default width. With a wide rule on
+# their eight nets (the kit's next legal width with three times the default
+# spacing on M6 and M7) the skew stage's global route had not settled after
+# 50 iterations on the gated RTL (run tile-route-6); on tile-route-3's
+# placement, without the rule, the router detoured the segments through the
+# band's M6 and the tx_clk trunk took 368 ps to its farthest pin. Pads are
+# chained in front of taps and clock gates. The three pad cells differ in how
+# much slower they are at SS than at FF, and their steps were measured in a
+# chain on the placed tile.
 set trunk_pitch 90.0
 set tx_trunk_pitch 150.0
 set tx_trunk_spacing 2.16
@@ -92,8 +94,6 @@ set trunk_buffer BUFx12f_ASAP7_75t_L
 set tap_buffer BUFx8_ASAP7_75t_L
 set leaf_buffer BUFx8_ASAP7_75t_L
 set leaf_pair_distance 20.0
-set trunk_ndr_width {M6 0.16 M7 0.16}
-set trunk_ndr_spacing {M6 0.096 M7 0.096}
 set skew_schedule constraints/skew_schedule.tsv
 set pad_cells {HB4xp67_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_R}
 set pad_steps {

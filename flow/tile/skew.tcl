@@ -18,15 +18,12 @@ set_global_routing_layer_adjustment $min_layer-$max_layer $routing_adjustment
 foreach {layer value} $upper_layer_adjustment {
   set_global_routing_layer_adjustment $layer $value
 }
-clear_tree_rules
-# This is the tile's one full global route: the repair and routing stages
-# after it start from the guides that it leaves in the database. On the gated
-# RTL it ends with a residue of some ten congested cells after its 50
-# iterations (2 h 35 min), which stopped the stage when congestion was not
-# allowed (GRT-0116, run tile-route-5). The residue is left to detailed
-# routing, up to $max_global_route_congestion congested cells.
-global_route -allow_congestion -verbose -congestion_iterations 50 -congestion_report_file $out_dir/4_2_congestion.rpt
-check_global_route_congestion $out_dir/4_2_congestion.rpt $max_global_route_congestion
+clear_clock_rules
+# On the gated RTL the global route ends with a residue of a few congested
+# cells; without congestion allowed it stopped the stage (GRT-0116, run
+# tile-route-5). The residue is left to detailed routing, up to
+# $max_global_route_congestion congested cells.
+full_global_route $out_dir/4_2_congestion.rpt
 global_route -start_incremental
 
 # Where the last routed and extracted tile put a tap later than its global
@@ -287,7 +284,7 @@ proc best_pads {gaps current allowance {weights {ss 1.0 ff 1.0}}} {
 proc measure_points {kinds} {
   global points corners
   detailed_placement
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
   global_route -start_incremental
   sta::worst_slack_cmd max
@@ -400,7 +397,7 @@ puts "skew: pads [join [lmap cell $pad_cells total $totals {string cat $total " 
 
 detailed_placement
 check_placement -verbose
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 sta::worst_slack_cmd max
 
