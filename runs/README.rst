@@ -330,6 +330,16 @@ The sign-off runs' own figures are kept in ``runs/signoff.csv``.
      - not run
      - clusters of 30 within 60 µm: latest core sink 191.4 ps against 201.6 ps, skew 32.8 ps against 57.8 ps at SS (placement parasitics)
      - :doc:`2026-12-21-port-tree-1`
+   * - port-tree-2
+     - partition clock-tree stage on the placement of tile-route-5's clean build, three buffer lists
+     - clock tree
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - free core_clk buffers 0.726 mW committed, 0.614 mW with BUFx8 allowed, core tree +19 ps; not adopted
+     - :doc:`2026-12-21-port-tree-2`
    * - tile-place-5
      - tile on the gated RTL against port-route-5, and placement and floorplan probes
      - skew stage, stopped in its first global route after two hours
