@@ -4,7 +4,7 @@ Partition tree ahead of the clock gates from smaller buffers (port-tree-2)
 Run port-idle-3 ranked what still draws power at idle: the 53 free-running ``core_clk`` tree buffers, all BUFx12f in SLVT, draw 0.724 mW of the 1.836 mW idle figure, and the next attempt was to build that part of the tree from smaller buffers.
 This probe asks what that costs before a full run is spent on it.
 
-The partition's clock-tree stage (``flow/port/cts.tcl``) was run again on the placed partition of the clean build of run tile-route-5 (commit ``387c06a``), four threads, each time with one change to the tree builder's buffer list (``clock_buffers``; the probe scripts lie outside the repository).
+The partition's clock-tree stage (``flow/port/cts.tcl``) was run again on the placed partition of the clean build of run tile-route-5 (scripts of commit ``127f0fd``, whose partition scripts are those that built it), four threads, each time with one change to the tree builder's buffer list (``clock_buffers``; the probe scripts lie outside the repository).
 Its census (``scripts/clock_tree_census.tcl``) classed the tree cells, and OpenROAD's ``report_power`` at TT summed the free-running ``core_clk`` buffers, on placement parasitics with the clock wires at M5's resistance.
 A free-running buffer toggles with its clock in every mode, so its power does not depend on the idle run's activity; the base case reads 0.726 mW here against sign-off's 0.724 mW on the routed partition of port-idle-3.
 
