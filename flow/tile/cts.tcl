@@ -303,11 +303,29 @@ dict for {name ids} $held_nets {
   foreach iterm [$net getITerms] {
     if {[$iterm getId] in $ids} continue
     set inst [$iterm getInst]
+    if {[regexp {^clock_tap_(register|gate)_\d+_clone_\d+$} [$inst getName]] && [string match clock_trunk_core_clk_* $name]} {
+      # a clone moved here from another segment
+      continue
+    }
     if {![regexp {^clone_(\d+)_(clock_tap_(register|gate)_\d+)$} [$inst getName] -> count tap]} {
       error "cts: the tree builder joined [$inst getName] to $name"
     }
     $inst rename ${tap}_clone_$count
     puts "cts: the tree builder cloned $tap on $name as [$inst getName]"
+    # The clone stands by its own gates, which may lie under another
+    # segment: tap gate 3's clone sat at x = 137 um on the segment from 271
+    # to 361 um, and its input arrived at 415 ps at SS on the global route,
+    # against 95 ps for the taps beside it (run tile-route-6). It joins the
+    # segment above it.
+    if {[string match clock_trunk_core_clk_* $name]} {
+      set x [expr {[lindex [$inst getLocation] 0] / double($dbu)}]
+      set nearest [lindex $core_segments [segment_index $x $core_start $segment_count $trunk_pitch]]
+      if {[$nearest getName] ne $name} {
+        $iterm disconnect
+        $iterm connect $nearest
+        puts "cts: [$inst getName] at x = [format %.1f $x] um joins [$nearest getName]"
+      }
+    }
   }
   if {[llength [$net getITerms]] < [llength $ids]} {
     error "cts: the tree builder took loads off $name"
