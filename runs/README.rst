@@ -330,6 +330,16 @@ The sign-off runs' own figures are kept in ``runs/signoff.csv``.
      - not run
      - clusters of 30 within 60 µm: latest core sink 191.4 ps against 201.6 ps, skew 32.8 ps against 57.8 ps at SS (placement parasitics)
      - :doc:`2026-12-21-port-tree-1`
+   * - tile-route-6
+     - tile of tile-route-5's clean build from its clock stages; trunks at the default width, a tap clone on its own segment
+     - global routing (in progress)
+     - -314.6 ps at global route before repair (e1)
+     - not recorded
+     - -177.4 ps at global route before repair (e1)
+     - 0 congested cells after the skew stage's 22 iterations (33 min) and the routing stage's first route (37 min)
+     - not run
+     - 531 hold buffers after the tree (e1), against 4,245 with the clone on the far segment
+     - :doc:`2026-12-21-tile-route-6`
    * - port-tree-2
      - partition clock-tree stage on the placement of tile-route-5's clean build, three buffer lists
      - clock tree
