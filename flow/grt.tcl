@@ -21,14 +21,25 @@ estimate_parasitics -global_routing
 report_timing_summary 5_1_grt_before_repair
 
 # repair against the routed wires, hold with the scan enable free as after the tree
-# At the tile the repairs run on the global route's parasitics outside
-# incremental routing, and the tile is then routed globally again: hold repair
-# under incremental routing placed about 80 buffers a minute there, where the
-# same repair against fixed parasitics placed 3,718 in two minutes and a full
-# global route took 6 to 20 (runs tile-eco-1, tile-clock-1).
+# A level may repair outside incremental routing and route globally again in
+# full (global_route_full_after_repair, the tile). Its repairs then run on the
+# global route's parasitics written out and read back, fixed for the nets
+# they do not change: with global routing as the parasitics' source, every
+# buffer that hold repair placed had the router update its changed nets first
+# (grt::GlobalRouter::updateDirtyRoutes under est::updateParasitics), and the
+# tile's repair after global routing had not ended after an hour (run
+# tile-route-6). Read back, the partition's global-route parasitics give setup
+# within 5 ps and hold within 0.3 ps of the route's own.
 set incremental [expr {![info exists global_route_full_after_repair] || !$global_route_full_after_repair}]
 if {$incremental} {
   global_route -start_incremental
+} else {
+  estimate_parasitics -global_routing -spef_file $out_dir/5_1_grt_global.spef
+  estimate_parasitics -placement
+  foreach corner $::loaded_corners {
+    read_spef -corner $corner $out_dir/5_1_grt_global_$corner.spef
+  }
+  report_timing_summary 5_1_grt_fixed_parasitics
 }
 repair_design
 set repairs [expr {[info exists global_route_repairs] ? $global_route_repairs : {setup hold}}]
