@@ -424,6 +424,8 @@ M6 straps are pairs 0.288 µm wide at a pitch of 10.8 µm, which take 6% of the 
 M6 and M7 carry no pins at the top, so the global router keeps no reserve on M6 beyond its straps and a tenth on M7, against a quarter on M2 to M5.
 The band then gives about 1,450 usable tracks at its narrowest cut, 1.3 times the crossing, and M6 over the partitions' inner halves as much again.
 With the quarter reserve on M6 as well, the band gave about 1,170, no more than the nets that cross it, and global routing overflowed at the middle of the band (run tile-grt-probe).
+The tile is routed globally in full three times (in the skew stage, and before and after the repairs of the global-routing stage), each stopping after 25 congestion iterations and leaving at most 50 congested cells to detailed routing; a full route of the gated RTL takes 31 to 37 minutes (run tile-route-6).
+The global-routing stage repairs on the global route's parasitics written out and read back, since with the router as their source it reroutes the changed nets at every buffer.
 Power straps are M5 over the macros' M4 supply pins and M6 and M7 over the whole tile.
 
 Clocks
@@ -472,10 +474,12 @@ The partition's ``tx_clk`` pin sits at 72% of its inner edge, above the transmit
 The receive clock enters at its own partition's pin, so its top share is only the wire to that pin and most of its cap is unused.
 
 The core clock runs from its pin along the middle of the gap between the two macro rows, as a trunk of BUFx12f repeaters 90 µm apart.
-The nets of the trunk's segments, and only those, have a non-default rule of 0.16 µm width and 0.096 µm spacing on M6 and M7, the kit's next legal width on those layers.
-Global routing accepts the rule on these eight nets of both trunks. On every trunk and tap net together with the tree builder's rules on some 200 tap nets it stopped at its first congestion iteration (GRT-0228), and with the tree builder's rules alone it kept dropping rules and restarting its iterations (GRT-0273), so every other clock net of the tile has the default width.
-At the default width the router detoured the trunk's segments around the band's full M6, and the wire then made up most of the trunk's delay.
+Every clock net of the tile, the trunks' segments included, is routed at the default width.
+A rule of 0.16 µm width and 0.096 µm spacing on M6 and M7 on the eight segment nets alone kept the skew stage's global route from settling on the gated RTL, since the segments run along the band on M6, the only horizontal layer over the SRAM columns: 4,169 congested global-routing cells after 7 iterations and 11 after 50 (2 h 35 min), against 1,092 after 7 and none after 22 without it (run tile-route-6).
+With the tree builder's rules on some 200 tap nets the router had kept dropping rules and restarting its iterations (GRT-0273).
+At the default width the segments that cross the centre channel detour by as much as their span, and by how much changes with any other change to the route (run tile-route-6), so the trunk's delay there still rests on the crossbar's routing.
 Each trunk segment between two repeaters is a tap point, and every sink is hung on a tap of the segment nearest to it.
+The tree builder may clone a register or clock gate tap whose gates lie far apart; the clone is placed by its own gates and joins the segment above it, not its original's (a clone left on its original's segment ran 134 µm back along the band and arrived 320 ps after the taps beside it, run tile-route-6).
 Each column of partition ``core_clk`` pins, one north and one south of the band, has a tap of its own.
 The SRAM clock pins have taps for each macro row, which drive a leaf buffer for each macro's pair of clock pins.
 The top's registers and its clock gates hang on separate taps, and the tree builder builds the tree below those taps and below every clock gate.
