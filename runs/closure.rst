@@ -119,4 +119,11 @@ A row gives the class as found, the cause, the fix and the run that carried it, 
      - the crossbar's ingress registers and selects gather at the die's centre between the two middle macro columns, where 1,980 nets cross against about 1,120 buses that the crossbar needs
      - placement settings and a centre channel tried; none below 2,934. Then traced: tile-route-3's commit rebuilt gives 961 and the old synthesis script 1,960, so no single change is the cause; all sixteen crossbar selects lie at the centre; selects moved to their banks (125,125), fixed (placement diverged), fenced over free rows (diverged); densities 0.72 to 0.95
      - tile-place-5, tile-place-6
-     - 2,511 at best (density 0.95) after three attempts; fourth attempt (centre channel, density 0.80, the tile's own synthesis setting): 1,283 and 1,464 at placement (tile-place-7, tile-route-5), the clock stage's full global route ends with 11 overflow after 50 iterations (GRT-0116); open
+     - 2,511 at best (density 0.95) after three attempts; fourth attempt (centre channel, density 0.80, the tile's own synthesis setting): 1,283 and 1,464 at placement (tile-place-7, tile-route-5), the clock stage's full global route ends with 11 overflow after 50 iterations (GRT-0116); fifth attempt, the trunks' wide rule taken off: no congestion after 22 iterations (33 min) in the clock stage and in the routing stage's first route (tile-route-6); detailed routing not yet run
+   * - tile
+     - clock insertion and skew on the gated RTL
+     - latest top register 709.2 ps (cap 600), skew 121.0 ps (limit 100), ``tx_clk`` 357.4 ps at the farthest partition pin, at SS on the skew stage's global route with the trunks at the default width
+     - the tree builder's clone of tap gate 3 stood by its own gates at x = 137 µm on gate 3's segment (271 to 361 µm) and arrived 320 ps after the taps beside it; the trunk segments across the centre channel detour by as much as their span
+     - the clone joins the segment above it; the tx_clk trunk's repeaters every 75 µm tried (16 ps gained on tx_clk, the core trunk's detour came back); holding the trunks' tracks across the channel not yet tried
+     - tile-route-6
+     - 558.5 ps, skew 89.2 ps (48.9 ps at FF), ``tx_clk`` 305.3 ps at the pin (about 430 to 450 ps with the partition's tree, cap 350), bank write clocks within 26.5 ps of the schedule against 15 (global route, estimate); open for ``tx_clk`` and the schedule
