@@ -55,7 +55,7 @@ Clock arrivals on the global route
 
 With the trunks at the default width, the first skew stage (``387c06a``) put the latest top register at 709.2 ps at SS, against the cap of 600 ps.
 Its trunk arrivals showed where: the tap buffers' inputs at x = 51, 141, 235, 329 and 364 µm arrived at 44, 95, 233, 329 and 363 ps, and one tap, ``clock_tap_gate_3_clone_1`` at x = 137 µm, at 415 ps.
-The tree builder had cloned tap gate 3 (x = 306 µm) for gates that lie far apart and placed the clone by its own gates, at x = 137 µm, still on gate 3's trunk segment (x = 271 to 361 µm): its input net ran back 134 µm along the band (the segment's guides: 230 µm on M6 and 247 µm on M7), and its ten sinks came out latest.
+The tree builder had cloned tap gate 3 (x = 306 µm) for gates that lie far apart and placed the clone by its own gates, at x = 137 µm, still on gate 3's trunk segment (x = 271 to 361 µm): its input net ran back 134 µm along the band (the segment's guides: 303 µm on M6 and 266 µm on M7), and its ten sinks came out latest.
 In the clock stage a clone now joins the trunk segment above it (commit ``ac2a7ad``); probe e1 ran the committed clock and skew stages so, and its databases are this run's:
 
 .. list-table::
@@ -102,7 +102,7 @@ In the clock stage a clone now joins the trunk segment above it (commit ``ac2a7a
      - 63 / 312 / 28
      - not read
 
-The trunk segments' guides, by layer (µm), show the detours:
+The trunk segments' global-routing guides (``scripts/trunk_guides.tcl``, drawn by ``flow/lib/trunk_map.py``: core trunk red, ``tx_clk`` trunk green, dark on M6 and light on other layers; lengths are the sum of each guide's long side, and a via's guide counts one global-routing cell, about 0.6 µm, on each layer it joins) show the detours:
 
 .. list-table::
    :header-rows: 1
@@ -114,22 +114,43 @@ The trunk segments' guides, by layer (µm), show the detours:
      - e2
    * - ``clock_trunk_core_clk_2``
      - 181 to 272 (across the centre channel)
-     - M4 15, M5 52, M6 87, M7 128
-     - M6 91, M7 54
-     - M5 82, M6 96, M7 127
+     - M4 30, M5 65, M6 123, M7 139
+     - M6 123, M7 63
+     - M5 103, M6 129, M7 134
    * - ``clock_trunk_core_clk_3``
      - 272 to 361 (with the clone at 137 in ``387c06a``)
-     - M6 230, M7 247
-     - M6 90, M7 19
-     - M6 90, M7 38
+     - M6 303, M7 266
+     - M6 103, M7 23
+     - M6 106, M7 44
    * - ``clock_trunk_tx_clk_1``
      - 151 to 301
-     - M4 48, M5 87, M6 106, M7 119
-     - M6 154, M7 184
-     - (75 µm segments) M6 75, M7 167 on 151 to 226
+     - M4 63, M5 104, M6 143, M7 131
+     - M6 201, M7 198
+     - (75 µm segments) M6 82, M7 7 on 76 to 151
+   * - ``clock_trunk_tx_clk_2``
+     - 301 to 349 (e2: 151 to 226)
+     - M6 50
+     - M6 50
+     - M6 99, M7 174
 
-In e1 the ``tx_clk`` trunk's second segment arrives 114 ps after its first repeater's output over its 150 µm, against 35 ps for the first segment, and its guides run 184 µm on M7 for a 150 µm span.
-Probe e2 changed only the ``tx_clk`` trunk's pitch: its own arrival fell by 16 ps, but the core trunk's segment across the centre channel took a detour of its own (82 µm on M5, 127 µm on M7) and the core figures came back to those of the first stage.
+With the clone on gate 3's segment (``387c06a``):
+
+.. image:: images/tile_route6_trunks_clone_far.png
+   :width: 480
+
+e1, the clone on its own segment:
+
+.. image:: images/tile_route6_trunks_e1.png
+   :width: 480
+
+e2, the ``tx_clk`` trunk's repeaters every 75 µm:
+
+.. image:: images/tile_route6_trunks_e2.png
+   :width: 480
+
+Wherever a segment crosses the centre channel (x = 193 to 221 µm) and the macro columns beside it, its route leaves the band and runs over the north partitions, up to about 60 µm from the trunk's line.
+In e1 the ``tx_clk`` trunk's second segment arrives 114 ps after its first repeater's output over its 150 µm, against 35 ps for the first segment, and its guides run 198 µm on M7 for a 150 µm span.
+Probe e2 changed only the ``tx_clk`` trunk's pitch: its own arrival fell by 16 ps, but the core trunk's segment across the centre channel took a detour of its own (103 µm on M5, 134 µm on M7) and the core figures came back to those of the first stage.
 The segments that cross the centre channel detour by as much as their span, and by how much changes with any other change to the route: the channel's M6 is full.
 Not adopted: e2. Next: hold the trunks' M6 tracks across the channel before the global route (a route of the trunk nets alone, or tracks kept for them), so that their delay no longer depends on the crossbar's routing.
 
