@@ -13,7 +13,7 @@ Since then the partition's credit counts and its cell buffer's cell state load t
 The testbench, mutants, coverage and the latency probe pass on that RTL, and the credit model, which the last two changes do not touch, passed before them.
 The partition was routed on that RTL with the flow's clock-gate library fix, so that the flow times gated registers in `shift` as sign-off does (port-route-7): its scan chains now keep each clock gate's flops together, which took the shift-mode hold repair from 3,693 buffers without convergence to 724 and the partition's hold buffers from 5.03% to 2.44% of its cell area.
 Sign-off on its detailed route before the ECO (port-signoff-5) left one shift-mode hold miss of 0.46 ps and measured idle power at 25.4% of full load (port-idle-3). The ECO had aimed its buffers at the wrong endpoints, because with two corners loaded and the SPEF read once the fast corner had no extracted parasitics; it now works one corner a session and first swaps the launching registers of near misses to a slower threshold voltage, which needs no routing: five LVT scan flops became RVT, and every check passes (port-eco-2, port-signoff-7).
-The tile on the gated RTL is not yet routed: its global route first did not converge in two hours, with about three times the overflow of the last placement that routed, over the two macro columns east of the band's centre, where all sixteen crossbar selects lie (runs tile-place-5 and tile-place-6: three attempts, 2,511 at best), so the tile's routed figures below still come from tile-route-3 and tile-signoff-1, before the change. A channel free of macros under the crossbar, a denser placement and the tile's earlier synthesis setting bring the placed tile to 1,283 overflow, near the 1,204 of the placement that routed (tile-place-7); a tile built so from a clean checkout (tile-route-5) leaves 1,464 at placement, and its clock stage's full global route ends after 50 iterations (2 h 35 min) with 11 tracks of overflow over the macro columns beside the channel, which stops the stage (GRT-0116).
+The tile on the gated RTL is not yet routed in detail. Its global route first did not converge (runs tile-place-5 to tile-route-5: 2,511 overflow at best after three placement attempts, 1,464 at placement with a centre channel free of macros under the crossbar, and 11 congested cells after the clock stage's 50 iterations and 2 h 35 min, GRT-0116). The cause was the clock trunks' wide rule on M6, the only horizontal layer over the SRAM columns: with every clock net at the default width the clock stage's global route ends with no congestion after 22 iterations in 33 minutes, and the routing stage's first route likewise (run tile-route-6). A tap clone that the tree builder had left on a far trunk segment now joins the segment above it, which brings core insertion to 558.5 ps and skew to 89.2 ps at SS on the global route (estimate); `tx_clk` still reaches its farthest partition pin at 305.3 ps, because the trunk segments that cross the centre channel detour over the north partitions. The tile's routed figures below therefore still come from tile-route-3 and tile-signoff-1, before the change.
 Every open item is in [signoff/pending](signoff/pending), and the closure table is [runs/closure.rst](runs/closure.rst).
 
 ## Targets
@@ -53,7 +53,7 @@ Figures name the run or test that produced them, on this branch's commits from `
 
 Closed here: the specification and interface ([doc/](doc/index.rst)), with the link's idle words and credit refresh and the outcome wherever simultaneous requests meet; the review tables, the revision's cases V1 to V5, its review W1 to W4 and the lowered-limit fault D10 among them; the link credit protocol (with the new send rule) and the queue-manager pipeline checked in Murphi (`make model`); the RTL of both levels with its leaf and root clock gates; the self-checking testbench with random register starts and the new link checks; scan stitching with its shift simulation; the partition's flow with registers kept through synthesis, the capture registers on the receive tree, a shift-mode hold stage and the ECO stage in the chain, and the partition's sign-off: SIGNOFF PASS on the partition that `make` builds from a clean checkout (port-signoff-8) and on port-route-7 after its ECO (port-signoff-7); the tile's supply connection and port buffers at every stage, its clock stage on globally routed clock nets, and its ECO stage; the hand-off views with their check against flat timing; the integration notes; and the project's own scripts for the four-state simulation, the scan shift, the hold-buffer and SLVT shares, the floorplan and outline, flat timing and the clock targets, idle power and the views.
 
-Open, with each miss in [signoff/pending](signoff/pending): the tile on the gated RTL, whose global route does not converge over the band's centre columns, where all sixteen crossbar selects lie (tile-place-5, tile-place-6; 1,283 and 1,464 at placement with the centre channel in tile-place-7 and tile-route-5, whose clock stage's global route ended with 11 overflow), and with it every tile figure on the gated RTL (clocks, routing, timing, IR, LVS, idle power); idle power (25.4% of full load in the partition after the second attempt, port-idle-3); the partition's gated core tree over its share; flat timing at the tile, whose script now applies the partitions' own crossing exceptions inside each partition (run at the partition only, unchanged; no routed tile on the gated RTL to run it on); the earliest output arrivals of the block views; and release 1.0.
+Open, with each miss in [signoff/pending](signoff/pending): the tile on the gated RTL, routed globally without congestion since its clock trunks lost their wide rule (tile-route-6) but not yet in detail, and with it every tile figure on the gated RTL (routing, timing, IR, LVS, idle power, and the clocks on routed wires: `tx_clk` misses its cap on the global route); idle power (25.4% of full load in the partition after the second attempt, port-idle-3); the partition's gated core tree over its share; flat timing at the tile, whose script now applies the partitions' own crossing exceptions inside each partition (run at the partition only, unchanged; no routed tile on the gated RTL to run it on); the earliest output arrivals of the block views; and release 1.0.
 
 ## Use
 
