@@ -38,10 +38,10 @@ Figures name the run or test that produced them, on this branch's commits from `
 | Routing layers | partition M1-M5, top M1-M7 | partition routed on M2-M5 with no violation (port-route-5 by the flow); tile on the gated RTL: global route does not converge (3,517 overflow after five extra iterations, 2,934 with a centre channel); tile routed before the change on M2-M7 with 35 violations left | port-signoff-3 `routing`; port-route-5; tile-place-5; tile-route-3 |
 | SLVT share | <= 28% of cells | partition 3.94% (990 of 25,104) in port-route-7; tile 0.66% (221 of 33,390) after its clock stage in tile-route-3 | `scripts/slvt_share.tcl` |
 | Hold buffers | < 8% partition, < 10% top, of cell area | partition 2.44% (1,461 buffers) in port-route-7, unchanged by its ECO, with the chains kept by clock gate (5.03%, 3,089, in port-route-5); tile 3.94% (2,362) after its clock stage in tile-route-3, and 9.39% (6,080) after the ECO's hold repair on that routed tile (estimate) | `scripts/hold_buffers.tcl` on port-route-7, tile-route-3 and tile-eco-1 |
-| Core insertion delay | <= 600 ps | partition alone 164.3 to 203.1 ps at SS with its root gates and clusters of 30 within 60 µm, 3.1 ps over its 200 ps share (port-route-7; 219.9 ps in port-route-5); tile 597.8 ps at SS and 395.0 ps at FF on the new clock stage's global route (estimate, no 10 ps in hand); routed tile-route-3 617.4 ps | `tests/flat_checks.sh clocks` on port-route-7 (flow extraction); tile-clock-1; tile-signoff-1 |
-| Port clock insertion delay | <= 350 ps | partition alone tx 115.0 to 135.9 ps and rx up to 145.8 ps at SS (port-route-7); tile `tx_clk` 310.2 ps at SS and 205.0 ps at FF on the new clock stage's global route (estimate); routed tile-route-3 507.5 ps | `tests/flat_checks.sh clocks` on port-route-7; tile-clock-1; tile-signoff-1 |
-| Unscheduled core skew | <= 100 ps | partition alone 38.7 ps at SS, 38.2 ps at FF (port-route-7); tile 152.9 ps at SS and 128.2 ps at FF on the new clock stage's global route, inside the top's own trees below their taps (estimate) | `tests/flat_checks.sh clocks`; tile-clock-1 |
-| Scheduled arrivals | within 15 ps of the schedule, at SS and FF | every entry within 15 ps at SS and FF on the new clock stage's global route (bank write clocks -93.3 to -71.8 ps against -80 ps at SS, estimate); routed tile-route-3 -125.9 to +28.0 ps | tile-clock-1; tile-signoff-1 |
+| Core insertion delay | <= 600 ps | partition alone 164.3 to 203.1 ps at SS with its root gates and clusters of 30 within 60 µm, 3.1 ps over its 200 ps share (port-route-7; 219.9 ps in port-route-5); tile on the gated RTL 558.5 ps at SS and 358.1 ps at FF at the latest top register on the skew stage's global route (estimate, tile-route-6); before the change 597.8 ps at SS on the same stage (tile-clock-1) and 617.4 ps routed (tile-route-3) | `tests/flat_checks.sh clocks` on port-route-7 (flow extraction); skew stage report, tile-route-6; tile-clock-1; tile-signoff-1 |
+| Port clock insertion delay | <= 350 ps | partition alone tx 115.0 to 135.9 ps and rx up to 145.8 ps at SS (port-route-7); tile on the gated RTL: `tx_clk` reaches its farthest partition pin at 305.3 ps at SS and 233.5 ps at FF on the skew stage's global route, about 430 to 450 ps at SS with the partition's tree (estimate, tile-route-6); before the change 310.2 ps at SS on the same stage (tile-clock-1) and 507.5 ps routed (tile-route-3) | `tests/flat_checks.sh clocks` on port-route-7; skew stage report, tile-route-6; tile-clock-1; tile-signoff-1 |
+| Unscheduled core skew | <= 100 ps | partition alone 38.7 ps at SS, 38.2 ps at FF (port-route-7); tile on the gated RTL 89.2 ps at SS and 48.9 ps at FF on the skew stage's global route (estimate, tile-route-6); before the change 152.9 ps at SS (tile-clock-1) | `tests/flat_checks.sh clocks`; skew stage report, tile-route-6; tile-clock-1 |
+| Scheduled arrivals | within 15 ps of the schedule, at SS and FF | tile on the gated RTL: bank write and read clocks up to 26.5 ps from their entry at SS and 23.6 ps at FF, the queue manager's and free list's within 20.2 ps, the partitions' within 16.3 ps, on the skew stage's global route (estimate, tile-route-6); before the change every entry within 15 ps (tile-clock-1), routed tile-route-3 -125.9 to +28.0 ps | skew stage report, tile-route-6; tile-clock-1; tile-signoff-1 |
 | Idle standard-cell power | <= 15% of full load | partition 1.836 mW idle against 7.222 mW, 25.4% (second attempt, on port-route-7 before its ECO; 29.1% in port-idle-2, 49.0% in port-idle-1); the 53 free-running core tree buffers draw 0.724 mW of it; tile not measured | port-idle-3, port-signoff-5 |
 | Flat timing across the hierarchy | both modes, SS and FF | partition alone equals its sign-off figures (setup -1.4 ps at SS, shift hold -22.0 ps at FF); tile -754.8 ps setup at SS in `func`, from cross-domain paths inside the partitions that the tile's constraints do not except, and -209.2 ps setup and -63.7 ps hold across the partition boundary; since then the script applies each partition's own crossing exceptions inside the partition (the partition's own flat run is unchanged by it), not yet run at the tile | `tests/flat_checks.sh timing` on port-signoff-3 and on tile-route-3 |
 | Static IR drop | 1.0% partition, 1.5% top | partition 0.27% (1.92 mV) on port-route-7; tile 2.357% on VDD (16.5 mV) and 1.489% on VSS, at the band's east end | port-signoff-5 and port-signoff-7 `ir`; `ir` on tile-route-3 with its supply pins connected (tile-eco-1) |
