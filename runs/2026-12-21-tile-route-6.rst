@@ -170,3 +170,39 @@ The repair stage after the tree (placement parasitics, clock wires at M5's resis
 
 The clone's correction took the hold buffers from 4,245 to 531.
 The first chain's global-routing stage was stopped when e1 was adopted.
+
+Global-routing stage
+--------------------
+
+On e1's repaired database (``ac2a7ad``) the stage's first full global route took 36 min 43 s and left no congested cell:
+
+::
+
+   [INFO GRT-0303] Global routing runtime = 00:36:43
+   global route: 0 congested cells (at most 50 left to detailed routing)
+   5_1_grt_before_repair: worst setup -314.6 ps (ss), worst hold -177.4 ps (ff)
+   5_1_grt_before_repair.failing.rpt:
+     -314.6 ps    508 endpoints  u_bank1.read_depth -> eg_data
+     -297.6 ps      3 endpoints  cfg_wr_addr -> u_port4/cfg_wr_addr
+     -237.2 ps      1 endpoints  u_config.op_write -> u_config.u_response_gate.u_icg
+     -138.8 ps    192 endpoints  u_config.op_write -> u_config.credit_limit
+
+Its repairs ran on the global route's parasitics outside incremental routing: ``repair_design`` placed 574 buffers on 339 nets, setup repair took 599 endpoints, and hold repair had not ended an hour after the stage began.
+A stack of the running process showed why: each hold buffer had the global router update the changed nets before the parasitics were read again (``RepairHold::makeHoldDelay`` → ``EstimateParasitics::updateParasitics`` → ``GlobalRouter::updateDirtyRoutes`` → ``FastRouteCore::run``), so the repair paid a maze route per buffer even without incremental routing.
+The stage was stopped, and from ``0bb1b47`` a level that routes again in full after its repairs (the tile) writes the global route's parasitics out, reads them back for each corner over placement estimates, and repairs on them.
+On the partition the read-back parasitics gave setup within 5 ps and hold within 0.3 ps of the route's own; on the tile they did not:
+
+::
+
+   [INFO GRT-0303] Global routing runtime = 00:35:56
+   5_1_grt_before_repair: worst setup -314.6 ps (ss), worst hold -177.4 ps (ff)
+   5_1_grt_fixed_parasitics: worst setup -405.3 ps (ss), worst hold -87.2 ps (ff)
+   [INFO RSZ-0099] Repairing 160 out of 160 (100.00%) violating endpoints...
+   [INFO RSZ-0046] Found 869 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1892 hold buffers.
+
+The repairs took minutes.
+The tile's global route misses a pin on 93 nets (``EST-0026 Missing route to pin``, among them the QN pins of the configuration unit's ``op_write``, ``pointer`` and ``read_value`` flops and the egress units' ``bank_index`` flops), whose parasitics therefore differ between the route and the file; neither the skew stage's route nor e1's shows the warning.
+Why the route misses those pins was not looked into.
+
+At landing the stage's second full global route was running; detailed routing, extraction, the ECO stage and the final stage follow it in the same work tree, and their figures are not in this record.

@@ -332,13 +332,13 @@ The sign-off runs' own figures are kept in ``runs/signoff.csv``.
      - :doc:`2026-12-21-port-tree-1`
    * - tile-route-6
      - tile of tile-route-5's clean build from its clock stages; trunks at the default width, a tap clone on its own segment
-     - global routing (in progress)
-     - -314.6 ps at global route before repair (e1)
+     - global routing, second full route running at landing
+     - -314.6 ps at global route before repair
      - not recorded
-     - -177.4 ps at global route before repair (e1)
-     - 0 congested cells after the skew stage's 22 iterations (33 min) and the routing stage's first route (37 min)
+     - -177.4 ps at global route before repair
+     - 0 congested cells after the skew stage's route (33 min) and the routing stage's first route (36 min)
      - not run
-     - 531 hold buffers after the tree (e1), against 4,245 with the clone on the far segment
+     - 531 hold buffers after the tree, against 4,245 with the clone on the far segment; 1,892 more at global route
      - :doc:`2026-12-21-tile-route-6`
    * - port-tree-2
      - partition clock-tree stage on the placement of tile-route-5's clean build, three buffer lists
