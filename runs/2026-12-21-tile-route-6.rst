@@ -205,4 +205,18 @@ The repairs took minutes.
 The tile's global route misses a pin on 93 nets (``EST-0026 Missing route to pin``, among them the QN pins of the configuration unit's ``op_write``, ``pointer`` and ``read_value`` flops and the egress units' ``bank_index`` flops), whose parasitics therefore differ between the route and the file; neither the skew stage's route nor e1's shows the warning.
 Why the route misses those pins was not looked into.
 
-At landing the stage's second full global route was running; detailed routing, extraction, the ECO stage and the final stage follow it in the same work tree, and their figures are not in this record.
+The stage's second full global route, after the repairs, took 28 min 47 s and left no congested cell; every supply pin was connected:
+
+::
+
+   [INFO GRT-0303] Global routing runtime = 00:28:47
+   global route: 0 congested cells (at most 50 left to detailed routing)
+   5_1_grt: worst setup -366.9 ps (ss), worst hold -372.2 ps (ff)
+     -366.9 ps     32 endpoints  u_config.op_addr -> u_config.read_value
+     -262.5 ps      2 endpoints  cfg_wr_data -> u_port2/cfg_wr_data
+     -238.5 ps     23 endpoints  u_bank0.u_ram0.write_data -> u_bank0.u_ram1.u_macro/wdata_in
+     -195.2 ps    170 endpoints  u_config.op_write -> u_config.credit_limit
+
+The worst hold path runs between two read-ring registers, ``read_ring_source[28]`` to ``read_ring_source[33]``, whose capture clock arrives at 761.6 ps at FF against 294.5 ps at the launch, where the skew stage had the top's registers within 309.2 to 358.1 ps at FF.
+Neither that arrival nor the setup misses through the configuration unit's flops, which are among the nets whose pins the route misses, was traced further; the figures of this stage rest on a global route that misses pins, and are not used to judge anything until detailed routing and extraction give their own.
+Detailed routing (``flow/drt.tcl``, 14 threads) started at 04:02 on this database; it, extraction, the ECO stage and the final stage follow in the same work tree, and their figures are not in this record.

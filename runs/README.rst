@@ -332,11 +332,11 @@ The sign-off runs' own figures are kept in ``runs/signoff.csv``.
      - :doc:`2026-12-21-port-tree-1`
    * - tile-route-6
      - tile of tile-route-5's clean build from its clock stages; trunks at the default width, a tap clone on its own segment
-     - global routing, second full route running at landing
-     - -314.6 ps at global route before repair
+     - global routing; detailed routing running at landing
+     - -366.9 ps at global route after repair (-314.6 ps before), on a route that misses pins on 93 nets
      - not recorded
-     - -177.4 ps at global route before repair
-     - 0 congested cells after the skew stage's route (33 min) and the routing stage's first route (36 min)
+     - -372.2 ps at global route after repair (-177.4 ps before), a read-ring capture clock at 761.6 ps at FF
+     - 0 congested cells in all three full routes (33, 36 and 29 min)
      - not run
      - 531 hold buffers after the tree, against 4,245 with the clone on the far segment; 1,892 more at global route
      - :doc:`2026-12-21-tile-route-6`
