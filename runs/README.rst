@@ -420,3 +420,13 @@ The sign-off runs' own figures are kept in ``runs/signoff.csv``.
      - partition 0 after eight passes, ``drc`` and ``lvs`` pass
      - partition 4,360.4 µm², hold buffers 2.44%, SLVT 3.94%; tile 29,611 cells synthesized
      - :doc:`2026-12-21-tile-route-5`
+   * - port-route-8
+     - partition by ``make`` from a clean checkout of ``8247685`` on a new machine, sign-off port-signoff-9, idle power port-idle-4
+     - sign-off
+     - +16.2 ps (final); sign-off +21.7 ps
+     - 0
+     - +5.8 ps (final); sign-off +5.1 ps
+     - 0
+     - 0 (detailed routing); sign-off ``drc`` and ``lvs`` pass
+     - 4,360.4 µm²; 7.219 mW full load, 1.835 mW idle (25.4%)
+     - :doc:`2026-12-22-port-route-8`
