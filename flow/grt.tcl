@@ -29,13 +29,16 @@ report_timing_summary 5_1_grt_before_repair
 # (grt::GlobalRouter::updateDirtyRoutes under est::updateParasitics), and the
 # tile's repair after global routing had not ended after an hour (run
 # tile-route-6). Read back, the partition's global-route parasitics give setup
-# within 5 ps and hold within 0.3 ps of the route's own; at the tile, whose
-# global route misses a pin on 93 nets (EST-0026), setup read 90.7 ps worse
-# and hold 90.2 ps better than on the route's own (run tile-route-6).
+# within 5 ps and hold within 0.3 ps of the route's own. At the tile 518 nets
+# shared a name with an instance, the clock stage's pads and leaves among
+# them, and lost their parasitics on the way back (STA-1652), so setup read
+# 90.7 ps worse and hold 90.2 ps better (run tile-route-7): such nets take a
+# suffix first.
 set incremental [expr {![info exists global_route_full_after_repair] || !$global_route_full_after_repair}]
 if {$incremental} {
   global_route -start_incremental
 } else {
+  rename_instance_nets
   estimate_parasitics -global_routing -spef_file $out_dir/5_1_grt_global.spef
   estimate_parasitics -placement
   foreach corner $::loaded_corners {
