@@ -430,3 +430,13 @@ The sign-off runs' own figures are kept in ``runs/signoff.csv``.
      - 0 (detailed routing); sign-off ``drc`` and ``lvs`` pass
      - 4,360.4 µm²; 7.219 mW full load, 1.835 mW idle (25.4%)
      - :doc:`2026-12-22-port-route-8`
+   * - tile-route-7
+     - tile by ``make`` from a clean checkout of ``8247685`` on a new machine, on port-route-8; final stage on the detailed route without the ECO; sign-off tile-signoff-2 and tile-signoff-3 (``--record``)
+     - sign-off (FAIL); the ECO stage stops at its hold-buffer cap (RSZ-0060)
+     - -434.3 ps (extraction and sign-off)
+     - -150.5 ns over 1,021 endpoints (sign-off)
+     - -405.4 ps at FF
+     - 0 congested cells (global route)
+     - 13 after 20 passes; sign-off: 5 LVS shorts, 1 DRC marker
+     - 89,811 µm² die; 343.75 mW (sign-off, estimate)
+     - :doc:`2026-12-22-tile-route-7`

@@ -127,3 +127,17 @@ A row gives the class as found, the cause, the fix and the run that carried it, 
      - the clone joins the segment above it; the tx_clk trunk's repeaters every 75 µm tried (16 ps gained on tx_clk, the core trunk's detour came back); holding the trunks' tracks across the channel not yet tried
      - tile-route-6
      - 558.5 ps, skew 89.2 ps (48.9 ps at FF), ``tx_clk`` 305.3 ps at the pin (about 430 to 450 ps with the partition's tree, cap 350), bank write clocks within 26.5 ps of the schedule against 15 (global route, estimate); open for ``tx_clk`` and the schedule
+   * - tile
+     - clock arrivals on the routed tile (gated RTL)
+     - 121 of 131 sink groups later than the skew stage's global route by more than 10 ps, up to 443.4 ps at SS; setup -434.3 ps and hold -405.4 ps on the extraction
+     - the clock nets are held to M6 and M7, M6 is full over the macro columns, and the routing stage's full global routes and detailed routing give them new routes that detour up to four times their pins' box on M7
+     - clock nets down to M4 or M2 at the skew stage (worse at the global route: 899.0 and 789.4 ps against 558.5 ps, not adopted); the global route's parasitics read back with the nets renamed (518 nets had lost theirs); next: route the clock nets first and keep their wires
+     - tile-route-7
+     - open; sign-off FAIL (tile-signoff-2)
+   * - tile
+     - routing markers on the gated RTL
+     - 13 after 20 detailed-routing passes, 12 at u_bank6.u_ram2's pin edge; 5 LVS shorts, 1 DRC marker
+     - crowded pin access at one SRAM's pin edge beside the centre channel
+     - the ECO stage reroutes the nets at markers; it stopped before its routing
+     - tile-route-7
+     - open
