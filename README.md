@@ -6,14 +6,14 @@ The tile is two levels: the port partition `port_partition`, hardened once and p
 
 <img src="runs/images/tile_final.png" width="480" alt="routed tile: four partitions north, four south, the macro band between them">
 
-The partition is signed off: built by `make` from a clean checkout of this branch (commit `f1b6225`; the commits after it change the tile's scripts, the tile's branch of the synthesis script and documents), it gives SIGNOFF PASS with every check, the record included (run port-signoff-8, record tile-route-5), as did port-route-7's database after its ECO (port-signoff-7, record port-eco-2). The tile is **not signed off**.
+The partition is signed off: built by `make` from a clean checkout of `8247685` on a new machine, it gives SIGNOFF PASS with every check, the record included (run port-signoff-9, record port-route-8), as it did from `f1b6225` (port-signoff-8) and on port-route-7's database after its ECO (port-signoff-7, record port-eco-2). The tile is **not signed off**.
 The RTL changed after its freeze at `dcffecd` for idle power (run port-idle-1, 49.0% of full load against 15%): an idle link now carries idle words and a credit refresh every 64 word times, every register group that moves cells loads through a leaf clock gate, and the partition has two gates near its core root.
 A review of that change added two rules: a header or credit word inside a cell is a header error, and a `CREDIT` follows every `ACK`.
 Since then the partition's credit counts and its cell buffer's cell state load through leaf gates too (second idle-power attempt, after run port-idle-2 measured 29.1%), and the flag that holds the answer to a lowered `CREDIT_LIMIT` counts grants in flight (design review case D10, found by the `hotspot` run).
 The testbench, mutants, coverage and the latency probe pass on that RTL, and the credit model, which the last two changes do not touch, passed before them.
 The partition was routed on that RTL with the flow's clock-gate library fix, so that the flow times gated registers in `shift` as sign-off does (port-route-7): its scan chains now keep each clock gate's flops together, which took the shift-mode hold repair from 3,693 buffers without convergence to 724 and the partition's hold buffers from 5.03% to 2.44% of its cell area.
 Sign-off on its detailed route before the ECO (port-signoff-5) left one shift-mode hold miss of 0.46 ps and measured idle power at 25.4% of full load (port-idle-3). The ECO had aimed its buffers at the wrong endpoints, because with two corners loaded and the SPEF read once the fast corner had no extracted parasitics; it now works one corner a session and first swaps the launching registers of near misses to a slower threshold voltage, which needs no routing: five LVT scan flops became RVT, and every check passes (port-eco-2, port-signoff-7).
-The tile on the gated RTL is not yet routed in detail. Its global route first did not converge (runs tile-place-5 to tile-route-5: 2,511 overflow at best after three placement attempts, 1,464 at placement with a centre channel free of macros under the crossbar, and 11 congested cells after the clock stage's 50 iterations and 2 h 35 min, GRT-0116). The cause was the clock trunks' wide rule on M6, the only horizontal layer over the SRAM columns: with every clock net at the default width the clock stage's global route ends with no congestion after 22 iterations in 33 minutes, and the routing stage's first route likewise (run tile-route-6). A tap clone that the tree builder had left on a far trunk segment now joins the segment above it, which brings core insertion to 558.5 ps and skew to 89.2 ps at SS on the global route (estimate); `tx_clk` still reaches its farthest partition pin at 305.3 ps, because the trunk segments that cross the centre channel detour over the north partitions. The tile's routed figures below therefore still come from tile-route-3 and tile-signoff-1, before the change.
+The tile on the gated RTL is routed in detail but **not signed off** (run tile-route-7, built by `make` from a clean checkout of `8247685` on a new machine, with the partition of port-route-8 and port-signoff-9). Its global routes end with no congestion since the clock trunks lost their wide rule (tile-route-6), and detailed routing leaves 13 markers after 20 passes, 12 of them at one SRAM's pin edge. On the extraction the tile misses setup by 434.3 ps at SS and hold by 405.4 ps at FF, and its ECO stage stops at its hold-buffer cap, so `make` does not reach the tile's final stage. The cause is the clock nets: they are held to M6 and M7, M6 is full over the macro columns, and the routing stage's full global routes and detailed routing give them routes that detour up to four times their pins' box on M7, so 121 of 131 clock sink groups arrive more than 10 ps later than the skew stage had them, up to 443.4 ps. Sign-off on the detailed route without the ECO (tile-signoff-2) gives SIGNOFF FAIL. The next attempt routes the clock nets first and keeps their wires.
 Every open item is in [signoff/pending](signoff/pending), and the closure table is [runs/closure.rst](runs/closure.rst).
 
 ## Targets
@@ -23,8 +23,8 @@ Figures name the run or test that produced them, on this branch's commits from `
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock | 0.941 ns | 0.941 ns in every run | SDC, bench, sign-off `period_ns` |
-| Setup, `func`, SS, with OCV | >= 0 | partition +22.1 ps built from a clean checkout (port-signoff-8), +23.1 ps on port-route-7 after its ECO, both signed off; tile -159.2 ps on 440 endpoints before the change, with no timing repair after the tree (estimate) | port-signoff-8, port-signoff-7; tile-signoff-1 |
-| Hold, `func`, FF | >= 0 | partition +5.8 ps built from a clean checkout (port-signoff-8), +5.2 ps on port-route-7 after its ECO, met with the forwarded-clock windows; tile -127.1 ps on 975 endpoints before the change, with no timing repair after the tree (estimate) | port-signoff-8, port-signoff-6; tile-signoff-1 |
+| Setup, `func`, SS, with OCV | >= 0 | partition +21.7 ps built from a clean checkout (port-signoff-9), +23.1 ps on port-route-7 after its ECO, both signed off; tile -434.3 ps on 1,021 endpoints on its detailed route without the ECO (estimate) | port-signoff-9, port-signoff-7; tile-signoff-2 |
+| Hold, `func`, FF | >= 0 | partition +5.1 ps built from a clean checkout (port-signoff-9), +5.2 ps on port-route-7 after its ECO, met with the forwarded-clock windows; tile -405.4 ps on 1,608 endpoints on its detailed route without the ECO (estimate) | port-signoff-9, port-signoff-6; tile-signoff-2 |
 | `shift` mode, SS and FF | >= 0 | partition hold +5.7 ps at FF, +14.7 ps at TT, +31.0 ps at SS built from a clean checkout (port-signoff-8), +4.9 ps at FF on port-route-7, after the ECO's threshold-voltage swaps (-0.46 ps on one endpoint before them, port-signoff-5); removal and `tx_clk_out` output hold met | port-signoff-8, port-signoff-6, port-signoff-7 |
 | Aggregate throughput | >= 544 Gb/s | 544.1 Gb/s | bench `rate` (`bench_core_gbps`) |
 | Testbench on RTL and netlists | every run passes | 12 of 12 on the RTL at both levels, six of them from random register starts, `hotspot` with the lowered-limit sweep; 24 of 24 on the routed partition's netlist after its ECO (port-signoff-7); the tile's netlist not run on the gated RTL | sign-off `bench`; `gatesim` (port-signoff-5) |
@@ -35,7 +35,7 @@ Figures name the run or test that produced them, on this branch's commits from `
 | Top size | about 19,000 cells of its own | 29,166 synthesized with the leaf gates; 30,319 placed with the link-pin and port buffers | tile-place-5 |
 | Partition outline | 7,100 to 7,300 um2 at 58% | 91.58 x 77.76 um, 7,121.6 um2, 58.8% at the floorplan | port-signoff-4 `goals`; floorplan of port-route-5 and of CI |
 | Tile outline | 88,000 to 90,300 um2, 1.6:1 within 3%, 54% | 377.14 x 238.14 um, 89,811 um2, 1.584:1, 53.0%, band 78.30 um | `scripts/check_floorplan.tcl` (in CI) |
-| Routing layers | partition M1-M5, top M1-M7 | partition routed on M2-M5 with no violation (port-route-5 by the flow); tile on the gated RTL: global route does not converge (3,517 overflow after five extra iterations, 2,934 with a centre channel); tile routed before the change on M2-M7 with 35 violations left | port-signoff-3 `routing`; port-route-5; tile-place-5; tile-route-3 |
+| Routing layers | partition M1-M5, top M1-M7 | partition routed on M2-M5 with no violation (port-route-8); tile on the gated RTL routed on M2-M7 with 13 markers left after 20 detailed-routing passes | port-signoff-9 `routing`; tile-signoff-2 `routing` |
 | SLVT share | <= 28% of cells | partition 3.94% (990 of 25,104) in port-route-7; tile 0.66% (221 of 33,390) after its clock stage in tile-route-3 | `scripts/slvt_share.tcl` |
 | Hold buffers | < 8% partition, < 10% top, of cell area | partition 2.44% (1,461 buffers) in port-route-7, unchanged by its ECO, with the chains kept by clock gate (5.03%, 3,089, in port-route-5); tile 3.94% (2,362) after its clock stage in tile-route-3, and 9.39% (6,080) after the ECO's hold repair on that routed tile (estimate) | `scripts/hold_buffers.tcl` on port-route-7, tile-route-3 and tile-eco-1 |
 | Core insertion delay | <= 600 ps | partition alone 164.3 to 203.1 ps at SS with its root gates and clusters of 30 within 60 µm, 3.1 ps over its 200 ps share (port-route-7; 219.9 ps in port-route-5); tile on the gated RTL 558.5 ps at SS and 358.1 ps at FF at the latest top register on the skew stage's global route (estimate, tile-route-6); before the change 597.8 ps at SS on the same stage (tile-clock-1) and 617.4 ps routed (tile-route-3) | `tests/flat_checks.sh clocks` on port-route-7 (flow extraction); skew stage report, tile-route-6; tile-clock-1; tile-signoff-1 |
@@ -44,8 +44,8 @@ Figures name the run or test that produced them, on this branch's commits from `
 | Scheduled arrivals | within 15 ps of the schedule, at SS and FF | tile on the gated RTL: bank write and read clocks up to 26.5 ps from their entry at SS and 23.6 ps at FF, the queue manager's and free list's within 20.2 ps, the partitions' within 16.3 ps, on the skew stage's global route (estimate, tile-route-6); before the change every entry within 15 ps (tile-clock-1), routed tile-route-3 -125.9 to +28.0 ps | skew stage report, tile-route-6; tile-clock-1; tile-signoff-1 |
 | Idle standard-cell power | <= 15% of full load | partition 1.836 mW idle against 7.222 mW, 25.4% (second attempt, on port-route-7 before its ECO; 29.1% in port-idle-2, 49.0% in port-idle-1); the 53 free-running core tree buffers draw 0.724 mW of it; tile not measured | port-idle-3, port-signoff-5 |
 | Flat timing across the hierarchy | both modes, SS and FF | partition alone equals its sign-off figures (setup -1.4 ps at SS, shift hold -22.0 ps at FF); tile -754.8 ps setup at SS in `func`, from cross-domain paths inside the partitions that the tile's constraints do not except, and -209.2 ps setup and -63.7 ps hold across the partition boundary; since then the script applies each partition's own crossing exceptions inside the partition (the partition's own flat run is unchanged by it), not yet run at the tile | `tests/flat_checks.sh timing` on port-signoff-3 and on tile-route-3 |
-| Static IR drop | 1.0% partition, 1.5% top | partition 0.27% (1.92 mV) on port-route-7; tile 2.357% on VDD (16.5 mV) and 1.489% on VSS, at the band's east end | port-signoff-5 and port-signoff-7 `ir`; `ir` on tile-route-3 with its supply pins connected (tile-eco-1) |
-| DRC and LVS | no class of error beyond a stock block's | partition on the second idle-power RTL: 0 routing violations, drc and LVS pass (port-signoff-7); tile before the change: drc passes, LVS finds 13 shorts at the 35 routing markers | port-signoff-5; tile-signoff-1 |
+| Static IR drop | 1.0% partition, 1.5% top | partition 0.27% (1.92 mV) on port-route-7; tile 2.358% on VDD (16.5 mV) at the band's east end, VSS within its limit | port-signoff-5 and port-signoff-7 `ir`; tile-signoff-2 `ir` |
+| DRC and LVS | no class of error beyond a stock block's | partition: 0 routing violations, drc and LVS pass (port-signoff-9); tile on the gated RTL: one V6 spacing marker in drc and 5 LVS shorts, all at the routing markers | port-signoff-9; tile-signoff-2 |
 | Scan chains | 36, each in one clock domain | partition 4 chains, 6,370 flops, ordered by clock gate, shift simulation passes on the routed partition (port-route-7); placed tile 36 chains, 54,576 flops, passes (before the tile's chains were ordered by gate) | `tests/scan_shift.sh` |
 | Control outputs after reset | none unknown | 25 of 25 known | `tests/four_state.sh` (Icarus) |
 
@@ -53,7 +53,7 @@ Figures name the run or test that produced them, on this branch's commits from `
 
 Closed here: the specification and interface ([doc/](doc/index.rst)), with the link's idle words and credit refresh and the outcome wherever simultaneous requests meet; the review tables, the revision's cases V1 to V5, its review W1 to W4 and the lowered-limit fault D10 among them; the link credit protocol (with the new send rule) and the queue-manager pipeline checked in Murphi (`make model`); the RTL of both levels with its leaf and root clock gates; the self-checking testbench with random register starts and the new link checks; scan stitching with its shift simulation; the partition's flow with registers kept through synthesis, the capture registers on the receive tree, a shift-mode hold stage and the ECO stage in the chain, and the partition's sign-off: SIGNOFF PASS on the partition that `make` builds from a clean checkout (port-signoff-8) and on port-route-7 after its ECO (port-signoff-7); the tile's supply connection and port buffers at every stage, its clock stage on globally routed clock nets, and its ECO stage; the hand-off views with their check against flat timing; the integration notes; and the project's own scripts for the four-state simulation, the scan shift, the hold-buffer and SLVT shares, the floorplan and outline, flat timing and the clock targets, idle power and the views.
 
-Open, with each miss in [signoff/pending](signoff/pending): the tile on the gated RTL, routed globally without congestion since its clock trunks lost their wide rule (tile-route-6) but not yet in detail, and with it every tile figure on the gated RTL (routing, timing, IR, LVS, idle power, and the clocks on routed wires: `tx_clk` misses its cap on the global route); idle power (25.4% of full load in the partition after the second attempt, port-idle-3); the partition's gated core tree over its share; flat timing at the tile, whose script now applies the partitions' own crossing exceptions inside each partition (run at the partition only, unchanged; no routed tile on the gated RTL to run it on); the earliest output arrivals of the block views; and release 1.0.
+Open, with each miss in [signoff/pending](signoff/pending): the tile on the gated RTL, routed in detail (tile-route-7) but with its clock nets rerouted after the skew stage, so that it misses setup, hold, clock-pin slew, port skew and slew by the clock wires' detours, its ECO stage stops at its hold-buffer cap, and 13 routing markers (5 LVS shorts, 1 DRC marker) remain at one SRAM's pin edge; the tile's IR drop (2.358% against 1.5%); idle power (25.4% of full load in the partition after the second attempt, port-idle-3 and port-idle-4); the partition's gated core tree over its share; flat timing at the tile (not yet run on the gated RTL); the earliest output arrivals of the block views; and release 1.0.
 
 ## Use
 
