@@ -153,6 +153,23 @@ On the extraction the ECO stage repaired slew (72 buffers), then setup from -434
 
 Hold misses of 400 ps that come from clock wires cannot be mended by data-path buffers; the cap did its job.
 
+Clock targets on the routed tile
+--------------------------------
+
+``tests/flat_checks.sh clocks`` on tile-signoff-2's extraction, with the partition of port-signoff-9, at SS:
+
+::
+
+   clock_targets: insertion core_clk           44253    465.5    613.4   1060.8    600.0
+   clock_targets: insertion tx_clk              2296    204.9    429.0    624.3    350.0
+   clock_targets: insertion p0_rx_clk           1083    130.5    137.5    146.3    350.0
+   clock_targets: unscheduled core_clk skew 574.6 ps over 44179 sinks (486.2 to 1060.8), limit 100.0
+   clock_targets: schedule   10 u_bank*.u_ram*.u_macro/wclk                    ss       -80.0     32  -225.9    -9.3
+   clock_targets: schedule   14 u_free_list.u_ram*.u_macro/clk                 ss       -80.0      2  -239.5  -238.1
+   clock_targets: FAIL tile ss: 8 targets missed, first: core_clk insertion 1060.8 ps over 600.0 ps
+
+Against the skew stage's estimate (558.5 ps core insertion, 89.2 ps skew) the routed tile is 502 ps later at its latest register and its skew is 485 ps wider, which is the clock compare's picture seen from the sinks.
+
 Sign-off on the detailed route
 ------------------------------
 
@@ -174,7 +191,7 @@ Sign-off on the detailed route
    SIGNOFF FAIL tile (not signed off): 21 passed; failed: drc, levels, record; open: routing, ir, lvs, slack, clocks, electrical
 
 The ``levels`` item now passes at the partition, so its pending row was removed, the DRC marker got a row of its own, and the other rows carry this run's figures.
-The run was then repeated with ``--record`` (run tile-signoff-3), which wrote this layout's figures into ``runs/signoff.csv``.
+The run was then repeated with ``--record`` (run tile-signoff-3, 25 minutes), which wrote this layout's figures into ``runs/signoff.csv`` and ended ``SIGNOFF OPEN tile (not signed off): 22 passed; open: routing, ir, drc, lvs, slack, clocks, electrical``, every miss on a pending row.
 Mutants (the tile's 30 general and 20 control), coverage, the bench on the routed netlist and equivalence pass on the gated RTL.
 
 .. image:: images/tile_route7_final.png
@@ -185,4 +202,5 @@ Next
 
 The clock nets must keep the routes that the skew stage times.
 The next attempt routes the clock nets first and holds their wires while the signal nets are routed, so that the stage's arrivals are the routed ones, and reads the census and the clock compare on its global route before detailed routing is started.
+At FF the same script gives core insertion 840.2 ps, ``tx_clk`` 496.8 ps and skew 531.3 ps, and the bank write clocks -179.4 to +18.0 ps against -45 ps.
 Not run here: the flat timing script, the idle power of the tile, and the views from this layout.

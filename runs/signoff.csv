@@ -20,22 +20,22 @@ port,synth_cells,23149
 port,timed_endpoints,26125
 port,wire_length_um,129531
 tile,bench_core_gbps,544.1
-tile,bench_idle_end_ns,706.9
-tile,bench_idle_start_ns,330.5
-tile,bench_latency_max_ns,56.04
-tile,bench_latency_min_ns,41.66
-tile,bench_link_busy_pct,99.01
-tile,cell_area_um2,4437.07
+tile,bench_idle_end_ns,1084.3
+tile,bench_idle_start_ns,425.6
+tile,bench_latency_max_ns,56.24
+tile,bench_latency_min_ns,42.02
+tile,bench_link_busy_pct,99.17
+tile,cell_area_um2,4461.58
 tile,core_area_um2,88379.8
 tile,die_area_um2,89811.2
 tile,excepted_endpoints,1126
 tile,exceptions,9
-tile,hold_slack_ns,-0.197796
+tile,hold_slack_ns,-0.405422
 tile,max_delays_ns,0.941
 tile,multicycles,-1
 tile,period_ns,0.941
-tile,power_mw,353.01
-tile,setup_slack_ns,-0.159242
-tile,synth_cells,29211
-tile,timed_endpoints,26475
-tile,wire_length_um,717949
+tile,power_mw,343.75
+tile,setup_slack_ns,-0.434308
+tile,synth_cells,29565
+tile,timed_endpoints,26491
+tile,wire_length_um,733281

@@ -38,10 +38,10 @@ Figures name the run or test that produced them, on this branch's commits from `
 | Routing layers | partition M1-M5, top M1-M7 | partition routed on M2-M5 with no violation (port-route-8); tile on the gated RTL routed on M2-M7 with 13 markers left after 20 detailed-routing passes | port-signoff-9 `routing`; tile-signoff-2 `routing` |
 | SLVT share | <= 28% of cells | partition 3.94% (990 of 25,104) in port-route-7; tile 0.66% (221 of 33,390) after its clock stage in tile-route-3 | `scripts/slvt_share.tcl` |
 | Hold buffers | < 8% partition, < 10% top, of cell area | partition 2.44% (1,461 buffers) in port-route-7, unchanged by its ECO, with the chains kept by clock gate (5.03%, 3,089, in port-route-5); tile 3.94% (2,362) after its clock stage in tile-route-3, and 9.39% (6,080) after the ECO's hold repair on that routed tile (estimate) | `scripts/hold_buffers.tcl` on port-route-7, tile-route-3 and tile-eco-1 |
-| Core insertion delay | <= 600 ps | partition alone 164.3 to 203.1 ps at SS with its root gates and clusters of 30 within 60 µm, 3.1 ps over its 200 ps share (port-route-7; 219.9 ps in port-route-5); tile on the gated RTL 558.5 ps at SS and 358.1 ps at FF at the latest top register on the skew stage's global route (estimate, tile-route-6); before the change 597.8 ps at SS on the same stage (tile-clock-1) and 617.4 ps routed (tile-route-3) | `tests/flat_checks.sh clocks` on port-route-7 (flow extraction); skew stage report, tile-route-6; tile-clock-1; tile-signoff-1 |
-| Port clock insertion delay | <= 350 ps | partition alone tx 115.0 to 135.9 ps and rx up to 145.8 ps at SS (port-route-7); tile on the gated RTL: `tx_clk` reaches its farthest partition pin at 305.3 ps at SS and 233.5 ps at FF on the skew stage's global route, about 430 to 450 ps at SS with the partition's tree (estimate, tile-route-6); before the change 310.2 ps at SS on the same stage (tile-clock-1) and 507.5 ps routed (tile-route-3) | `tests/flat_checks.sh clocks` on port-route-7; skew stage report, tile-route-6; tile-clock-1; tile-signoff-1 |
-| Unscheduled core skew | <= 100 ps | partition alone 38.7 ps at SS, 38.2 ps at FF (port-route-7); tile on the gated RTL 89.2 ps at SS and 48.9 ps at FF on the skew stage's global route (estimate, tile-route-6); before the change 152.9 ps at SS (tile-clock-1) | `tests/flat_checks.sh clocks`; skew stage report, tile-route-6; tile-clock-1 |
-| Scheduled arrivals | within 15 ps of the schedule, at SS and FF | tile on the gated RTL: bank write and read clocks up to 26.5 ps from their entry at SS and 23.6 ps at FF, the queue manager's and free list's within 20.2 ps, the partitions' within 16.3 ps, on the skew stage's global route (estimate, tile-route-6); before the change every entry within 15 ps (tile-clock-1), routed tile-route-3 -125.9 to +28.0 ps | skew stage report, tile-route-6; tile-clock-1; tile-signoff-1 |
+| Core insertion delay | <= 600 ps | partition alone 165.2 to 201.5 ps at SS (port-route-8, flow extraction), 160.2 to 195.9 ps with the gates by the clock pin (port-idle-5); tile on the gated RTL routed: 1,060.8 ps at SS and 840.2 ps at FF at the latest sink, against 558.5 ps on the skew stage's global route, because the clock nets are rerouted with detours after the skew stage (tile-route-7) | `tests/flat_checks.sh clocks` on tile-signoff-2 with port-signoff-9; `clock_targets.tcl` on the flow's extraction (port) |
+| Port clock insertion delay | <= 350 ps | partition alone tx 115.0 to 135.9 ps and rx up to 145.8 ps at SS (port-route-7); tile routed: `tx_clk` 624.3 ps at SS and 496.8 ps at FF, receive clocks up to 146.6 ps (tile-route-7) | `tests/flat_checks.sh clocks` on port-route-7 and on tile-signoff-2 |
+| Unscheduled core skew | <= 100 ps | partition alone 38.7 ps at SS, 38.2 ps at FF (port-route-7); tile routed 574.6 ps at SS and 531.3 ps at FF (tile-route-7), against 89.2 ps on the skew stage's global route | `tests/flat_checks.sh clocks` |
+| Scheduled arrivals | within 15 ps of the schedule, at SS and FF | tile routed: bank write clocks -225.9 to -9.3 ps at SS against -80 ps and -179.4 to +18.0 ps at FF against -45 ps, the queue manager's and free list's up to 160 ps early (tile-route-7); within 26.5 ps on the skew stage's global route | `tests/flat_checks.sh clocks` on tile-signoff-2 |
 | Idle standard-cell power | <= 15% of full load | partition 1.836 mW idle against 7.222 mW, 25.4% (second attempt, on port-route-7 before its ECO; 29.1% in port-idle-2, 49.0% in port-idle-1); the 53 free-running core tree buffers draw 0.724 mW of it; tile not measured | port-idle-3, port-signoff-5 |
 | Flat timing across the hierarchy | both modes, SS and FF | partition alone equals its sign-off figures (setup -1.4 ps at SS, shift hold -22.0 ps at FF); tile -754.8 ps setup at SS in `func`, from cross-domain paths inside the partitions that the tile's constraints do not except, and -209.2 ps setup and -63.7 ps hold across the partition boundary; since then the script applies each partition's own crossing exceptions inside the partition (the partition's own flat run is unchanged by it), not yet run at the tile | `tests/flat_checks.sh timing` on port-signoff-3 and on tile-route-3 |
 | Static IR drop | 1.0% partition, 1.5% top | partition 0.27% (1.92 mV) on port-route-7; tile 2.358% on VDD (16.5 mV) at the band's east end, VSS within its limit | port-signoff-5 and port-signoff-7 `ir`; tile-signoff-2 `ir` |
