@@ -420,3 +420,13 @@ The sign-off runs' own figures are kept in ``runs/signoff.csv``.
      - partition 0 after eight passes, ``drc`` and ``lvs`` pass
      - partition 4,360.4 µm², hold buffers 2.44%, SLVT 3.94%; tile 29,611 cells synthesized
      - :doc:`2026-12-21-tile-route-5`
+   * - port-idle-5
+     - partition, third idle-power attempt: core gates within 12 um of the clock pin, ten to a leaf buffer, delay buffers behind the gates
+     - detailed routing (in progress)
+     - +10.8 ps (clock stage), +8.6 ps (global routing)
+     - 0
+     - +6.0 ps (global routing)
+     - not read
+     - not reached
+     - 27 free-running core buffers against 53 at the tree stage
+     - :doc:`2026-12-22-port-idle-5`
