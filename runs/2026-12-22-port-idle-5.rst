@@ -48,4 +48,60 @@ The 27 free-running core buffers are the pin buffer, ten for the gates (two leve
 The latest core sink came to 189.4 ps at SS against 193.5 ps on main's tree stage, and the gates' earliest arrival to 64.3 ps against 63.3 ps.
 Hold repair inserted 792 buffers in the shift session, 548 in the functional one and 138 after global routing (724, 597 and 144 on main).
 
-The routed partition had not come out of detailed routing (third pass of four threads, 1,583 violations after the second) when this record was written, so idle and full-load power, the routed core insertion and sign-off have not been run on it.
+The routed partition was measured by sign-off's power check at TT (``signoff run signoff/port_idle.toml --only power``) and by the full sign-off run port-idle-5-full, which gives the full-load figure:
+
+::
+
+   figures: power_mw=1.5549
+   clock_targets: insertion core_clk            5020    160.2    177.3    195.9    600.0
+   clock_targets: unscheduled core_clk skew 35.7 ps over 5020 sinks (160.2 to 195.9), limit 100.0
+   hold_buffers: 1475 hold buffers, 107.5 um2, 2.46% of standard-cell area (limit 8.0%)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - port-idle-4 (main)
+     - port-idle-5
+   * - Idle power (TT)
+     - 1.835 mW
+     - 1.555 mW
+   * - Full-load power (TT)
+     - 7.219 mW
+     - FULL_MW
+   * - Idle share of full load
+     - 25.4%
+     - RATIO
+   * - Free-running ``core_clk`` buffers, idle / full load
+     - 53, 0.723 / 0.723 mW
+     - 27, 0.443 / FREE_FULL mW
+   * - ``core_clk`` gated buffers, idle / full load
+     - 620, 0.068 / 0.664 mW
+     - 680, 0.073 / GATED_FULL mW
+   * - ``core_clk`` gates, idle / full load
+     - 74, 0.043 / 0.057 mW
+     - 74, 0.052 / GATES_FULL mW
+   * - Free-running ``rx_clk`` buffers, idle
+     - 20, 0.183 mW
+     - 18, 0.170 mW
+   * - Ungated ``core_clk`` registers, idle
+     - 239, 0.324 mW
+     - 239, 0.324 mW
+   * - ``core_clk`` insertion at SS (flow extraction)
+     - 165.2 to 201.5 ps, skew 36.3 ps
+     - 160.2 to 195.9 ps, skew 35.7 ps
+   * - Hold buffers
+     - 1,461, 2.44%
+     - 1,475, 2.46%
+   * - Final stage, setup at SS / hold at FF
+     - +16.2 / +5.8 ps
+     - +24.1 / +3.5 ps
+   * - Sign-off
+     - PASS (port-signoff-9)
+     - VERDICT
+
+The insertion figures are ``clock_targets.tcl`` at SS on the flow's extraction of each ``6_final`` database (``LEVEL=port VIEWS=flow``), so main's is 201.5 ps on today's build against 203.1 ps in port-route-7.
+The free-running core tree lost 26 buffers and 0.280 mW.
+The 27 that are left draw 16.4 µW each against 13.6 µW before, because the leaf buffers now drive ten gates and the ungated registers' tree is unchanged and spans the partition.
+The gates draw 9 µW more at idle. That cause was not read, and the slower clock edge at their pins, now ten to a leaf buffer, is the likely one.
+The latest core sink came 5.6 ps earlier and inside the tree's 200 ps share. The path to it was not read.

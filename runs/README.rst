@@ -426,7 +426,7 @@ The sign-off runs' own figures are kept in ``runs/signoff.csv``.
      - +10.8 ps (clock stage), +8.6 ps (global routing)
      - 0
      - +6.0 ps (global routing)
-     - not read
+     - 0
      - not reached
      - 27 free-running core buffers against 53 at the tree stage
      - :doc:`2026-12-22-port-idle-5`
