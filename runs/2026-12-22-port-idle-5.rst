@@ -68,19 +68,19 @@ The routed partition was measured by sign-off's power check at TT (``signoff run
      - 1.555 mW
    * - Full-load power (TT)
      - 7.219 mW
-     - FULL_MW
+     - 6.982 mW
    * - Idle share of full load
      - 25.4%
-     - RATIO
+     - 22.3%
    * - Free-running ``core_clk`` buffers, idle / full load
      - 53, 0.723 / 0.723 mW
-     - 27, 0.443 / FREE_FULL mW
+     - 27, 0.443 / 0.443 mW
    * - ``core_clk`` gated buffers, idle / full load
      - 620, 0.068 / 0.664 mW
-     - 680, 0.073 / GATED_FULL mW
+     - 680, 0.073 / 0.703 mW
    * - ``core_clk`` gates, idle / full load
      - 74, 0.043 / 0.057 mW
-     - 74, 0.052 / GATES_FULL mW
+     - 74, 0.052 / 0.069 mW
    * - Free-running ``rx_clk`` buffers, idle
      - 20, 0.183 mW
      - 18, 0.170 mW
@@ -98,10 +98,24 @@ The routed partition was measured by sign-off's power check at TT (``signoff run
      - +24.1 / +3.5 ps
    * - Sign-off
      - PASS (port-signoff-9)
-     - VERDICT
+     - FAIL on ``record`` only, setup +8.1 ps, hold +4.3 ps (port-idle-5-full)
 
 The insertion figures are ``clock_targets.tcl`` at SS on the flow's extraction of each ``6_final`` database (``LEVEL=port VIEWS=flow``), so main's is 201.5 ps on today's build against 203.1 ps in port-route-7.
 The free-running core tree lost 26 buffers and 0.280 mW.
 The 27 that are left draw 16.4 µW each against 13.6 µW before, because the leaf buffers now drive ten gates and the ungated registers' tree is unchanged and spans the partition.
 The gates draw 9 µW more at idle. That cause was not read, and the slower clock edge at their pins, now ten to a leaf buffer, is the likely one.
 The latest core sink came 5.6 ps earlier and inside the tree's 200 ps share. The path to it was not read.
+
+Sign-off printed ``SIGNOFF FAIL`` on one check, ``record``, because the figures recorded in ``runs/signoff.csv`` are those of the previous layout:
+
+::
+
+   fail power_mw: 6.9824, recorded as 7.2222 (within 0.144)
+   fail wire_length_um: 1.3306e+05, recorded as 1.2953e+05 (within 2.59e+03)
+
+Every other check passed.
+Not adopted: the change did not print ``SIGNOFF PASS``, so ``flow/port/cts.tcl`` is left as on main, and the scripts that ran are those of commit ``c0587ea``.
+Adopting it takes the recorded figures updated and a sign-off run that passes, which did not fit in this session.
+This is the third attempt at the idle limit. Its figure, 1.555 mW against 6.982 mW (22.3%), is the best so far and misses 15% by 0.51 mW.
+What limits it is the clock that runs at idle ahead of every gate: the 27 free-running core buffers (0.443 mW), the 239 ungated core registers (0.324 mW) and the receive and transmit trees with their ungated registers (0.550 mW), together more than the gap.
+Not run: the tile against this partition, the scan-shift and four-state scripts, and ``tests/flat_checks.sh timing``.

@@ -422,11 +422,11 @@ The sign-off runs' own figures are kept in ``runs/signoff.csv``.
      - :doc:`2026-12-21-tile-route-5`
    * - port-idle-5
      - partition, third idle-power attempt: core gates within 12 um of the clock pin, ten to a leaf buffer, delay buffers behind the gates
-     - detailed routing (in progress)
-     - +10.8 ps (clock stage), +8.6 ps (global routing)
+     - sign-off, FAIL on ``record`` only; not adopted
+     - +24.1 ps (final), sign-off +8.1 ps
      - 0
-     - +6.0 ps (global routing)
+     - +3.5 ps (final), sign-off +4.3 ps
      - 0
-     - not reached
-     - 27 free-running core buffers against 53 at the tree stage
+     - 0 (detailed routing), ``drc`` and ``lvs`` pass
+     - 4,369.1 µm², hold buffers 2.46%; idle 1.555 mW against 6.982 mW, 22.3%
      - :doc:`2026-12-22-port-idle-5`
