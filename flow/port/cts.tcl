@@ -36,15 +36,31 @@ foreach bterm [$block getBTerms] {
     -buffer_name [string trim [regsub -all {\W+} [$bterm getName] _] _]_input_buffer
 }
 
-# clock gates beside their registers
+# clock gates
 # The wrapper's ICGx1 took up to 45 ps with a slow edge into its subtree, so
-# every gate is resized here.
+# every gate is resized here. A core_clk gate is placed on the line from the
+# clock pin to its registers, at most 12 um from the pin, so that the tree
+# ahead of the gates, which runs at idle, stays short and the gated trees
+# carry the distance. The port clocks' gates stay beside their registers.
+set dbu [$block getDbUnitsPerMicron]
+set core_net [[$block findBTerm core_clk] getNet]
+lassign [bterm_inside_location $block [$block findBTerm core_clk]] pin_x pin_y
+set pin_x [expr {$pin_x * $dbu}]
+set pin_y [expr {$pin_y * $dbu}]
+set radius [expr {12.0 * $dbu}]
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   $inst swapMaster [[ord::get_db] findMaster $clock_gate_cell]
   set sinks [input_iterms [[$inst findITerm GCLK] getNet]]
   if {![llength $sinks]} continue
   lassign [iterms_center $sinks] x y
+  if {[[$inst findITerm CLK] getNet] eq $core_net} {
+    set distance [expr {hypot($x - $pin_x, $y - $pin_y)}]
+    if {$distance > $radius} {
+      set x [expr {round($pin_x + ($x - $pin_x) * $radius / $distance)}]
+      set y [expr {round($pin_y + ($y - $pin_y) * $radius / $distance)}]
+    }
+  }
   $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
   $inst setPlacementStatus PLACED
 }
@@ -81,11 +97,15 @@ foreach port $clock_ports {
 
 # core, tx and rx trees, with the clock gates at their leaves
 # The tree builder finds no layout for its dummy-load inverter on this kit
-# (CTS-0118), so the trees are balanced without dummy loads.
+# (CTS-0118), so the trees are balanced without dummy loads. The gates are
+# clustered ten to a leaf buffer within 30 um, against four by default. With
+# 30 to a cluster the tree builder stopped on an assertion in its sink
+# clustering on the rx_clk gates' net.
 repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
+  -macro_clustering_size 10 -macro_clustering_max_diameter 30 \
   -repair_clock_nets -dont_use_dummy_load
 
 # The link output registers and the forwarded clock share one buffer, fed
@@ -105,15 +125,6 @@ foreach net $old_leaves {
   remove_idle_clock_buffers $net
 }
 
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# Shallower trees. The tree builder roots the gates' tree in a buffer of
-# fanout two beside the pin buffer and then delays the ungated registers to
-# match, about 18 ps at SS for each stage. The pin buffer drives the first
-# level of the gates' tree itself, and series buffers come out of the ungated
-# branch while its registers still arrive more than 10 ps after the gated
-# ones on average.
 proc bypass_buffer {inst} {
   set input [[$inst findITerm A] getNet]
   set output [[$inst findITerm Y] getNet]
@@ -125,6 +136,57 @@ proc bypass_buffer {inst} {
   odb::dbNet_destroy $output
 }
 
+# the gates that a net reaches through buffers, or nothing when it also
+# reaches another cell
+proc gates_below {net} {
+  set gates {}
+  foreach iterm [input_iterms $net] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      lappend gates $inst
+    } elseif {[string match BUF* $master]} {
+      set below [gates_below [[$inst findITerm Y] getNet]]
+      if {![llength $below]} {
+        return {}
+      }
+      lappend gates {*}$below
+    } else {
+      return {}
+    }
+  }
+  return $gates
+}
+
+# delay buffers behind the gates
+# The latency balancer delays the gates with the shorter subtrees by
+# buffers ahead of them, which run at idle. Each such buffer is taken out and
+# one of the same cell is put behind every gate below it, so the arrivals stay
+# and the buffers stop with their gates.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match delaybuf_* [$inst getName]]} continue
+  set gates [gates_below [[$inst findITerm Y] getNet]]
+  if {![llength $gates]} continue
+  set master [[$inst getMaster] getName]
+  foreach gate $gates {
+    set output [[$gate findITerm GCLK] getNet]
+    add_clock_buffer $block clkbuf_gated_delay_$moved $master $output [input_iterms $output] [inst_center $gate]
+    incr moved
+  }
+  bypass_buffer $inst
+}
+puts "cts: $moved delay buffers put behind their gates"
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Shallower trees. The tree builder roots the gates' tree in a buffer of
+# fanout two beside the pin buffer and then delays the ungated registers to
+# match, about 18 ps at SS for each stage. The pin buffer drives the first
+# level of the gates' tree itself, and series buffers come out of the ungated
+# branch while its registers still arrive more than 10 ps after the gated
+# ones on average.
 proc behind_gate {iterm} {
   set net [$iterm getNet]
   while {[set driver [$net getFirstOutput]] ne "NULL"} {
