@@ -422,7 +422,7 @@ The sign-off runs' own figures are kept in ``runs/signoff.csv``.
      - :doc:`2026-12-21-tile-route-5`
    * - port-idle-5
      - partition, third idle-power attempt: core gates within 12 um of the clock pin, ten to a leaf buffer, delay buffers behind the gates
-     - sign-off, FAIL on ``record`` only; not adopted
+     - sign-off, FAIL on ``record`` only; figures recorded (port-signoff-10, SIGNOFF PASS) and adopted
      - +24.1 ps (final), sign-off +8.1 ps
      - 0
      - +3.5 ps (final), sign-off +4.3 ps
