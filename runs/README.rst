@@ -440,3 +440,13 @@ The sign-off runs' own figures are kept in ``runs/signoff.csv``.
      - 13 after 20 passes; sign-off: 5 LVS shorts, 1 DRC marker
      - 89,811 µm² die; 343.75 mW (sign-off, estimate)
      - :doc:`2026-12-22-tile-route-7`
+   * - port-idle-5
+     - partition, third idle-power attempt: core gates within 12 um of the clock pin, ten to a leaf buffer, delay buffers behind the gates
+     - sign-off, FAIL on ``record`` only; figures recorded (port-signoff-10, SIGNOFF PASS) and adopted
+     - +24.1 ps (final), sign-off +8.1 ps
+     - 0
+     - +3.5 ps (final), sign-off +4.3 ps
+     - 0
+     - 0 (detailed routing), ``drc`` and ``lvs`` pass
+     - 4,369.1 µm², hold buffers 2.46%; idle 1.555 mW against 6.982 mW, 22.3%
+     - :doc:`2026-12-22-port-idle-5`

@@ -42,7 +42,7 @@ Figures name the run or test that produced them, on this branch's commits from `
 | Port clock insertion delay | <= 350 ps | partition alone tx 115.0 to 135.9 ps and rx up to 145.8 ps at SS (port-route-7); tile routed: `tx_clk` 624.3 ps at SS and 496.8 ps at FF, receive clocks up to 146.6 ps (tile-route-7) | `tests/flat_checks.sh clocks` on port-route-7 and on tile-signoff-2 |
 | Unscheduled core skew | <= 100 ps | partition alone 38.7 ps at SS, 38.2 ps at FF (port-route-7); tile routed 574.6 ps at SS and 531.3 ps at FF (tile-route-7), against 89.2 ps on the skew stage's global route | `tests/flat_checks.sh clocks` |
 | Scheduled arrivals | within 15 ps of the schedule, at SS and FF | tile routed: bank write clocks -225.9 to -9.3 ps at SS against -80 ps and -179.4 to +18.0 ps at FF against -45 ps, the queue manager's and free list's up to 160 ps early (tile-route-7); within 26.5 ps on the skew stage's global route | `tests/flat_checks.sh clocks` on tile-signoff-2 |
-| Idle standard-cell power | <= 15% of full load | partition 1.836 mW idle against 7.222 mW, 25.4% (second attempt, on port-route-7 before its ECO; 29.1% in port-idle-2, 49.0% in port-idle-1); the 53 free-running core tree buffers draw 0.724 mW of it; tile not measured | port-idle-3, port-signoff-5 |
+| Idle standard-cell power | <= 15% of full load | partition 1.555 mW idle against 6.982 mW, 22.3%, after the third attempt (core gates by the clock pin, port-idle-5, adopted; 25.4% in port-idle-3 and port-idle-4, 29.1% in port-idle-2, 49.0% in port-idle-1); in signoff/pending after three attempts, limited by the free-running clock ahead of the gates (27 core tree buffers, 0.443 mW) and the ungated registers; tile not measured | port-idle-5, port-signoff-10 |
 | Flat timing across the hierarchy | both modes, SS and FF | partition alone equals its sign-off figures (setup -1.4 ps at SS, shift hold -22.0 ps at FF); tile -754.8 ps setup at SS in `func`, from cross-domain paths inside the partitions that the tile's constraints do not except, and -209.2 ps setup and -63.7 ps hold across the partition boundary; since then the script applies each partition's own crossing exceptions inside the partition (the partition's own flat run is unchanged by it), not yet run at the tile | `tests/flat_checks.sh timing` on port-signoff-3 and on tile-route-3 |
 | Static IR drop | 1.0% partition, 1.5% top | partition 0.27% (1.92 mV) on port-route-7; tile 2.358% on VDD (16.5 mV) at the band's east end, VSS within its limit | port-signoff-5 and port-signoff-7 `ir`; tile-signoff-2 `ir` |
 | DRC and LVS | no class of error beyond a stock block's | partition: 0 routing violations, drc and LVS pass (port-signoff-9); tile on the gated RTL: one V6 spacing marker in drc and 5 LVS shorts, all at the routing markers | port-signoff-9; tile-signoff-2 |
