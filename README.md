@@ -6,7 +6,7 @@ The tile is two levels: the port partition `port_partition`, hardened once and p
 
 <img src="runs/images/tile_final.png" width="480" alt="routed tile: four partitions north, four south, the macro band between them">
 
-The partition is signed off: built by `make` from a clean checkout of `8247685` on a new machine, it gives SIGNOFF PASS with every check, the record included (run port-signoff-9, record port-route-8), as it did from `f1b6225` (port-signoff-8) and on port-route-7's database after its ECO (port-signoff-7, record port-eco-2). The tile is **not signed off**.
+The partition is signed off: built by `make` from a clean checkout of `8247685` on a new machine, it gives SIGNOFF PASS with every check, the record included (run port-signoff-9, record port-route-8), as it did from `f1b6225` (port-signoff-8) and on port-route-7's database after its ECO (port-signoff-7, record port-eco-2). Since then the partition's clock stage places the core clock gates by the clock pin (third idle-power attempt, port-idle-5); that layout, built from the same placement, signs off too (port-signoff-10), and the tile has not yet been built on it. The tile is **not signed off**.
 The RTL changed after its freeze at `dcffecd` for idle power (run port-idle-1, 49.0% of full load against 15%): an idle link now carries idle words and a credit refresh every 64 word times, every register group that moves cells loads through a leaf clock gate, and the partition has two gates near its core root.
 A review of that change added two rules: a header or credit word inside a cell is a header error, and a `CREDIT` follows every `ACK`.
 Since then the partition's credit counts and its cell buffer's cell state load through leaf gates too (second idle-power attempt, after run port-idle-2 measured 29.1%), and the flag that holds the answer to a lowered `CREDIT_LIMIT` counts grants in flight (design review case D10, found by the `hotspot` run).
