@@ -31,7 +31,7 @@ PICTURE_LEFS_tile := $(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PL
 .SECONDARY:
 
 .PHONY: flow-setup port-synth port-floorplan port-place port-views tile-synth tile-floorplan tile-place \
-  views check-views ci-port-views port-cts port-route port-eco port-final tile-views tile-cts tile-route tile-eco tile-final tile-clock-compare ci-place ci-tile-floorplan check-floorplan pictures final-pictures tile-congestion
+  views check-views ci-port-views port-cts port-route port-eco port-final tile-views tile-cts tile-route tile-eco tile-final tile-clock-compare tile-clock-route ci-place ci-tile-floorplan check-floorplan pictures final-pictures tile-congestion
 
 # setup
 # The kit's clock gates put a condition on their falling-edge arc. With the
@@ -134,8 +134,21 @@ build/port/4_cts.odb: build/port/4_2_shift.odb flow/repair.tcl $(PORT_SETUP) $(P
 	LEVEL=port $(OPENROAD) -log build/port/4_cts.log flow/repair.tcl
 
 PORT_LIBS_DIR_tile := build/port/grt_views
-build/%/5_1_grt.odb: build/%/4_cts.odb flow/grt.tcl
-	PORT_LIBS_DIR=$(PORT_LIBS_DIR_$*) LEVEL=$* $(OPENROAD) -log build/$*/5_1_grt.log flow/grt.tcl
+GRT_INPUT_port := 4_cts
+GRT_INPUT_tile := 4_3_clock
+build/%/5_1_grt.odb: build/%/4_cts.odb flow/grt.tcl flow/lib/merge_spef.py
+	GRT_INPUT=$(GRT_INPUT_$*) PORT_LIBS_DIR=$(PORT_LIBS_DIR_$*) LEVEL=$* $(OPENROAD) -log build/$*/5_1_grt.log flow/grt.tcl
+
+# The tile's clock nets are routed in detail on the skew stage's global route
+# before any signal net, held through the routing stages, and their
+# extracted arrivals are set against the skew stage's.
+build/tile/5_1_grt.odb: build/tile/4_3_clock.odb
+build/tile/4_3_clock.odb build/tile/4_3_clock.spef &: build/tile/4_cts.odb flow/tile/clock_route.tcl $(TILE_SETUP)
+	LEVEL=tile THREADS=$(DRT_THREADS) $(OPENROAD) -log build/tile/4_3_clock.log flow/tile/clock_route.tcl
+tile-clock-route: build/tile/4_3_clock.clock_compare.rpt
+build/tile/4_3_clock.clock_compare.rpt: build/tile/4_3_clock.odb build/tile/4_2_skew.odb flow/tile/clock_compare.tcl
+	COMPARE_ODB=build/tile/4_3_clock.odb COMPARE_SPEF=build/tile/4_3_clock.spef COMPARE_REPORT=$@ \
+	  PORT_LIBS_DIR=build/port/grt_views $(OPENROAD) -log build/tile/4_3_clock.clock_compare.log flow/tile/clock_compare.tcl
 
 # detailed routing runs alone, so it gets most of the cores
 DRT_THREADS ?= 14
@@ -285,7 +298,7 @@ build/tile/4_1_tree.odb: build/tile/3_place.checked $(PORT_GRT_LIBS) flow/tile/c
 	PORT_LIBS_DIR=build/port/grt_views $(OPENROAD) -log build/tile/4_1_tree.log flow/tile/cts.tcl
 
 build/tile/4_2_skew.odb: build/tile/4_1_tree.odb build/port/clock_latency.tsv flow/tile/skew.tcl flow/lib/clock.tcl \
-  constraints/skew_schedule.tsv $(TILE_SETUP)
+  constraints/skew_schedule.tsv $(wildcard constraints/clock_corrections.tsv) $(TILE_SETUP)
 	PORT_LIBS_DIR=build/port/grt_views $(OPENROAD) -log build/tile/4_2_skew.log flow/tile/skew.tcl
 
 build/tile/4_cts.odb: build/tile/4_2_skew.odb flow/repair.tcl $(TILE_SETUP) $(TILE_SDC)

@@ -2,8 +2,108 @@ source flow/$::env(LEVEL)/setup.tcl
 source flow/lib/database.tcl
 
 set ::clock_tree_built 1
-load_stage $out_dir/4_cts.odb $macro_libs
+# The tile's clock nets come routed in detail from the clock routing stage
+# (GRT_INPUT 4_3_clock.odb) and are held: the global router skips nets with
+# wires, and their parasitics come from that stage's extraction, joined to
+# the global route's (route_parasitics).
+set input [expr {[info exists ::env(GRT_INPUT)] ? $::env(GRT_INPUT) : "4_cts"}]
+load_stage $out_dir/$input.odb $macro_libs
 apply_timing $func_sdc
+set held_clock_spef [expr {$input eq "4_3_clock" ? "$out_dir/4_3_clock.spef" : ""}]
+
+# parasitics of the global route, with the held clock nets' extraction in
+# place of the nets that the global router skipped
+proc route_parasitics {name} {
+  global out_dir held_clock_spef
+  if {$held_clock_spef eq ""} {
+    estimate_parasitics -global_routing
+    return
+  }
+  rename_instance_nets
+  estimate_parasitics -global_routing -spef_file $out_dir/$name.spef
+  estimate_parasitics -placement
+  set handle [open $out_dir/${name}_held_nets.txt w]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+      puts $handle [$net getName]
+    }
+  }
+  close $handle
+  foreach corner $::loaded_corners {
+    exec python3 flow/lib/merge_spef.py $out_dir/${name}_$corner.spef $held_clock_spef \
+      $out_dir/${name}_${corner}_held.spef $out_dir/${name}_held_nets.txt >@ stdout
+    read_spef -corner $corner $out_dir/${name}_${corner}_held.spef
+  }
+}
+
+# The global router rewrites every net's guides from its own routes, which
+# leave out the held nets, so their guides from the skew stage are put back
+# after each full route for detailed routing to read.
+proc held_clock_guides {} {
+  set guides {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+    foreach guide [$net getGuides] {
+      lappend guides [list $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
+    }
+  }
+  return $guides
+}
+
+proc restore_held_clock_guides {guides} {
+  set restored 0
+  set nets {}
+  foreach item $guides {
+    lassign $item net layer via_layer box congested
+    if {[$net getWire] eq "NULL"} continue
+    if {![dict exists $nets $net]} {
+      dict set nets $net [expr {[llength [$net getGuides]] == 0}]
+    }
+    if {[dict get $nets $net]} {
+      odb::dbGuide_create $net $layer $via_layer $box $congested
+      incr restored
+    }
+  }
+  set count 0
+  dict for {net empty} $nets {
+    incr count $empty
+  }
+  puts "held clock nets: $restored guides put back on $count nets"
+}
+
+# Cells on a held clock net that the repairs resize or move lose their
+# connection to its wires, so those nets give up their wires and are routed
+# again with the signal nets.
+proc held_clock_cells {} {
+  set cells {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+  }
+  return $cells
+}
+
+proc release_changed_clock_nets {before} {
+  set block [ord::get_db_block]
+  set released 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+      if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+        odb::dbWire_destroy [$net getWire]
+        incr released
+        break
+      }
+    }
+  }
+  puts "held clock nets: $released released for routing again after the repairs"
+}
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set_global_routing_layer_adjustment $min_layer-$max_layer $routing_adjustment
 if {[info exists upper_layer_adjustment]} {
@@ -16,9 +116,12 @@ if {[info exists upper_layer_adjustment]} {
 if {$level eq "tile"} {
   clear_clock_rules
 }
+set clock_guides [held_clock_guides]
 full_global_route $out_dir/5_1_congestion.rpt
-estimate_parasitics -global_routing
+restore_held_clock_guides $clock_guides
+route_parasitics 5_1_grt_first
 report_timing_summary 5_1_grt_before_repair
+set clock_cells [held_clock_cells]
 
 # repair against the routed wires, hold with the scan enable free as after the tree
 # A level may repair outside incremental routing and route globally again in
@@ -39,10 +142,14 @@ if {$incremental} {
   global_route -start_incremental
 } else {
   rename_instance_nets
-  estimate_parasitics -global_routing -spef_file $out_dir/5_1_grt_global.spef
-  estimate_parasitics -placement
-  foreach corner $::loaded_corners {
-    read_spef -corner $corner $out_dir/5_1_grt_global_$corner.spef
+  if {$held_clock_spef eq ""} {
+    estimate_parasitics -global_routing -spef_file $out_dir/5_1_grt_global.spef
+    estimate_parasitics -placement
+    foreach corner $::loaded_corners {
+      read_spef -corner $corner $out_dir/5_1_grt_global_$corner.spef
+    }
+  } else {
+    route_parasitics 5_1_grt_global
   }
   report_timing_summary 5_1_grt_fixed_parasitics
 }
@@ -62,9 +169,11 @@ detailed_placement -max_displacement {60 60}
 if {$incremental} {
   global_route -end_incremental -congestion_report_file $out_dir/5_1_congestion_repair.rpt
 } else {
+  release_changed_clock_nets $clock_cells
   full_global_route $out_dir/5_1_congestion_repair.rpt
+  restore_held_clock_guides $clock_guides
 }
-estimate_parasitics -global_routing
+route_parasitics 5_1_grt_final
 
 check_placement -verbose
 report_timing_summary 5_1_grt

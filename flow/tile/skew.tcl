@@ -8,6 +8,7 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set corners {ss ff}
+set clock_corrections constraints/clock_corrections.tsv
 
 # Arrivals come from globally routed clock nets, routed with the routing
 # stage's settings. On placement estimates the trunks' detours through the
@@ -19,25 +20,47 @@ foreach {layer value} $upper_layer_adjustment {
   set_global_routing_layer_adjustment $layer $value
 }
 clear_clock_rules
-# On the gated RTL the global route ends with a residue of a few congested
-# cells; without congestion allowed it stopped the stage (GRT-0116, run
-# tile-route-5). The residue is left to detailed routing, up to
-# $max_global_route_congestion congested cells.
+# The clock nets are routed alone, and the signal nets are marked special,
+# which the global router skips, for this stage only. Routed with the signal
+# nets, the clock nets lost the centre channel's M6 to the crossbar and
+# detoured by up to four times their pins' box, differently in each later
+# route (runs tile-route-6 and tile-route-7). On tile-route-8's tree the
+# mixed route made gate tap 2's subtree the latest, with no pads, the stage
+# padded the other taps up to it (13 pads behind gate tap 1), and the common
+# register arrival came to 777.5 ps at SS; the
+# repair after it then met 3,728 hold misses of up to -265.8 ps at FF and
+# stopped at its buffer cap. Routed alone, the same tree gave 392.3 ps. The
+# clock routing stage then routes these nets in detail on these routes
+# before any signal net, so that the arrivals timed here are kept.
+set signal_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+  if {[$net getSigType] in {POWER GROUND}} continue
+  $net setSpecial
+  lappend signal_nets $net
+}
+puts "skew: [llength $signal_nets] signal nets left out of the clock nets' global route"
 full_global_route $out_dir/4_2_congestion.rpt
 global_route -start_incremental
 
-# Where the last routed and extracted tile put a tap later than its global
-# route did, the difference is added to the routed arrival.
+# Where a routed and extracted tile put a tap later or earlier than its
+# global route did, the difference is added to the routed arrival. The
+# differences are committed in constraints/clock_corrections.tsv, each with
+# the run it comes from, as make tile-clock-route or tile-clock-compare
+# writes them.
 set corrections {}
-if {[file exists $out_dir/clock_corrections.tsv]} {
-  set handle [open $out_dir/clock_corrections.tsv]
+if {[file exists $clock_corrections]} {
+  set handle [open $clock_corrections]
   foreach line [split [string trim [read $handle]] \n] {
     if {[regexp {^\s*(#|$)} $line]} continue
+    if {[llength $line] != 3 || ![string is double -strict [lindex $line 2]]} {
+      error "skew: unparsed line in $clock_corrections: $line"
+    }
     lassign $line tap corner delta
     dict set corrections $tap $corner $delta
   }
   close $handle
-  puts "skew: corrections from extraction for [dict size $corrections] taps"
+  puts "skew: corrections from extraction for [dict size $corrections] taps ($clock_corrections)"
 }
 
 set partition_latency [dict create]
@@ -501,4 +524,7 @@ foreach name [lsort $tx_pins] {
 close $handle
 
 report_clock_tree_summary 4_2_skew
+foreach net $signal_nets {
+  $net clearSpecial
+}
 write_db $out_dir/4_2_skew.odb
