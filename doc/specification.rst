@@ -424,7 +424,7 @@ M6 straps are pairs 0.288 µm wide at a pitch of 10.8 µm, which take 6% of the 
 M6 and M7 carry no pins at the top, so the global router keeps no reserve on M6 beyond its straps and a tenth on M7, against a quarter on M2 to M5.
 The band then gives about 1,450 usable tracks at its narrowest cut, 1.3 times the crossing, and M6 over the partitions' inner halves as much again.
 With the quarter reserve on M6 as well, the band gave about 1,170, no more than the nets that cross it, and global routing overflowed at the middle of the band (run tile-grt-probe).
-The tile is routed globally in full three times (in the skew stage, and before and after the repairs of the global-routing stage), each stopping after 25 congestion iterations and leaving at most 50 congested cells to detailed routing; a full route of the gated RTL takes 31 to 37 minutes (run tile-route-6).
+The clock nets are routed first and kept: the skew stage routes them globally alone, the clock routing stage routes them in detail on that route before any signal net has a wire, and the global-routing stage routes the signal nets in full twice around their wires (before and after its repairs), each route stopping after 25 congestion iterations and leaving at most 50 congested cells to detailed routing; a full route of the gated RTL took 31 to 37 minutes with the clock nets in it (run tile-route-6).
 The global-routing stage repairs on the global route's parasitics written out and read back, since with the router as their source it reroutes the changed nets at every buffer.
 Power straps are M5 over the macros' M4 supply pins and M6 and M7 over the whole tile.
 
@@ -477,7 +477,8 @@ The core clock runs from its pin along the middle of the gap between the two mac
 Every clock net of the tile, the trunks' segments included, is routed at the default width.
 A rule of 0.16 µm width and 0.096 µm spacing on M6 and M7 on the eight segment nets alone kept the skew stage's global route from settling on the gated RTL, since the segments run along the band on M6, the only horizontal layer over the SRAM columns: 4,169 congested global-routing cells after 7 iterations and 11 after 50 (2 h 35 min), against 1,092 after 7 and none after 22 without it (run tile-route-6).
 With the tree builder's rules on some 200 tap nets the router had kept dropping rules and restarting its iterations (GRT-0273).
-At the default width the segments that cross the centre channel detour by as much as their span, and by how much changes with any other change to the route (run tile-route-6), so the trunk's delay there still rests on the crossbar's routing.
+Routed together with the signal nets at the default width, the segments that cross the centre channel detoured by as much as their span, by an amount that changed with any other change to the route (run tile-route-6), and the routing stage's later routes detoured the clock nets again, up to four times their pins' box (run tile-route-7).
+The clock nets are therefore routed before the signal nets and keep their wires to the end (below).
 Each trunk segment between two repeaters is a tap point, and every sink is hung on a tap of the segment nearest to it.
 The tree builder may clone a register or clock gate tap whose gates lie far apart; the clone is placed by its own gates and joins the segment above it, not its original's (a clone left on its original's segment ran 134 µm back along the band and arrived 320 ps after the taps beside it, run tile-route-6).
 Each column of partition ``core_clk`` pins, one north and one south of the band, has a tap of its own.
@@ -486,12 +487,17 @@ The top's registers and its clock gates hang on separate taps, and the tree buil
 The tree builder balances no gated branch against its parent's registers, so with one tap for both, the gated registers trailed the others by 75 to 85 ps at SS.
 
 Pads, chains of buffers in front of a tap or a clock gate, then bring every group to its target.
-The skew stage takes its arrivals from the globally routed clock nets: the whole tile is globally routed with the routing stage's settings, pads are set from the global route's parasitics, and the changed nets are routed again before each new measurement.
-Placement estimates missed the trunk's detours, and on them the routed tile missed every clock target.
+The skew stage takes its arrivals from the globally routed clock nets: the clock nets are routed globally alone, with the routing stage's settings, while the signal nets are marked special for the stage so that the router leaves them out; pads are set from the global route's parasitics, and the changed nets are routed again before each new measurement.
+Placement estimates missed the trunk's detours, and on them the routed tile missed every clock target; routed together with the signal nets, the clock nets lost the centre channel's M6 to the crossbar, and on one tree the stage's common register arrival came to 777.5 ps at SS, against 392.3 ps with the clock nets routed alone (run tile-route-8).
+The clock routing stage (``make tile-clock-route``) then routes the clock nets in detail on those guides, before any signal net, and extracts them.
+The global router skips nets that have wires and counts their wires as used capacity, and detailed routing leaves nets with wires alone in its first three passes, so the signal nets are routed around the clock nets, which keep the routes that the skew stage timed.
+The global-routing stage times the held clock nets by that extraction, joined to its own global-route parasitics for the signal nets (``flow/lib/merge_spef.py``); a clock net whose cells the repairs move or resize gives up its wires and is routed with the signal nets.
+The 26 clock nets whose pins share one global-routing cell (the clock ports and their first buffers, and the partitions' ``rx_clk`` and ``tx_clk_out`` pins beside their ports) have no guides and are routed with the signal nets.
 The clock gates of one tap are brought to its latest gate.
 Each partition column is brought to the common arrival less the partition's own latency from its clock pin to its registers, as the globally routed partition reports it, so that every partition's registers arrive together.
 The top's register and clock gate taps are brought to the mean of the partitions' registers, because the skew limit spans both levels, and each SRAM tap to that mean plus its scheduled offset.
-After routing and extraction, each tap's arrival is compared with its global route (``make tile-clock-compare``). Where a group differs by more than 10 ps, the skew stage is run again and adds the differences to its routed arrivals.
+After the clock routing stage, and again after routing and extraction, each tap's arrival is compared with its global route (``make tile-clock-route`` and ``make tile-clock-compare``). Where a group differs by more than 10 ps, the differences are committed as ``constraints/clock_corrections.tsv``, and the skew stage is run again and adds them to its routed arrivals.
+The clock nets routed in detail alone came out 12.0 to 45.4 ps earlier at SS than their global route had them (run tile-route-8, first pass); with those corrections the second pass put the extracted taps of the top's registers at 371.1 to 375.4 ps, its gated groups at 358.9 to 400.9 ps and the partitions' registers at about 366 to 377 ps at SS, before any signal net was routed.
 A partition's own tree is about twice as deep as the top's tree below a tap, so the top's register taps carry the longest pads.
 The three pad cells take 1.56 to 1.97 times as long at SS as at FF, which lets each chain fit both corners.
 

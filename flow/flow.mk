@@ -141,7 +141,9 @@ build/%/5_1_grt.odb: build/%/4_cts.odb flow/grt.tcl flow/lib/merge_spef.py
 
 # The tile's clock nets are routed in detail on the skew stage's global route
 # before any signal net, held through the routing stages, and their
-# extracted arrivals are set against the skew stage's.
+# extracted arrivals are set against the skew stage's; the comparison's
+# corrections (build/tile/4_3_clock.clock_compare.corrections.tsv) are
+# committed as constraints/clock_corrections.tsv when adopted.
 build/tile/5_1_grt.odb: build/tile/4_3_clock.odb
 build/tile/4_3_clock.odb build/tile/4_3_clock.spef &: build/tile/4_cts.odb flow/tile/clock_route.tcl $(TILE_SETUP)
 	LEVEL=tile THREADS=$(DRT_THREADS) $(OPENROAD) -log build/tile/4_3_clock.log flow/tile/clock_route.tcl
@@ -305,8 +307,9 @@ build/tile/4_cts.odb: build/tile/4_2_skew.odb flow/repair.tcl $(TILE_SETUP) $(TI
 	PORT_LIBS_DIR=build/port/grt_views LEVEL=tile $(OPENROAD) -log build/tile/4_cts.log flow/repair.tcl
 
 # Clock arrivals of the extracted tile against the skew stage's global route.
-# It writes build/tile/clock_corrections.tsv, which the skew stage reads when
-# it is run again.
+# It writes build/tile/clock_corrections.tsv; copied to
+# constraints/clock_corrections.tsv and committed, it is read by the skew
+# stage when that is run again.
 tile-clock-compare: build/tile/6_final.clock_compare.rpt
 build/tile/6_final.clock_compare.rpt: build/tile/6_final.odb build/tile/4_2_skew.odb flow/tile/clock_compare.tcl
 	$(OPENROAD) -log build/tile/6_final.clock_compare.log flow/tile/clock_compare.tcl

@@ -71,6 +71,35 @@ proc restore_held_clock_guides {guides} {
   puts "held clock nets: $restored guides put back on $count nets"
 }
 
+# The cells on the held clock nets stay where they are and as they are
+# through the repairs: marked dont_touch, which keeps repair from resizing
+# them, and FIRM, which the detailed placer does not move. Without it the
+# repairs' 200 or so new and resized cells had the placer shift enough
+# registers that 793 of the 897 held nets lost their wires' connection
+# (tile-route-8, first attempt).
+proc fix_held_clock_cells {} {
+  set cells {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[dict exists $cells $inst] || [$inst getPlacementStatus] ne "PLACED"} continue
+      dict set cells $inst [$inst isDoNotTouch]
+      $inst setDoNotTouch 1
+      $inst setPlacementStatus FIRM
+    }
+  }
+  puts "held clock nets: [dict size $cells] cells on them held in place and size through the repairs"
+  return $cells
+}
+
+proc free_held_clock_cells {cells} {
+  dict for {inst kept} $cells {
+    $inst setPlacementStatus PLACED
+    $inst setDoNotTouch $kept
+  }
+}
+
 # Cells on a held clock net that the repairs resize or move lose their
 # connection to its wires, so those nets give up their wires and are routed
 # again with the signal nets.
@@ -122,6 +151,7 @@ restore_held_clock_guides $clock_guides
 route_parasitics 5_1_grt_first
 report_timing_summary 5_1_grt_before_repair
 set clock_cells [held_clock_cells]
+set fixed_clock_cells [fix_held_clock_cells]
 
 # repair against the routed wires, hold with the scan enable free as after the tree
 # A level may repair outside incremental routing and route globally again in
@@ -166,6 +196,7 @@ if {"hold" in $repairs} {
 # Wire repeaters of long nets routed over a partition land where it has no
 # rows, up to about 45 um from the nearest row.
 detailed_placement -max_displacement {60 60}
+free_held_clock_cells $fixed_clock_cells
 if {$incremental} {
   global_route -end_incremental -congestion_report_file $out_dir/5_1_congestion_repair.rpt
 } else {

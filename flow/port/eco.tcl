@@ -164,14 +164,28 @@ proc check_swapped_setup {} {
   puts "eco: setup: $kept swapped registers meet setup"
 }
 
+# A cell's footprint: its master without the threshold voltage, which the
+# swaps above change without moving a pin.
+proc footprint {inst} {
+  regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} stem
+  return $stem
+}
 set existing {}
 foreach inst [$block getInsts] {
-  dict set existing [$inst getName] 1
+  dict set existing [$inst getName] [footprint $inst]
 }
 
+# Slew over the limit on the routed wires is repaired in the setup step, at
+# SS with a fifth in hand for FF: on port-route-9 a placement buffer (BUFx10)
+# drove 106 loads, and sign-off found 39 pins over 0.32 ns at SS and 41 at
+# FF, worst 0.377 ns at FF (port-signoff-11), where the routing stage's
+# repair on the global route had seen none.
+set slew_margin 20
 if {$step eq "setup"} {
   check_swapped_setup
-  set need_cells [expr {[worst_slack max] ne "none" && [worst_slack max] < 0}]
+  set slew_misses [sta::max_slew_violation_count]
+  puts "eco: setup: $slew_misses pins over their slew limit at $corner"
+  set need_cells [expr {$slew_misses > 0 || ([worst_slack max] ne "none" && [worst_slack max] < 0)}]
 } else {
   swap_hold_launchers
   set need_cells [expr {[worst_slack min] ne "none" && [worst_slack min] < 0}]
@@ -192,13 +206,16 @@ if {$need_cells} {
       set_case_analysis 0 [get_ports scan_en]
     }
     setup {
+      repair_design -slew_margin $slew_margin
+      puts "eco: setup: [sta::max_slew_violation_count] pins over their slew limit after repair_design"
       repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp
     }
   }
 
   set placed {}
   foreach inst [$block getInsts] {
-    if {[dict exists $existing [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[dict exists $existing [$inst getName]] && [dict get $existing [$inst getName]] eq [footprint $inst]
+        && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend placed $inst
     }
@@ -209,7 +226,8 @@ if {$need_cells} {
   }
 }
 
-# the nets of new and resized cells lose their wires
+# the nets of new and resized cells lose their wires; a cell that kept its
+# footprint keeps its pins and its wires
 proc add_inst_nets {changed inst} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -221,11 +239,16 @@ proc add_inst_nets {changed inst} {
 }
 
 set added {}
+set resized 0
 foreach inst [$block getInsts] {
   if {![dict exists $existing [$inst getName]]} {
     lappend added $inst
+  } elseif {[dict get $existing [$inst getName]] ne [footprint $inst]} {
+    lappend added $inst
+    incr resized
   }
 }
+puts "eco: $step: $resized cells resized to another footprint"
 set changed {}
 foreach inst $added {
   set changed [add_inst_nets $changed $inst]
