@@ -71,12 +71,13 @@ proc restore_held_clock_guides {guides} {
   puts "held clock nets: $restored guides put back on $count nets"
 }
 
-# The cells on the held clock nets stay where they are and as they are
-# through the repairs: marked dont_touch, which keeps repair from resizing
-# them, and FIRM, which the detailed placer does not move. Without it the
+# The cells on the held clock nets stay where they are through the repairs:
+# marked FIRM, which the detailed placer does not move. Without it the
 # repairs' 200 or so new and resized cells had the placer shift enough
 # registers that 793 of the 897 held nets lost their wires' connection
-# (tile-route-8, first attempt).
+# (tile-route-8, first attempt). They are not marked dont_touch, since
+# repair_design then stops where a buffer goes in front of a register's data
+# pin (ODB-1211, RSZ-3006, second attempt).
 proc fix_held_clock_cells {} {
   set cells {}
   foreach net [[ord::get_db_block] getNets] {
@@ -84,32 +85,36 @@ proc fix_held_clock_cells {} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[dict exists $cells $inst] || [$inst getPlacementStatus] ne "PLACED"} continue
-      dict set cells $inst [$inst isDoNotTouch]
-      $inst setDoNotTouch 1
+      dict set cells $inst 1
       $inst setPlacementStatus FIRM
     }
   }
-  puts "held clock nets: [dict size $cells] cells on them held in place and size through the repairs"
+  puts "held clock nets: [dict size $cells] cells on them held in place through the repairs"
   return $cells
 }
 
 proc free_held_clock_cells {cells} {
-  dict for {inst kept} $cells {
+  dict for {inst -} $cells {
     $inst setPlacementStatus PLACED
-    $inst setDoNotTouch $kept
   }
 }
 
-# Cells on a held clock net that the repairs resize or move lose their
-# connection to its wires, so those nets give up their wires and are routed
-# again with the signal nets.
+# Cells on a held clock net that the repairs resize to another footprint or
+# move lose their connection to its wires, so those nets give up their wires
+# and are routed again with the signal nets. A threshold-voltage swap keeps
+# the footprint and every pin.
+proc cell_footprint {inst} {
+  regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} stem
+  return $stem
+}
+
 proc held_clock_cells {} {
   set cells {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+      dict set cells [$inst getName] [list [cell_footprint $inst] [$inst getLocation] [$inst getOrient]]
     }
   }
   return $cells
@@ -123,7 +128,7 @@ proc release_changed_clock_nets {before} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       set name [$inst getName]
-      set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+      set now [list [cell_footprint $inst] [$inst getLocation] [$inst getOrient]]
       if {![dict exists $before $name] || [dict get $before $name] ne $now} {
         odb::dbWire_destroy [$net getWire]
         incr released

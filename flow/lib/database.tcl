@@ -137,3 +137,64 @@ proc full_global_route {report} {
     global_route -verbose -congestion_iterations 50 -congestion_report_file $report
   }
 }
+
+# Fill around an ECO's new cells. Removing every filler and filling the
+# whole block again after routing moved decaps next to routed pins and vias
+# that the router then could not clear: the partition's ECO of five buffers
+# went from none to 1,493 markers, 69 of them M1 spacing, and did not
+# converge (port-route-9). The fill cells are noted before they are
+# removed, each goes back where it stood unless a new or resized cell now
+# covers it, and the gaps that are left take plain fillers only.
+proc note_fill_cells {} {
+  set fill {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match FILLER* $master] || [string match DECAP* $master]} {
+      lappend fill [list [$inst getName] $master {*}[$inst getLocation] [$inst getOrient]]
+    }
+  }
+  return $fill
+}
+
+proc restore_fill_cells {fill changed} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set boxes {}
+  foreach inst $changed {
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set restored 0
+  set dropped 0
+  foreach item $fill {
+    lassign $item name master x y orient
+    set cell [$db findMaster $master]
+    set x_max [expr {$x + [$cell getWidth]}]
+    set y_max [expr {$y + [$cell getHeight]}]
+    set covered 0
+    foreach box $boxes {
+      lassign $box bx0 by0 bx1 by1
+      if {$bx0 < $x_max && $bx1 > $x && $by0 < $y_max && $by1 > $y} {
+        set covered 1
+        break
+      }
+    }
+    if {$covered} {
+      incr dropped
+      continue
+    }
+    set inst [odb::dbInst_create $block $cell $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr restored
+  }
+  set gap_cells {}
+  foreach vt {L R SL} {
+    foreach cell {FILLERxp5 FILLER} {
+      lappend gap_cells ${cell}_ASAP7_75t_$vt
+    }
+  }
+  filler_placement $gap_cells
+  puts "fill: $restored fill cells back in place, $dropped under new or resized cells, the gaps filled with plain fillers"
+}
