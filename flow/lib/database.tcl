@@ -144,7 +144,8 @@ proc full_global_route {report} {
 # went from none to 1,493 markers, 69 of them M1 spacing, and did not
 # converge (port-route-9). The fill cells are noted before they are
 # removed, each goes back where it stood unless a new or resized cell now
-# covers it, and the gaps that are left take plain fillers only.
+# covers it, and the sites that such a cell leaves free take one-site
+# fillers.
 proc note_fill_cells {} {
   set fill {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -166,6 +167,7 @@ proc restore_fill_cells {fill changed} {
   }
   set restored 0
   set dropped 0
+  set sites 0
   foreach item $fill {
     lassign $item name master x y orient
     set cell [$db findMaster $master]
@@ -180,7 +182,29 @@ proc restore_fill_cells {fill changed} {
       }
     }
     if {$covered} {
+      # the sites of a covered fill cell that no new cell takes get
+      # one-site fillers of its threshold voltage, placed here, since the
+      # placer's filler placement does not see cells added since its last run
       incr dropped
+      regexp {_ASAP7_75t_(L|R|SL)$} $master -> vt
+      set site_cell [$db findMaster FILLERxp5_ASAP7_75t_$vt]
+      set step [$site_cell getWidth]
+      for {set sx $x} {$sx + $step <= $x_max} {incr sx $step} {
+        set free 1
+        foreach box $boxes {
+          lassign $box bx0 by0 bx1 by1
+          if {$bx0 < $sx + $step && $bx1 > $sx && $by0 < $y_max && $by1 > $y} {
+            set free 0
+            break
+          }
+        }
+        if {!$free} continue
+        set inst [odb::dbInst_create $block $site_cell ${name}_site_$sx]
+        $inst setOrient $orient
+        $inst setLocation $sx $y
+        $inst setPlacementStatus PLACED
+        incr sites
+      }
       continue
     }
     set inst [odb::dbInst_create $block $cell $name]
@@ -189,12 +213,5 @@ proc restore_fill_cells {fill changed} {
     $inst setPlacementStatus PLACED
     incr restored
   }
-  set gap_cells {}
-  foreach vt {L R SL} {
-    foreach cell {FILLERxp5 FILLER} {
-      lappend gap_cells ${cell}_ASAP7_75t_$vt
-    }
-  }
-  filler_placement $gap_cells
-  puts "fill: $restored fill cells back in place, $dropped under new or resized cells, the gaps filled with plain fillers"
+  puts "fill: $restored fill cells back in place, $dropped under new or resized cells, $sites one-site fillers in what they leave free"
 }
