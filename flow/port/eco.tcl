@@ -193,9 +193,7 @@ if {$step eq "setup"} {
 
 # Buffers and sizing only for what is left: the fillers make room, and every
 # other cell is locked while the new ones are placed.
-set fill {}
 if {$need_cells} {
-  set fill [note_fill_cells]
   remove_fillers
   global_route -start_incremental
   switch $step {
@@ -305,8 +303,6 @@ dict for {name net} $changed {
 puts "eco: $step: [llength $added] cells added, [dict size $neighbours] cells beside them, [dict size $changed] nets to reroute"
 if {$need_cells} {
   global_route -end_incremental
-  restore_fill_cells $fill $added
-  global_connect
 }
 report_step 5_3_eco_$step
 
@@ -316,6 +312,22 @@ if {$step ne "setup"} {
 }
 
 # Routing, only where a session left nets without wires
+set fillers 0
+foreach inst [$block getInsts] {
+  if {[string match FILLER* [[$inst getMaster] getName]] || [string match DECAP* [[$inst getMaster] getName]]} {
+    incr fillers
+  }
+}
+if {!$fillers} {
+  set fill_cells {}
+  foreach vt {L R SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+      lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+  }
+  filler_placement $fill_cells
+  global_connect
+}
 check_placement -verbose
 
 set unrouted 0

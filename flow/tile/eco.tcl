@@ -15,8 +15,7 @@ set block [ord::get_db_block]
 report_timing_summary 5_3_eco_before
 report_check_types -max_slew -max_capacitance -violators > $out_dir/5_3_eco_before.electrical.rpt
 
-# cells as routed; the fill cells go back in place after the edits
-set fill [note_fill_cells]
+# cells as routed
 remove_fillers
 set existing {}
 foreach inst [$block getInsts] {
@@ -50,13 +49,11 @@ foreach inst $locked {
 # nets to reroute: those of added, resized and moved cells, and those at the
 # markers that detailed routing left
 set changed [dict create]
-set edited {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $existing $name] && [dict get $existing $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
     continue
   }
-  lappend edited $inst
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -90,7 +87,13 @@ foreach {layer value} $upper_layer_adjustment {
 }
 full_global_route $out_dir/5_3_congestion.rpt
 
-restore_fill_cells $fill $edited
+set fill_cells {}
+foreach vt {L R SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_cells
 connect_supplies
 check_supplies 5_3_eco
 check_placement -verbose
