@@ -235,6 +235,7 @@ The routed tile was measured with the partitions' own trees included (``tests/fl
 The core insertion is 17 ps over its cap at SS, ``tx_clk`` is over its cap at both corners and the core skew is about twice its limit, because the trunks were routed at the default width on M6 and M7 and are slower and less even than the clock stage estimated.
 These are misses of the tile, listed in ``signoff/pending``.
 The chip sees them only as the clock-to-output of the tile's forwarded clocks, which its views carry.
+Since run tile-route-8 the tile's clock nets are routed before its signal nets and keep their wires to the end; on the flow's extraction of that run's detailed route the clock sink groups lie within 40.1 ps of the skew stage's arrivals at SS (8.3 ps on average), against up to 443.4 ps before, and its sign-off figures are in ``runs/``.
 
 Forwarded clocks
 ~~~~~~~~~~~~~~~~

@@ -450,3 +450,23 @@ The sign-off runs' own figures are kept in ``runs/signoff.csv``.
      - 0 (detailed routing), ``drc`` and ``lvs`` pass
      - 4,369.1 µm², hold buffers 2.46%; idle 1.555 mW against 6.982 mW, 22.3%
      - :doc:`2026-12-22-port-idle-5`
+   * - port-route-9
+     - partition by ``make THREADS=7 DRT_THREADS=8`` from a clean checkout of ``46616e1`` on a new machine; sign-off port-signoff-11; ECO with slew repair stopped in its routing
+     - sign-off (FAIL on ``electrical`` alone)
+     - +24.5 ps (final); sign-off +10.3 ps
+     - 0
+     - +4.2 ps (final); sign-off +4.6 ps
+     - 0
+     - 0 (detailed routing); ``drc`` and ``lvs`` pass
+     - 4,369.1 µm²; 6.986 mW full load; slew over 0.32 ns on 41 pins at FF (one net)
+     - :doc:`2026-12-22-port-route-9`
+   * - tile-route-8
+     - tile from a clean checkout of ``46616e1`` to its tree, then by hand with the clock nets routed alone in the skew stage, routed in detail first and held; on port-route-9; final stage on the detailed route; sign-off tile-signoff-4
+     - detailed routing; ECO routing running at landing
+     - -370.5 ps (final on the detailed route); -342.3 ps after the ECO's repair
+     - see the record
+     - -1.4 ps (final); +10.0 ps after the ECO's repair
+     - 0 congested cells (both global routes)
+     - 2 after 20 passes
+     - 89,811 µm² die; clock nets 13,378 µm for 11,374 µm of boxes
+     - :doc:`2026-12-22-tile-route-8`

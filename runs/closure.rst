@@ -135,6 +135,20 @@ A row gives the class as found, the cause, the fix and the run that carried it, 
      - tile-route-7
      - open; sign-off FAIL (tile-signoff-2)
    * - tile
+     - skew stage arrivals on a mixed global route
+     - common register arrival 777.5 ps at SS (558.5 ps in tile-route-6 and tile-route-7 from the same scripts), top register skew 156.4 ps, ``tx_clk`` 382.8 ps at the farthest partition pin; the repair after it stopped at its buffer cap (9,282 hold buffers, hold -265.8 ps at FF)
+     - the clock nets are routed globally with the signal nets and lose the centre channel's M6 to the crossbar, by amounts that differ from build to build; gate tap 2's subtree came out latest and every other tap was padded up to it
+     - the skew stage routes the clock nets alone (the signal nets marked special for the stage); then the clock routing stage routes them in detail first, and the routing stages hold their wires; extraction's differences fed back to the skew stage (``constraints/clock_corrections.tsv``)
+     - tile-route-8
+     - skew stage: 392.3 ps, skew 50.8 ps, ``tx_clk`` 191.7 ps; repair 251 hold buffers; the clock nets routed in detail: 13,276 µm for 11,330 µm of boxes (tile-route-7: 17,663 for 12,074), extracted taps at 358.9 to 400.9 ps at SS after one correction pass, before the signal nets; routing stage: 0 held nets released, 31 hold buffers, hold +10.2 ps at FF on the global route; detailed route extracted: 49 of 131 groups over 10 ps from the skew stage (mean +8.3 ps, worst +40.1 ps on ``tx_clk``, +26.3 ps on the core groups), hold -1.4 ps at FF, 2 routing markers after 20 passes; open until sign-off's clock targets are read
+   * - partition
+     - slew on a build at other thread counts
+     - 39 pins over 0.32 ns at SS and 41 at FF, worst 0.377 ns, all loads of one net that a BUFx10 placement buffer drives to 106 loads (port-signoff-11 on port-route-9)
+     - the routing stage's repair on the global route did not see it, and the ECO stage repaired timing only
+     - the ECO stage's setup step runs ``repair_design`` with a fifth in hand when pins are over their slew limit, and reroutes resized cells' nets
+     - port-route-9
+     - 0 pins over at SS after 5 buffers; the ECO's routing of 131 nets had not converged after four passes (1,122 markers) when stopped; open
+   * - tile
      - routing markers on the gated RTL
      - 13 after 20 detailed-routing passes, 12 at u_bank6.u_ram2's pin edge; 5 LVS shorts, 1 DRC marker
      - crowded pin access at one SRAM's pin edge beside the centre channel

@@ -6,14 +6,14 @@ The tile is two levels: the port partition `port_partition`, hardened once and p
 
 <img src="runs/images/tile_final.png" width="480" alt="routed tile: four partitions north, four south, the macro band between them">
 
-The partition is signed off: built by `make` from a clean checkout of `8247685` on a new machine, it gives SIGNOFF PASS with every check, the record included (run port-signoff-9, record port-route-8), as it did from `f1b6225` (port-signoff-8) and on port-route-7's database after its ECO (port-signoff-7, record port-eco-2). Since then the partition's clock stage places the core clock gates by the clock pin (third idle-power attempt, port-idle-5); that layout, built from the same placement, signs off too (port-signoff-10), and the tile has not yet been built on it. The tile is **not signed off**.
+The partition is signed off on the layout of port-idle-5 (port-signoff-10, SIGNOFF PASS with every check, the record included), whose clock stage places the core clock gates by the clock pin (third idle-power attempt), and before that on the layout that `make` built from a clean checkout of `8247685` (port-signoff-9). Built again by `make` on a new machine at other thread counts (`THREADS=7 DRT_THREADS=8`, run port-route-9), the same scripts give a layout that fails sign-off on slew alone: one placement buffer drives 106 loads, 39 pins over 0.32 ns at SS and 41 at FF, worst 0.377 ns (port-signoff-11); the ECO stage now repairs slew in its setup step (0 pins over at SS after 5 buffers), but its detailed routing of the 131 changed nets had not converged after four passes when it was stopped, so that miss is in [signoff/pending](signoff/pending). The tile is **not signed off**.
 The RTL changed after its freeze at `dcffecd` for idle power (run port-idle-1, 49.0% of full load against 15%): an idle link now carries idle words and a credit refresh every 64 word times, every register group that moves cells loads through a leaf clock gate, and the partition has two gates near its core root.
 A review of that change added two rules: a header or credit word inside a cell is a header error, and a `CREDIT` follows every `ACK`.
 Since then the partition's credit counts and its cell buffer's cell state load through leaf gates too (second idle-power attempt, after run port-idle-2 measured 29.1%), and the flag that holds the answer to a lowered `CREDIT_LIMIT` counts grants in flight (design review case D10, found by the `hotspot` run).
 The testbench, mutants, coverage and the latency probe pass on that RTL, and the credit model, which the last two changes do not touch, passed before them.
 The partition was routed on that RTL with the flow's clock-gate library fix, so that the flow times gated registers in `shift` as sign-off does (port-route-7): its scan chains now keep each clock gate's flops together, which took the shift-mode hold repair from 3,693 buffers without convergence to 724 and the partition's hold buffers from 5.03% to 2.44% of its cell area.
 Sign-off on its detailed route before the ECO (port-signoff-5) left one shift-mode hold miss of 0.46 ps and measured idle power at 25.4% of full load (port-idle-3). The ECO had aimed its buffers at the wrong endpoints, because with two corners loaded and the SPEF read once the fast corner had no extracted parasitics; it now works one corner a session and first swaps the launching registers of near misses to a slower threshold voltage, which needs no routing: five LVT scan flops became RVT, and every check passes (port-eco-2, port-signoff-7).
-The tile on the gated RTL is routed in detail but **not signed off** (run tile-route-7, built by `make` from a clean checkout of `8247685` on a new machine, with the partition of port-route-8 and port-signoff-9). Its global routes end with no congestion since the clock trunks lost their wide rule (tile-route-6), and detailed routing leaves 13 markers after 20 passes, 12 of them at one SRAM's pin edge. On the extraction the tile misses setup by 434.3 ps at SS and hold by 405.4 ps at FF, and its ECO stage stops at its hold-buffer cap, so `make` does not reach the tile's final stage. The cause is the clock nets: they are held to M6 and M7, M6 is full over the macro columns, and the routing stage's full global routes and detailed routing give them routes that detour up to four times their pins' box on M7, so 121 of 131 clock sink groups arrive more than 10 ps later than the skew stage had them, up to 443.4 ps. Sign-off on the detailed route without the ECO (tile-signoff-2) gives SIGNOFF FAIL. The next attempt routes the clock nets first and keeps their wires.
+The tile on the gated RTL is routed in detail but **not signed off** (run tile-route-8, built from a clean checkout of `46616e1` on a new machine up to its repaired tree, and from there stage by stage with this branch's scripts, on the partition of port-route-9). Its clock nets are now routed first and kept: the skew stage routes them globally alone, a clock routing stage routes them in detail before any signal net, and the routing stages route the signal nets around their wires. Routed with the signal nets, the clock nets had lost the centre channel's M6 to the crossbar and detoured; on this build that put the skew stage's common register arrival at 777.5 ps, against 392.3 ps with the clock nets routed alone. On the flow's extraction of the detailed route, 49 of 131 clock sink groups differ from the skew stage's global route by more than 10 ps at SS, by +8.3 ps on average and +40.1 ps at worst (121 groups, +110.3 ps on average and +443.4 ps at worst in tile-route-7); hold is -1.4 ps at FF (-405.4 ps) and setup -370.5 ps at SS, on the configuration buses that one register drives to all eight partitions. Detailed routing leaves 2 markers after 20 passes (13 in tile-route-7). The ECO stage repaired hold with 180 buffers (it stopped at its cap of 4,896 before) and left setup at -342.3 ps on those buses; its routing was still running when this branch landed.
 Every open item is in [signoff/pending](signoff/pending), and the closure table is [runs/closure.rst](runs/closure.rst).
 
 ## Targets
@@ -61,13 +61,14 @@ The project needs the machine's tools as installed: `signoff` (the sign-off comm
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: `make ci` (sign-off `lock,design,bench,coverage` at both levels and `mutants` at the tile, the latency probe, depth sweep and four-state simulation, the partition through placement with its checks and views, the tile's synthesis and floorplan check, `signoff run --early` on both levels); it ends with `ci: N passed, N failed` |
+| `bash .ci/run` | the test command: `make ci` (sign-off `lock,design,bench,coverage` at both levels and `mutants` at the tile, the latency probe, depth sweep and four-state simulation, the SPEF join's cases, the partition through placement with its checks and views, the tile's synthesis and floorplan check, `signoff run --early` on both levels); it ends with `ci: N passed, N failed` |
 | `make signoff` | both levels from a clean checkout to GDS and views, `signoff run` on `signoff/port.toml` and `signoff/tile.toml`, and the project's own scripts (`scripts/signoff.sh`); hours |
-| `make port-final`, `make tile-final` | a level to GDS, a database per stage under `build/<level>/` (synthesis, floorplan, grid, scan swap, placement, chain stitching, clock tree, skew schedule at the tile, repair, global and detailed routing, ECO, extraction) |
+| `make port-final`, `make tile-final` | a level to GDS, a database per stage under `build/<level>/` (synthesis, floorplan, grid, scan swap, placement, chain stitching, clock tree, skew schedule at the tile, repair, the clock nets' detailed routing at the tile, global and detailed routing, ECO, extraction) |
 | `make views`, `make port-views`, `make tile-views` | the hand-off views of both levels or one under `build/views/<level>/`: GDS, LEF, Liberty at SS, TT and FF (one corner per session, checks re-measured with OCV), netlist, SPEF for each corner and SDC for each mode |
 | `make check-views` | each level's Liberty against flat timing of its routed layout at SS and FF (`tests/check_views.sh`) |
 | `make port-eco`, `make tile-eco` | the ECO stage on a level's routed and extracted database, which its final stage reads |
-| `make tile-clock-compare` | the extracted tile's clock arrivals against the skew stage's global route, and the corrections for the next skew run |
+| `make tile-clock-route` | the tile's clock nets routed in detail on the skew stage's global route before any signal net (`build/tile/4_3_clock.odb`), their extraction, and their arrivals against the skew stage's with the corrections for the next skew run (`build/tile/4_3_clock.clock_compare.rpt`) |
+| `make tile-clock-compare` | the extracted tile's clock arrivals against the skew stage's global route, and the corrections for the next skew run; adopted corrections are committed as `constraints/clock_corrections.tsv` |
 | `make check-floorplan pictures final-pictures` | the floorplan and scan-chain check on both placed levels, and the layout pictures |
 | `make tile-congestion` | global routing of the placed tile with congestion allowed, and its congestion map (`build/tile/3_place.congestion.png`) |
 | `CENSUS_ODB=build/port/4_1_tree.odb openroad -exit -no_init scripts/clock_tree_census.tcl` | tree cells, gates and registers ahead of and behind clock gates, for the idle-power work |
