@@ -235,3 +235,27 @@ The stage's routing of the 744 nets was still running when this record was writt
 
 .. image:: images/tile_route8_final.png
    :width: 480
+
+Sign-off on the detailed route (tile-signoff-4)
+-----------------------------------------------
+
+``signoff run signoff/tile.toml -j 8 --record`` on the final stage from the detailed route, with the partition of port-route-9 (about 45 minutes beside the ECO stage):
+
+::
+
+   OPEN  electrical   slew over 0.32 ns on 573 pins at SS (worst _51576_/A 0.788 ns), 2 pins over capacitance (place8740/Y 97.17 fF)
+   OPEN  slack        setup/func/SS -0.37049 ns, cfg_wr_data[25] to u_port2/cfg_wr_data[25]; 327 of 12666 endpoints
+                      hold/func/SS -0.012175 ns, u_port6/in_data[7] to u_bank0.input_data[391]; hold/func/FF -0.001359 ns
+                      output_hold/shift/SS -0.16047 ns, tx_clk to p4_tx_clk_out; 277 of 580 endpoints
+   OPEN  lvs          1 short: VSS to net7306 on M4 at 242.460 118.806 um
+   OPEN  routing      the 2 markers
+   OPEN  clocks       slew/func/TT 63.964 ps (at most 60), read_ring_cell[60]; 1 of 4019 pins over
+   OPEN  ir           drop/VDD 2.3566 % (at most 1.5), 16.5 mV at u_bank3.u_ram3.u_macro (368.508, 140.4)
+   OPEN  drc          rule/M4.AUX.3: 2 at (242.41, 118.80), (242.51, 118.80), at the routing short
+   FAIL  levels       port_partition: port-signoff-11 says FAIL
+   SIGNOFF FAIL tile (not signed off): 21 passed; failed: levels; open: routing, ir, drc, lvs, slack, clocks, electrical
+
+Against tile-signoff-2 (tile-route-7): hold at FF from -405.4 ps on 1,608 endpoints to -1.4 ps on one, the clock-pin slew from 511.1 ps on 44 pins to 64.0 ps on one, the port-register skew now within its limit, slew over the limit on 573 pins at SS against 720, LVS shorts from 5 to 1.
+``levels`` fails because the partition's own run (port-signoff-11) fails on slew; its pending row is ``port:electrical``, and ``tile:levels`` is added for it.
+``--record`` wrote the tile's figures into ``runs/signoff.csv``.
+The clock targets script (``tests/flat_checks.sh clocks``) was not run on this sign-off before the branch landed.

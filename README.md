@@ -23,8 +23,8 @@ Figures name the run or test that produced them, on this branch's commits from `
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock | 0.941 ns | 0.941 ns in every run | SDC, bench, sign-off `period_ns` |
-| Setup, `func`, SS, with OCV | >= 0 | partition +21.7 ps built from a clean checkout (port-signoff-9), +23.1 ps on port-route-7 after its ECO, both signed off; tile -434.3 ps on 1,021 endpoints on its detailed route without the ECO (estimate) | port-signoff-9, port-signoff-7; tile-signoff-2 |
-| Hold, `func`, FF | >= 0 | partition +5.1 ps built from a clean checkout (port-signoff-9), +5.2 ps on port-route-7 after its ECO, met with the forwarded-clock windows; tile -405.4 ps on 1,608 endpoints on its detailed route without the ECO (estimate) | port-signoff-9, port-signoff-6; tile-signoff-2 |
+| Setup, `func`, SS, with OCV | >= 0 | partition +21.7 ps built from a clean checkout (port-signoff-9), +23.1 ps on port-route-7 after its ECO, both signed off; tile -370.5 ps on 327 endpoints (the configuration buses into the partitions) on its detailed route without the ECO, tile-route-8 (estimate) | port-signoff-9, port-signoff-7; tile-signoff-4 |
+| Hold, `func`, FF | >= 0 | partition +5.1 ps built from a clean checkout (port-signoff-9), +5.2 ps on port-route-7 after its ECO, met with the forwarded-clock windows; tile -1.4 ps at FF on 1 endpoint and -12.2 ps at SS on 60, on its detailed route without the ECO, tile-route-8 (-405.4 ps on 1,608 in tile-route-7; estimate) | port-signoff-9, port-signoff-6; tile-signoff-4 |
 | `shift` mode, SS and FF | >= 0 | partition hold +5.7 ps at FF, +14.7 ps at TT, +31.0 ps at SS built from a clean checkout (port-signoff-8), +4.9 ps at FF on port-route-7, after the ECO's threshold-voltage swaps (-0.46 ps on one endpoint before them, port-signoff-5); removal and `tx_clk_out` output hold met | port-signoff-8, port-signoff-6, port-signoff-7 |
 | Aggregate throughput | >= 544 Gb/s | 544.1 Gb/s | bench `rate` (`bench_core_gbps`) |
 | Testbench on RTL and netlists | every run passes | 12 of 12 on the RTL at both levels, six of them from random register starts, `hotspot` with the lowered-limit sweep; 24 of 24 on the routed partition's netlist after its ECO (port-signoff-7); the tile's netlist not run on the gated RTL | sign-off `bench`; `gatesim` (port-signoff-5) |
@@ -35,17 +35,17 @@ Figures name the run or test that produced them, on this branch's commits from `
 | Top size | about 19,000 cells of its own | 29,166 synthesized with the leaf gates; 30,319 placed with the link-pin and port buffers | tile-place-5 |
 | Partition outline | 7,100 to 7,300 um2 at 58% | 91.58 x 77.76 um, 7,121.6 um2, 58.8% at the floorplan | port-signoff-4 `goals`; floorplan of port-route-5 and of CI |
 | Tile outline | 88,000 to 90,300 um2, 1.6:1 within 3%, 54% | 377.14 x 238.14 um, 89,811 um2, 1.584:1, 53.0%, band 78.30 um | `scripts/check_floorplan.tcl` (in CI) |
-| Routing layers | partition M1-M5, top M1-M7 | partition routed on M2-M5 with no violation (port-route-8); tile on the gated RTL routed on M2-M7 with 13 markers left after 20 detailed-routing passes | port-signoff-9 `routing`; tile-signoff-2 `routing` |
+| Routing layers | partition M1-M5, top M1-M7 | partition routed on M2-M5 with no violation (port-route-8); tile on the gated RTL routed on M2-M7 with 2 markers left after 20 detailed-routing passes (tile-route-8) | port-signoff-9 `routing`; tile-signoff-4 `routing` |
 | SLVT share | <= 28% of cells | partition 3.94% (990 of 25,104) in port-route-7; tile 0.66% (221 of 33,390) after its clock stage in tile-route-3 | `scripts/slvt_share.tcl` |
 | Hold buffers | < 8% partition, < 10% top, of cell area | partition 2.44% (1,461 buffers) in port-route-7, unchanged by its ECO, with the chains kept by clock gate (5.03%, 3,089, in port-route-5); tile 3.94% (2,362) after its clock stage in tile-route-3, and 9.39% (6,080) after the ECO's hold repair on that routed tile (estimate) | `scripts/hold_buffers.tcl` on port-route-7, tile-route-3 and tile-eco-1 |
-| Core insertion delay | <= 600 ps | partition alone 165.2 to 201.5 ps at SS (port-route-8, flow extraction), 160.2 to 195.9 ps with the gates by the clock pin (port-idle-5); tile on the gated RTL routed: 1,060.8 ps at SS and 840.2 ps at FF at the latest sink, against 558.5 ps on the skew stage's global route, because the clock nets are rerouted with detours after the skew stage (tile-route-7) | `tests/flat_checks.sh clocks` on tile-signoff-2 with port-signoff-9; `clock_targets.tcl` on the flow's extraction (port) |
+| Core insertion delay | <= 600 ps | partition alone 165.2 to 201.5 ps at SS (port-route-8, flow extraction), 160.2 to 195.9 ps with the gates by the clock pin (port-idle-5); tile on the gated RTL routed: 1,060.8 ps at SS and 840.2 ps at FF at the latest sink in tile-route-7, where the clock nets were rerouted with detours after the skew stage; with the clock nets routed first and held (tile-route-8) the flow's extraction puts the clock gates' mean arrivals at 381.6 to 462.6 ps at SS, and the clock targets script was not yet run on it | `tests/flat_checks.sh clocks` on tile-signoff-2 with port-signoff-9; `clock_targets.tcl` on the flow's extraction (port) |
 | Port clock insertion delay | <= 350 ps | partition alone tx 115.0 to 135.9 ps and rx up to 145.8 ps at SS (port-route-7); tile routed: `tx_clk` 624.3 ps at SS and 496.8 ps at FF, receive clocks up to 146.6 ps (tile-route-7) | `tests/flat_checks.sh clocks` on port-route-7 and on tile-signoff-2 |
 | Unscheduled core skew | <= 100 ps | partition alone 38.7 ps at SS, 38.2 ps at FF (port-route-7); tile routed 574.6 ps at SS and 531.3 ps at FF (tile-route-7), against 89.2 ps on the skew stage's global route | `tests/flat_checks.sh clocks` |
 | Scheduled arrivals | within 15 ps of the schedule, at SS and FF | tile routed: bank write clocks -225.9 to -9.3 ps at SS against -80 ps and -179.4 to +18.0 ps at FF against -45 ps, the queue manager's and free list's up to 160 ps early (tile-route-7); within 26.5 ps on the skew stage's global route | `tests/flat_checks.sh clocks` on tile-signoff-2 |
 | Idle standard-cell power | <= 15% of full load | partition 1.555 mW idle against 6.982 mW, 22.3%, after the third attempt (core gates by the clock pin, port-idle-5, adopted; 25.4% in port-idle-3 and port-idle-4, 29.1% in port-idle-2, 49.0% in port-idle-1); in signoff/pending after three attempts, limited by the free-running clock ahead of the gates (27 core tree buffers, 0.443 mW) and the ungated registers; tile not measured | port-idle-5, port-signoff-10 |
 | Flat timing across the hierarchy | both modes, SS and FF | partition alone equals its sign-off figures (setup -1.4 ps at SS, shift hold -22.0 ps at FF); tile -754.8 ps setup at SS in `func`, from cross-domain paths inside the partitions that the tile's constraints do not except, and -209.2 ps setup and -63.7 ps hold across the partition boundary; since then the script applies each partition's own crossing exceptions inside the partition (the partition's own flat run is unchanged by it), not yet run at the tile | `tests/flat_checks.sh timing` on port-signoff-3 and on tile-route-3 |
 | Static IR drop | 1.0% partition, 1.5% top | partition 0.27% (1.92 mV) on port-route-7; tile 2.358% on VDD (16.5 mV) at the band's east end, VSS within its limit | port-signoff-5 and port-signoff-7 `ir`; tile-signoff-2 `ir` |
-| DRC and LVS | no class of error beyond a stock block's | partition: 0 routing violations, drc and LVS pass (port-signoff-9); tile on the gated RTL: one V6 spacing marker in drc and 5 LVS shorts, all at the routing markers | port-signoff-9; tile-signoff-2 |
+| DRC and LVS | no class of error beyond a stock block's | partition: 0 routing violations, drc and LVS pass (port-signoff-9); tile on the gated RTL: 2 M4.AUX.3 markers in drc and 1 LVS short, at one routing marker (tile-route-8) | port-signoff-9; tile-signoff-4 |
 | Scan chains | 36, each in one clock domain | partition 4 chains, 6,370 flops, ordered by clock gate, shift simulation passes on the routed partition (port-route-7); placed tile 36 chains, 54,576 flops, passes (before the tile's chains were ordered by gate) | `tests/scan_shift.sh` |
 | Control outputs after reset | none unknown | 25 of 25 known | `tests/four_state.sh` (Icarus) |
 
