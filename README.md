@@ -53,7 +53,7 @@ Figures name the run or test that produced them, on this branch's commits from `
 
 Closed here: the specification and interface ([doc/](doc/index.rst)), with the link's idle words and credit refresh and the outcome wherever simultaneous requests meet; the review tables, the revision's cases V1 to V5, its review W1 to W4 and the lowered-limit fault D10 among them; the link credit protocol (with the new send rule) and the queue-manager pipeline checked in Murphi (`make model`); the RTL of both levels with its leaf and root clock gates; the self-checking testbench with random register starts and the new link checks; scan stitching with its shift simulation; the partition's flow with registers kept through synthesis, the capture registers on the receive tree, a shift-mode hold stage and the ECO stage in the chain, and the partition's sign-off: SIGNOFF PASS on the partition that `make` builds from a clean checkout (port-signoff-8) and on port-route-7 after its ECO (port-signoff-7); the tile's supply connection and port buffers at every stage, its clock stage on globally routed clock nets, and its ECO stage; the hand-off views with their check against flat timing; the integration notes; and the project's own scripts for the four-state simulation, the scan shift, the hold-buffer and SLVT shares, the floorplan and outline, flat timing and the clock targets, idle power and the views.
 
-Open, with each miss in [signoff/pending](signoff/pending): the tile on the gated RTL, routed in detail (tile-route-7) but with its clock nets rerouted after the skew stage, so that it misses setup, hold, clock-pin slew, port skew and slew by the clock wires' detours, its ECO stage stops at its hold-buffer cap, and 13 routing markers (5 LVS shorts, 1 DRC marker) remain at one SRAM's pin edge; the tile's IR drop (2.358% against 1.5%); idle power (25.4% of full load in the partition after the second attempt, port-idle-3 and port-idle-4); the partition's gated core tree over its share; flat timing at the tile (not yet run on the gated RTL); the earliest output arrivals of the block views; and release 1.0.
+Open, with each miss in [signoff/pending](signoff/pending): the tile on the gated RTL, routed in detail with its clock nets held (tile-route-8) but not signed off (tile-signoff-4): setup -370.5 ps at SS on the configuration buses into the partitions, hold -1.4 ps at FF on one endpoint, shift-mode output hold -160.5 ps, slew over the limit on 573 pins, one LVS short and two DRC markers at one routing marker, one clock pin at 64.0 ps of slew, and the ECO stage's routing not yet finished; the tile's IR drop (2.357% against 1.5%); the partition's slew on a build at other thread counts (port-route-9); idle power (22.3% of full load in the partition after three attempts; the tile not measured); flat timing and the clock targets script at the tile (not yet run on the held-clock route); the earliest output arrivals of the block views; and release 1.0.
 
 ## Use
 
