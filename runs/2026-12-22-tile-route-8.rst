@@ -259,3 +259,6 @@ Against tile-signoff-2 (tile-route-7): hold at FF from -405.4 ps on 1,608 endpoi
 ``levels`` fails because the partition's own run (port-signoff-11) fails on slew; its pending row is ``port:electrical``, and ``tile:levels`` is added for it.
 ``--record`` wrote the tile's figures into ``runs/signoff.csv``.
 The clock targets script (``tests/flat_checks.sh clocks``) was not run on this sign-off before the branch landed.
+
+The ECO stage's routing ended after the sign-off run above had started: its passes on the 744 rerouted nets went from 9,488 markers to none in 12 (27 minutes) (``5_3_eco.odb``, written at 02:11).
+The ECO stage therefore completes on this route; its final stage and sign-off were not run before the branch landed, so no figure of the ECO's database is recorded here beyond its repair (setup -342.3 ps on the configuration buses, hold +10.0 ps, on the pre-routing parasitics).

@@ -13,7 +13,7 @@ Since then the partition's credit counts and its cell buffer's cell state load t
 The testbench, mutants, coverage and the latency probe pass on that RTL, and the credit model, which the last two changes do not touch, passed before them.
 The partition was routed on that RTL with the flow's clock-gate library fix, so that the flow times gated registers in `shift` as sign-off does (port-route-7): its scan chains now keep each clock gate's flops together, which took the shift-mode hold repair from 3,693 buffers without convergence to 724 and the partition's hold buffers from 5.03% to 2.44% of its cell area.
 Sign-off on its detailed route before the ECO (port-signoff-5) left one shift-mode hold miss of 0.46 ps and measured idle power at 25.4% of full load (port-idle-3). The ECO had aimed its buffers at the wrong endpoints, because with two corners loaded and the SPEF read once the fast corner had no extracted parasitics; it now works one corner a session and first swaps the launching registers of near misses to a slower threshold voltage, which needs no routing: five LVT scan flops became RVT, and every check passes (port-eco-2, port-signoff-7).
-The tile on the gated RTL is routed in detail but **not signed off** (run tile-route-8, built from a clean checkout of `46616e1` on a new machine up to its repaired tree, and from there stage by stage with this branch's scripts, on the partition of port-route-9). Its clock nets are now routed first and kept: the skew stage routes them globally alone, a clock routing stage routes them in detail before any signal net, and the routing stages route the signal nets around their wires. Routed with the signal nets, the clock nets had lost the centre channel's M6 to the crossbar and detoured; on this build that put the skew stage's common register arrival at 777.5 ps, against 392.3 ps with the clock nets routed alone. On the flow's extraction of the detailed route, 49 of 131 clock sink groups differ from the skew stage's global route by more than 10 ps at SS, by +8.3 ps on average and +40.1 ps at worst (121 groups, +110.3 ps on average and +443.4 ps at worst in tile-route-7); hold is -1.4 ps at FF (-405.4 ps) and setup -370.5 ps at SS, on the configuration buses that one register drives to all eight partitions. Detailed routing leaves 2 markers after 20 passes (13 in tile-route-7). The ECO stage repaired hold with 180 buffers (it stopped at its cap of 4,896 before) and left setup at -342.3 ps on those buses; its routing was still running when this branch landed.
+The tile on the gated RTL is routed in detail but **not signed off** (run tile-route-8, built from a clean checkout of `46616e1` on a new machine up to its repaired tree, and from there stage by stage with this branch's scripts, on the partition of port-route-9). Its clock nets are now routed first and kept: the skew stage routes them globally alone, a clock routing stage routes them in detail before any signal net, and the routing stages route the signal nets around their wires. Routed with the signal nets, the clock nets had lost the centre channel's M6 to the crossbar and detoured; on this build that put the skew stage's common register arrival at 777.5 ps, against 392.3 ps with the clock nets routed alone. On the flow's extraction of the detailed route, 49 of 131 clock sink groups differ from the skew stage's global route by more than 10 ps at SS, by +8.3 ps on average and +40.1 ps at worst (121 groups, +110.3 ps on average and +443.4 ps at worst in tile-route-7); hold is -1.4 ps at FF (-405.4 ps) and setup -370.5 ps at SS, on the configuration buses that one register drives to all eight partitions. Detailed routing leaves 2 markers after 20 passes (13 in tile-route-7). The ECO stage repaired hold with 180 buffers (it stopped at its cap of 4,896 before), left setup at -342.3 ps on those buses, and now completes: its routing ended with no marker; its final stage and sign-off are not yet run.
 Every open item is in [signoff/pending](signoff/pending), and the closure table is [runs/closure.rst](runs/closure.rst).
 
 ## Targets
