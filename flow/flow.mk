@@ -96,13 +96,13 @@ build/port/3_place.checked: build/port/3_place.odb flow/check.tcl $(PORT_SDC)
 $(PORT_LEF): build/port/3_place.checked flow/port/abstract.tcl
 	$(OPENROAD) -log build/port/abstract.log flow/port/abstract.tcl
 
-$(PORT_LIBS) &: build/port/6_final.odb flow/port/views.tcl flow/forwarded_clock.tcl flow/derated_checks.tcl \
+$(PORT_LIBS) &: build/port/6_final.odb flow/port/views.tcl flow/forwarded_clock.tcl flow/derated_checks.tcl flow/view_limits.tcl \
   constraints/port_func.sdc constraints/port_crossings.sdc
 	for corner in ss tt ff; do \
 	  CORNER=$$corner $(OPENROAD) -log build/port/views_$$corner.log flow/port/views.tcl || exit 1; \
 	done
 
-$(PORT_PLACE_LIBS) &: build/port/3_place.checked flow/port/views.tcl flow/derated_checks.tcl constraints/port_func.sdc constraints/port_crossings.sdc
+$(PORT_PLACE_LIBS) &: build/port/3_place.checked flow/port/views.tcl flow/derated_checks.tcl flow/view_limits.tcl constraints/port_func.sdc constraints/port_crossings.sdc
 	for corner in ss ff; do \
 	  CORNER=$$corner VIEWS_STAGE=3_place VIEWS_DIR=build/port/place_views \
 	    $(OPENROAD) -log build/port/place_views_$$corner.log flow/port/views.tcl || exit 1; \
@@ -111,7 +111,7 @@ $(PORT_PLACE_LIBS) &: build/port/3_place.checked flow/port/views.tcl flow/derate
 # The tile's clock tree and routing time the partitions by the globally routed
 # partition's views and balance against its latency, so that they can start
 # while the partition is detail-routed.
-$(PORT_GRT_LIBS) build/port/clock_latency.tsv &: build/port/5_1_grt.odb flow/port/views.tcl flow/derated_checks.tcl \
+$(PORT_GRT_LIBS) build/port/clock_latency.tsv &: build/port/5_1_grt.odb flow/port/views.tcl flow/derated_checks.tcl flow/view_limits.tcl \
   flow/port/latency.tcl constraints/port_func.sdc constraints/port_crossings.sdc
 	for corner in ss ff; do \
 	  CORNER=$$corner VIEWS_STAGE=5_1_grt VIEWS_DIR=build/port/grt_views \
@@ -248,7 +248,7 @@ build/tile/6_final.odb: $(PORT_LIBS)
 
 # timing views and abstract of the tile
 TILE_VIEWS := build/tile/switch_tile.lef $(foreach corner,ss tt ff,build/tile/switch_tile_$(corner).lib)
-$(TILE_VIEWS) &: build/tile/6_final.odb $(PORT_LIBS) flow/tile/views.tcl flow/forwarded_clock.tcl flow/derated_checks.tcl \
+$(TILE_VIEWS) &: build/tile/6_final.odb $(PORT_LIBS) flow/tile/views.tcl flow/forwarded_clock.tcl flow/derated_checks.tcl flow/view_limits.tcl \
   constraints/tile_func.sdc
 	for corner in ss tt ff; do \
 	  CORNER=$$corner $(OPENROAD) -log build/tile/views_$$corner.log flow/tile/views.tcl || exit 1; \

@@ -188,7 +188,11 @@ if {$incremental} {
   }
   report_timing_summary 5_1_grt_fixed_parasitics
 }
-repair_design
+# Slew and capacitance with a margin: detailed routing adds to the global
+# route's wires, and port-route-9 failed sign-off on 41 pins at 0.377 ns
+# against 0.32, every one a load of one placement buffer's 106-load net, and
+# tile-signoff-4 on 573 pins and 2 drivers' capacitance.
+repair_design -slew_margin 20 -cap_margin 10
 set repairs [expr {[info exists global_route_repairs] ? $global_route_repairs : {setup hold}}]
 if {"setup" in $repairs} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp

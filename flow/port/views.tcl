@@ -1,6 +1,7 @@
 source flow/port/setup.tcl
 source flow/forwarded_clock.tcl
 source flow/derated_checks.tcl
+source flow/view_limits.tcl
 
 # One corner a session: with both loaded, the fast view would get the slow
 # clock-to-output and hide hold misses at the top. The SDC leaves out its
@@ -36,3 +37,4 @@ foreach pin [all_inputs] {
 }
 set checks [derated_checks $data_inputs]
 puts "views: [write_derated_checks $view $checks] checks of $view written with OCV"
+puts "views: [limit_view_inputs $view $view_input_max_transition] input pins of $view limited to $view_input_max_transition ps"

@@ -15,7 +15,12 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 5.4
-add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 5.4
+# M7 at half the M6 pitch: with M7 at 10.8 um, tile-signoff-4 read 2.357% of
+# static drop on VDD at the SRAM band's east end (u_bank3.u_ram3, the last
+# VDD strap 4 um west of it) and 1.5 to 1.8% at the macros with no VDD strap
+# over them, each regfile drawing about 7.3 mW, against 1.5%; 1.2% where a
+# strap crossed the macro. M7 carried 11% of the global route's wires.
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 5.4
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

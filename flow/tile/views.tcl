@@ -1,6 +1,7 @@
 source flow/tile/setup.tcl
 source flow/forwarded_clock.tcl
 source flow/derated_checks.tcl
+source flow/view_limits.tcl
 
 # One corner a session, as for the partition's views, and from an SDC
 # without drivers, loads or forwarded-clock definitions.
@@ -35,3 +36,4 @@ puts "views: [write_derated_checks $view $checks] checks of $view written with O
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
 }
+puts "views: [limit_view_inputs $view $view_input_max_transition] input pins of $view limited to $view_input_max_transition ps"
