@@ -24,7 +24,11 @@ foreach inst [$block getInsts] {
 
 # repair
 buffer_switching_ports $port_buffer
-repair_design
+# The nets that repair_design changes are timed on placement estimates until
+# they are routed again: in tile-route-8 361 of the 373 pins over the slew
+# limit after the ECO had been over before it, on nets that detailed routing
+# took round the SRAM columns at about twice their estimated length.
+repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent $eco_hold_buffer_percent
