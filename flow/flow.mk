@@ -164,8 +164,11 @@ build/%/5_2_route.odb: build/%/5_1_grt.odb flow/drt.tcl
 build/%/5_2_route.spef: build/%/5_2_route.odb flow/extract.tcl flow/lib/database.tcl
 	LEVEL=$* $(OPENROAD) -log build/$*/5_2_extract.log flow/extract.tcl
 
+# The tile's ECO repairs shift-mode hold in a session of its own first.
 tile-eco: build/tile/5_3_eco.odb
-build/tile/5_3_eco.odb: build/tile/5_2_route.odb build/tile/5_2_route.spef flow/tile/eco.tcl
+build/tile/5_3_eco_shift.odb: build/tile/5_2_route.odb build/tile/5_2_route.spef flow/tile/eco_shift.tcl constraints/tile_shift.sdc
+	LEVEL=tile $(OPENROAD) -log build/tile/5_3_eco_shift.log flow/tile/eco_shift.tcl
+build/tile/5_3_eco.odb: build/tile/5_3_eco_shift.odb build/tile/5_2_route.spef flow/tile/eco.tcl
 	LEVEL=tile THREADS=$(DRT_THREADS) $(OPENROAD) -log build/tile/5_3_eco.log flow/tile/eco.tcl
 
 # The partition's ECO reads one mode's constraints and one corner a session:

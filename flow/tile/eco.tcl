@@ -4,7 +4,8 @@ source flow/lib/pins.tcl
 
 # ECO on the routed tile, against its extracted parasitics
 set ::clock_tree_built 1
-load_stage $out_dir/5_2_route.odb $macro_libs
+# the shift-mode hold step's database (flow/tile/eco_shift.tcl)
+load_stage $out_dir/5_3_eco_shift.odb $macro_libs
 rename_instance_nets
 apply_timing $func_sdc
 foreach corner {ss ff} {
@@ -65,6 +66,22 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# the shift-mode hold step's cells, whose nets still have their old wires
+set handle [open $out_dir/5_3_eco_shift_cells.txt]
+foreach name [split [string trim [read $handle]] \n] {
+  if {$name eq ""} continue
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no cell $name from the shift-mode hold step"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+close $handle
 set cells_changed [dict size $changed]
 set handle [open $out_dir/5_2_route_drc.rpt]
 foreach {- name} [regexp -all -inline {net:(\S+)} [read $handle]] {
