@@ -215,9 +215,14 @@ if {[llength $warnings]} {
   fail "read_sdc $sdc: [llength $warnings] warnings, first: [lindex $warnings 0]"
 }
 # Inside each partition the partition's own crossing exceptions hold, as in
-# its own sign-off; the tile's constraints name only the tile's paths.
-if {$flat_level eq "tile"} {
-  set crossings constraints/port_crossings.sdc
+# its own sign-off, in the modes whose partition constraints source them
+# (in shift one scan clock stands for every clock and there are none); the
+# tile's constraints name only the tile's paths.
+set crossings constraints/port_crossings.sdc
+set handle [open constraints/port_${flat_mode}.sdc]
+set partition_sdc [read $handle]
+close $handle
+if {$flat_level eq "tile" && [string first [file tail $crossings] $partition_sdc] >= 0} {
   foreach partition $partitions {
     current_instance $partition
     sta::redirect_string_begin
