@@ -136,3 +136,21 @@ The skew stage corrects each tap by its extracted arrival at the tap's own sinks
 The tile's own timing reads the partition pin by its view's scalar setup time and does not see the slew; the partition views written by r10 limit every input pin to 320 ps, so that the repairs buffer these nets.
 
 ``scripts/hold_buffers.tcl`` and ``scripts/slvt_share.tcl`` on the final databases: the tile 484 hold buffers, 0.82% of its standard-cell area (limit 10%), SLVT 0.83% of its cells (266 of 31,974); the partition of port-route-9 1,475 hold buffers, 2.46% (limit 8%), SLVT 4.15% (1,044 of 25,146).
+
+Idle power of the routed tile
+-----------------------------
+
+``scripts/idle_power.sh run`` (sign-off's ``power`` alone on ``signoff/port.toml``, ``port_idle.toml``, ``tile.toml`` and ``tile_idle.toml``, at TT) on these two layouts: the tile of tile-route-8 after its ECO and the partition of port-route-9.
+Full load is the bench's ``workload`` run (1,825.79 ns); idle is the ``idle`` run's window from ``idle_start_ns`` to ``idle_end_ns`` (658.7 ns), every link up and carrying idle words.
+
+::
+
+   idle_power: tile's own standard cells: idle 3.776707 mW, full load 12.434346 mW
+   idle_power: partition standard cells, each of 8: idle 1.554551 mW, full load 6.986094 mW
+   idle_power: idle 16.2131 mW, full load 68.3231 mW
+   idle_power: FAIL idle is 23.73% of full load, over 15%
+
+The tile with its eight partitions idles at 23.73% of full load; the tile's own standard cells at 30.4% (3.777 against 12.434 mW), the partition at 22.3%, as in port-idle-5.
+At idle the tile's own power is sign-off's clock group 3.078 mW, sequential 0.545 mW and combinational 0.154 mW.
+By the instances' names and cells (``power/instances.tsv`` of the idle run): the clock trunks 0.153 mW, the taps with the skew stage's pads 0.918 mW, the leaf trees behind the gates 0.851 mW, the clock gates 0.035 mW, the registers 0.545 mW; the trunks and taps, which run whatever the traffic, are 1.071 mW, 28% of the tile's own idle power and 6.6% of the tile's with its partitions.
+The macros draw 327.9 mW at idle and 328.0 mW at full load, which the target leaves out.
