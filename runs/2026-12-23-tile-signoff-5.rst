@@ -154,3 +154,20 @@ The tile with its eight partitions idles at 23.73% of full load; the tile's own 
 At idle the tile's own power is sign-off's clock group 3.078 mW, sequential 0.545 mW and combinational 0.154 mW.
 By the instances' names and cells (``power/instances.tsv`` of the idle run): the clock trunks 0.153 mW, the taps with the skew stage's pads 0.918 mW, the leaf trees behind the gates 0.851 mW, the clock gates 0.035 mW, the registers 0.545 mW; the trunks and taps, which run whatever the traffic, are 1.071 mW, 28% of the tile's own idle power and 6.6% of the tile's with its partitions.
 The macros draw 327.9 mW at idle and 328.0 mW at full load, which the target leaves out.
+
+Flat timing in shift
+--------------------
+
+The flat script had stopped in ``shift`` on the partitions' crossing exceptions, which name ``tx_clk`` (``Warning 351 ... clock 'tx_clk' not found``); the partition's own shift constraints do not source them.
+The script now applies them only in the modes whose partition constraints source them, and ran in ``shift`` (``scripts/flat_timing.tcl`` from ``/work/probe``, the same databases):
+
+::
+
+   flat: shift ss setup 512.9 ps tns 0.0 ps hold -205.2 ps hold tns -107542.9 ps
+   flat: across the partition boundary: setup 512.9 ps, hold -1.0 ps
+   flat: shift ff setup 637.6 ps tns 0.0 ps hold -165.7 ps hold tns -84584.9 ps
+
+The misses are inside the partitions, on the data pins of scan flops: from the receive FIFO's entries (receive tree, 113.8 ps at SS from the tile pin) to the core registers that read them (``u_receive.word1_data``, 425.1 ps, the tile's core trunk included).
+In ``func`` these are the partition's asynchronous crossings and are excepted; in ``shift`` one scan clock reaches both trees, the scan enable selects the scan input, and the data pins are timed all the same.
+The partition's own shift sign-off sees its own pins' arrivals, where the core and receive trees differ by tens of picoseconds, not the tile's 311 ps, so neither level's sign-off finds these paths.
+Not fixed in this run; the partition's shift constraints would need the tile's core latency at its ``core_clk`` pin for its hold repair to see them.
