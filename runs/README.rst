@@ -470,3 +470,23 @@ The sign-off runs' own figures are kept in ``runs/signoff.csv``.
      - 2 after 20 passes
      - 89,811 µm² die; clock nets 13,378 µm for 11,374 µm of boxes
      - :doc:`2026-12-22-tile-route-8`
+   * - tile-signoff-5
+     - tile-route-8's ECO database: final stage by hand with make's command line, sign-off without ``--record``; own checks (clock targets, flat timing, idle power, shares)
+     - sign-off (FAIL: routing, drc and lvs clean but their pending rows stale; open: slack, electrical, clocks, ir, levels)
+     - -9.8 ps (final and sign-off, 32 endpoints into a regfile's read enable, estimate)
+     - see the record
+     - +5.1 ps at FF; shift output hold -160.9 ps
+     - 0
+     - 0; ``drc`` and ``lvs`` pass
+     - 373 slew pins at SS; IR 2.357%; idle 23.73% of full load with the partitions
+     - :doc:`2026-12-23-tile-signoff-5`
+   * - port-route-10
+     - partition by ``make -j2 THREADS=8 DRT_THREADS=14`` in a clean build folder (rebuild r10), routing stage's repair with slew and capacitance margins; sign-off port-signoff-12 and port-signoff-13 (recorded)
+     - sign-off, SIGNOFF PASS (port-signoff-13)
+     - +24.9 ps (final); sign-off +8.5 ps
+     - 0
+     - +4.1 ps (final); sign-off +5.0 ps at FF
+     - 0
+     - 0 after 7 passes; ``drc`` and ``lvs`` pass
+     - 4,369.6 µm², hold buffers 2.46%, 6.981 mW full load, IR 0.277%
+     - :doc:`2026-12-23-port-route-10`
