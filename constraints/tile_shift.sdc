@@ -33,18 +33,14 @@ set_input_delay {*}$scan_reference -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$scan_reference -max 4000 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_reference -min 0 [get_ports {scan_out[*]}]
 
-# other inputs are held by the tester during shift
+# the transmit clocks are forwarded to their pins in shift too
+set_output_delay {*}$scan_reference -max 4000 [get_ports p*_tx_clk_out]
+set_output_delay {*}$scan_reference -min 0 [get_ports p*_tx_clk_out]
+
+# other pins are held by the tester during shift
 set held_inputs [get_ports {core_rst_n tx_rst_n p*_rx_rst_n p*_rx_valid p*_rx_ctrl[*] p*_rx_data[*]}]
+set held_outputs [get_ports {p*_tx_valid p*_tx_ctrl[*] p*_tx_data[*]}]
 set_input_delay {*}$scan_reference -max 4000 $held_inputs
 set_input_delay {*}$scan_reference -min 0 $held_inputs
-
-# The transmit link's outputs and its forwarded clocks keep in shift the
-# reference that they have in functional operation: the window is at the
-# pins, from the clock's edge at the tile's own clock pin, since the PHY
-# abuts the tile; the tester does not sample them in shift. Counted from the
-# core registers' mean arrival instead, the forwarded clocks, which leave
-# through the transmit tree alone, failed output hold by up to 160.5 ps at SS
-# and the transmit registers' outputs by up to 91.7 ps (tile-signoff-4).
-set tx_outputs [get_ports {p*_tx_clk_out p*_tx_valid p*_tx_ctrl[*] p*_tx_data[*]}]
-set_output_delay -clock scan_clk -max 4000 $tx_outputs
-set_output_delay -clock scan_clk -min 0 $tx_outputs
+set_output_delay {*}$scan_reference -max 4000 $held_outputs
+set_output_delay {*}$scan_reference -min 0 $held_outputs

@@ -32,16 +32,6 @@ output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
-# The transmit link's outputs keep their functional reference in shift: the
-# PHY abuts the tile, and the tester does not sample them in shift.
-[[timing.port]]
-name = "p*_tx_*"
-modes = ["shift"]
-output_ns = [0.0, 4.0]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4.0
-against = "pin"
-
 [[timing.clock]]
 name = "p*_tx_clk_out"
 modes = ["func"]

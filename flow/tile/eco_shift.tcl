@@ -8,7 +8,7 @@ source flow/lib/database.tcl
 # through its short receive tree; the repairs before routing time the chains
 # in the functional mode, against each chain's own clock. On tile-route-8's
 # ECO database scan_out[0] missed output hold in shift by 59.1 ps at SS and
-# 57.3 ps at FF (with the transmit link's pin reference in shift).
+# 57.3 ps at FF.
 set ::clock_tree_built 1
 load_stage $out_dir/5_2_route.odb $macro_libs
 # the extraction named the nets so
@@ -28,6 +28,13 @@ set existing {}
 foreach inst [$block getInsts] {
   dict set existing [$inst getName] [cell_state $inst]
 }
+# The transmit link's outputs and forwarded clocks are left out of this
+# repair. In shift they count from the core registers' mean arrival, which
+# the forwarded clocks, through the transmit tree alone, reach up to 160.9 ps
+# early (tile-signoff-5); delay enough to meet that would move them past
+# their functional window of 510 ps at the pins. The exception serves this
+# repair alone: sign-off times them, and the miss stays open.
+set_false_path -hold -to [get_ports {p*_tx_clk_out p*_tx_valid p*_tx_ctrl[*] p*_tx_data[*]}]
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 1
 
 # only the new cells are legalized
