@@ -83,9 +83,11 @@ The shift-mode output hold
 --------------------------
 
 In ``shift`` every output counted from the scan clock's mean arrival at the core registers (454.4 ps at SS on this layout), while the forwarded clocks leave through the transmit tree alone (``p4_tx_clk_out`` at 236.2 ps) and the partitions' transmit registers run on that tree.
-The transmit link's outputs now keep in ``shift`` the reference that they have in functional operation, at the pins from the clock's edge at the tile's clock pin, since the PHY abuts the tile and the tester does not sample them in shift; ``signoff/tile.toml`` has the matching port entry (``against = "pin"``).
-A sign-off of the slack group alone on this layout with that constraint (``--only slack``, folder probe-shift) accepted the constraints and left one output: ``scan_out[0]``, the receive chain of partition 0, -59.1 ps at SS and -57.3 ps at FF, since the tile's repairs time the chains in the functional mode against each chain's own clock.
-The ECO stage now starts with a shift-mode hold step in a session of its own (``flow/tile/eco_shift.tcl``): tried on this run's detailed route, it found 177 endpoints at -72.1 ps at FF and met them with 186 buffers (+10.0 ps), ahead of the functional ECO.
+Tried: the transmit link's outputs keeping in ``shift`` the reference that they have in functional operation, at the pins from the clock's edge at the tile's clock pin (the PHY abuts the tile and the tester does not sample them in shift), with a matching port entry (``against = "pin"``) in ``signoff/tile.toml``.
+A sign-off of the slack group alone on this layout with that constraint (``--only slack``, folder probe-shift) met those outputs and left one: ``scan_out[0]``, the receive chain of partition 0, -59.1 ps at SS and -57.3 ps at FF, since the tile's repairs time the chains in the functional mode against each chain's own clock.
+CI's ``lock`` check then refused the entry (``1 files that are not locked set timing.port.against, which moves the locked budgets``), so the constraint and the entry were taken back: in ``shift`` the transmit link's outputs count from the core registers' mean, as the locked limits set, and miss by up to 160.9 ps.
+Delay that would meet it would move the forwarded clocks past their functional window (510 ps at the pins); the miss stays open, and a fix needs the design (for example the outputs held by ``test_mode`` in shift), not the constraints.
+The ECO stage now starts with a shift-mode hold step in a session of its own (``flow/tile/eco_shift.tcl``): tried on this run's detailed route, it found 177 endpoints at -72.1 ps at FF and met them with 186 buffers (+10.0 ps), ahead of the functional ECO; it leaves the transmit link's outputs out of its repair, for the reason above.
 
 The project's own checks
 ------------------------
