@@ -6,14 +6,14 @@ The tile is two levels: the port partition `port_partition`, hardened once and p
 
 <img src="runs/images/tile_final.png" width="480" alt="routed tile: four partitions north, four south, the macro band between them">
 
-The partition is signed off on the layout of port-idle-5 (port-signoff-10, SIGNOFF PASS with every check, the record included), whose clock stage places the core clock gates by the clock pin (third idle-power attempt), and before that on the layout that `make` built from a clean checkout of `8247685` (port-signoff-9). Built again by `make` on a new machine at other thread counts (`THREADS=7 DRT_THREADS=8`, run port-route-9), the same scripts give a layout that fails sign-off on slew alone: one placement buffer drives 106 loads, 39 pins over 0.32 ns at SS and 41 at FF, worst 0.377 ns (port-signoff-11); the ECO stage now repairs slew in its setup step (0 pins over at SS after 5 buffers), but its detailed routing of the 131 changed nets had not converged after four passes when it was stopped, so that miss is in [signoff/pending](signoff/pending). The tile is **not signed off**.
+The partition is signed off on the layout that `make` builds in a clean build folder at its default thread counts (`make -j2 THREADS=8 DRT_THREADS=14`, rebuild r10 from `7e1c369`, run port-route-10): port-signoff-13, SIGNOFF PASS with every check, recorded. Its routing stage's repair now keeps 20% of slew and 10% of capacitance in hand; a build at other thread counts (port-route-9) had failed on one placement buffer's slew. It was signed off before on port-idle-5's layout (port-signoff-10) and on a clean build of `8247685` (port-signoff-9). The tile is **not signed off**.
 The RTL changed after its freeze at `dcffecd` for idle power (run port-idle-1, 49.0% of full load against 15%): an idle link now carries idle words and a credit refresh every 64 word times, every register group that moves cells loads through a leaf clock gate, and the partition has two gates near its core root.
 A review of that change added two rules: a header or credit word inside a cell is a header error, and a `CREDIT` follows every `ACK`.
 Since then the partition's credit counts and its cell buffer's cell state load through leaf gates too (second idle-power attempt, after run port-idle-2 measured 29.1%), and the flag that holds the answer to a lowered `CREDIT_LIMIT` counts grants in flight (design review case D10, found by the `hotspot` run).
 The testbench, mutants, coverage and the latency probe pass on that RTL, and the credit model, which the last two changes do not touch, passed before them.
 The partition was routed on that RTL with the flow's clock-gate library fix, so that the flow times gated registers in `shift` as sign-off does (port-route-7): its scan chains now keep each clock gate's flops together, which took the shift-mode hold repair from 3,693 buffers without convergence to 724 and the partition's hold buffers from 5.03% to 2.44% of its cell area.
 Sign-off on its detailed route before the ECO (port-signoff-5) left one shift-mode hold miss of 0.46 ps and measured idle power at 25.4% of full load (port-idle-3). The ECO had aimed its buffers at the wrong endpoints, because with two corners loaded and the SPEF read once the fast corner had no extracted parasitics; it now works one corner a session and first swaps the launching registers of near misses to a slower threshold voltage, which needs no routing: five LVT scan flops became RVT, and every check passes (port-eco-2, port-signoff-7).
-The tile on the gated RTL is routed in detail but **not signed off** (run tile-route-8, built from a clean checkout of `46616e1` on a new machine up to its repaired tree, and from there stage by stage with this branch's scripts, on the partition of port-route-9). Its clock nets are now routed first and kept: the skew stage routes them globally alone, a clock routing stage routes them in detail before any signal net, and the routing stages route the signal nets around their wires. Routed with the signal nets, the clock nets had lost the centre channel's M6 to the crossbar and detoured; on this build that put the skew stage's common register arrival at 777.5 ps, against 392.3 ps with the clock nets routed alone. On the flow's extraction of the detailed route, 49 of 131 clock sink groups differ from the skew stage's global route by more than 10 ps at SS, by +8.3 ps on average and +40.1 ps at worst (121 groups, +110.3 ps on average and +443.4 ps at worst in tile-route-7); hold is -1.4 ps at FF (-405.4 ps) and setup -370.5 ps at SS, on the configuration buses that one register drives to all eight partitions. Detailed routing leaves 2 markers after 20 passes (13 in tile-route-7). The ECO stage repaired hold with 180 buffers (it stopped at its cap of 4,896 before), left setup at -342.3 ps on those buses, and now completes: its routing ended with no marker; its final stage and sign-off are not yet run.
+The tile on the gated RTL is routed with its clock nets routed first and held (run tile-route-8, built partly by hand from its skew stage on, on the partition of port-route-9) and **not signed off**. After its ECO stage (tile-signoff-5) routing, DRC and LVS are clean, hold is met in both modes at every corner, and setup misses by 9.8 ps at SS on 32 endpoints into a regfile's read enable (typical-only view: estimate); open are the transmit link's outputs in `shift` (output hold -160.9 ps against the core registers' mean, which the locked limits set), slew over the limit on 373 pins, one clock pin at 64.8 ps of slew, the IR drop (2.357%), the clock targets (core skew 118.4 ps, `tx_clk` 377.5 ps, the SRAM clocks' schedule) and flat timing across the boundary (-209.6 ps on the configuration response bus into the partitions). A rebuild by `make` with the causes of those misses fixed (partition views with an input slew limit, M7 straps at 5.4 um, repair margins, the clock corrections of tile-route-8, a shift-mode hold step in the ECO) was routing when this was written.
 Every open item is in [signoff/pending](signoff/pending), and the closure table is [runs/closure.rst](runs/closure.rst).
 
 ## Targets
@@ -23,9 +23,9 @@ Figures name the run or test that produced them, on this branch's commits from `
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock | 0.941 ns | 0.941 ns in every run | SDC, bench, sign-off `period_ns` |
-| Setup, `func`, SS, with OCV | >= 0 | partition +21.7 ps built from a clean checkout (port-signoff-9), +23.1 ps on port-route-7 after its ECO, both signed off; tile -370.5 ps on 327 endpoints (the configuration buses into the partitions) on its detailed route without the ECO, tile-route-8 (estimate) | port-signoff-9, port-signoff-7; tile-signoff-4 |
-| Hold, `func`, FF | >= 0 | partition +5.1 ps built from a clean checkout (port-signoff-9), +5.2 ps on port-route-7 after its ECO, met with the forwarded-clock windows; tile -1.4 ps at FF on 1 endpoint and -12.2 ps at SS on 60, on its detailed route without the ECO, tile-route-8 (-405.4 ps on 1,608 in tile-route-7; estimate) | port-signoff-9, port-signoff-6; tile-signoff-4 |
-| `shift` mode, SS and FF | >= 0 | partition hold +5.7 ps at FF, +14.7 ps at TT, +31.0 ps at SS built from a clean checkout (port-signoff-8), +4.9 ps at FF on port-route-7, after the ECO's threshold-voltage swaps (-0.46 ps on one endpoint before them, port-signoff-5); removal and `tx_clk_out` output hold met | port-signoff-8, port-signoff-6, port-signoff-7 |
+| Setup, `func`, SS, with OCV | >= 0 | partition +8.5 ps built by `make` in a clean folder (port-signoff-13), signed off; tile -9.8 ps on 32 endpoints into a regfile's read enable after its ECO, tile-route-8 (estimate) | port-signoff-13; tile-signoff-5 |
+| Hold, `func`, FF | >= 0 | partition +5.0 ps (port-signoff-13), met with the forwarded-clock windows; tile +5.1 ps at FF, +9.2 ps at SS after its ECO, tile-route-8 (estimate) | port-signoff-13; tile-signoff-5 |
+| `shift` mode, SS and FF | >= 0 | partition hold +5.0 ps at FF, +28.5 ps at SS (port-signoff-13), removal and `tx_clk_out` output hold met; tile hold +2.5 ps at FF, output hold -160.9 ps at SS on 277 of 580 outputs (the transmit link against the core registers' mean), tile-route-8 | port-signoff-13; tile-signoff-5 |
 | Aggregate throughput | >= 544 Gb/s | 544.1 Gb/s | bench `rate` (`bench_core_gbps`) |
 | Testbench on RTL and netlists | every run passes | 12 of 12 on the RTL at both levels, six of them from random register starts, `hotspot` with the lowered-limit sweep; 24 of 24 on the routed partition's netlist after its ECO (port-signoff-7); the tile's netlist not run on the gated RTL | sign-off `bench`; `gatesim` (port-signoff-5) |
 | Mutants | 26 of 30 general, 14 of 20 control | tile 27 of 30, 19 of 20; partition 30 of 30, 17 of 20, on the RTL with the credit-count gates and the D10 fix | sign-off `mutants` |
@@ -35,17 +35,17 @@ Figures name the run or test that produced them, on this branch's commits from `
 | Top size | about 19,000 cells of its own | 29,166 synthesized with the leaf gates; 30,319 placed with the link-pin and port buffers | tile-place-5 |
 | Partition outline | 7,100 to 7,300 um2 at 58% | 91.58 x 77.76 um, 7,121.6 um2, 58.8% at the floorplan | port-signoff-4 `goals`; floorplan of port-route-5 and of CI |
 | Tile outline | 88,000 to 90,300 um2, 1.6:1 within 3%, 54% | 377.14 x 238.14 um, 89,811 um2, 1.584:1, 53.0%, band 78.30 um | `scripts/check_floorplan.tcl` (in CI) |
-| Routing layers | partition M1-M5, top M1-M7 | partition routed on M2-M5 with no violation (port-route-8); tile on the gated RTL routed on M2-M7 with 2 markers left after 20 detailed-routing passes (tile-route-8) | port-signoff-9 `routing`; tile-signoff-4 `routing` |
-| SLVT share | <= 28% of cells | partition 3.94% (990 of 25,104) in port-route-7; tile 0.66% (221 of 33,390) after its clock stage in tile-route-3 | `scripts/slvt_share.tcl` |
-| Hold buffers | < 8% partition, < 10% top, of cell area | partition 2.44% (1,461 buffers) in port-route-7, unchanged by its ECO, with the chains kept by clock gate (5.03%, 3,089, in port-route-5); tile 3.94% (2,362) after its clock stage in tile-route-3, and 9.39% (6,080) after the ECO's hold repair on that routed tile (estimate) | `scripts/hold_buffers.tcl` on port-route-7, tile-route-3 and tile-eco-1 |
-| Core insertion delay | <= 600 ps | partition alone 165.2 to 201.5 ps at SS (port-route-8, flow extraction), 160.2 to 195.9 ps with the gates by the clock pin (port-idle-5); tile on the gated RTL routed: 1,060.8 ps at SS and 840.2 ps at FF at the latest sink in tile-route-7, where the clock nets were rerouted with detours after the skew stage; with the clock nets routed first and held (tile-route-8) the flow's extraction puts the clock gates' mean arrivals at 381.6 to 462.6 ps at SS, and the clock targets script was not yet run on it | `tests/flat_checks.sh clocks` on tile-signoff-2 with port-signoff-9; `clock_targets.tcl` on the flow's extraction (port) |
-| Port clock insertion delay | <= 350 ps | partition alone tx 115.0 to 135.9 ps and rx up to 145.8 ps at SS (port-route-7); tile routed: `tx_clk` 624.3 ps at SS and 496.8 ps at FF, receive clocks up to 146.6 ps (tile-route-7) | `tests/flat_checks.sh clocks` on port-route-7 and on tile-signoff-2 |
-| Unscheduled core skew | <= 100 ps | partition alone 38.7 ps at SS, 38.2 ps at FF (port-route-7); tile routed 574.6 ps at SS and 531.3 ps at FF (tile-route-7), against 89.2 ps on the skew stage's global route | `tests/flat_checks.sh clocks` |
-| Scheduled arrivals | within 15 ps of the schedule, at SS and FF | tile routed: bank write clocks -225.9 to -9.3 ps at SS against -80 ps and -179.4 to +18.0 ps at FF against -45 ps, the queue manager's and free list's up to 160 ps early (tile-route-7); within 26.5 ps on the skew stage's global route | `tests/flat_checks.sh clocks` on tile-signoff-2 |
-| Idle standard-cell power | <= 15% of full load | partition 1.555 mW idle against 6.982 mW, 22.3%, after the third attempt (core gates by the clock pin, port-idle-5, adopted; 25.4% in port-idle-3 and port-idle-4, 29.1% in port-idle-2, 49.0% in port-idle-1); in signoff/pending after three attempts, limited by the free-running clock ahead of the gates (27 core tree buffers, 0.443 mW) and the ungated registers; tile not measured | port-idle-5, port-signoff-10 |
-| Flat timing across the hierarchy | both modes, SS and FF | partition alone equals its sign-off figures (setup -1.4 ps at SS, shift hold -22.0 ps at FF); tile -754.8 ps setup at SS in `func`, from cross-domain paths inside the partitions that the tile's constraints do not except, and -209.2 ps setup and -63.7 ps hold across the partition boundary; since then the script applies each partition's own crossing exceptions inside the partition (the partition's own flat run is unchanged by it), not yet run at the tile | `tests/flat_checks.sh timing` on port-signoff-3 and on tile-route-3 |
-| Static IR drop | 1.0% partition, 1.5% top | partition 0.27% (1.92 mV) on port-route-7; tile 2.358% on VDD (16.5 mV) at the band's east end, VSS within its limit | port-signoff-5 and port-signoff-7 `ir`; tile-signoff-2 `ir` |
-| DRC and LVS | no class of error beyond a stock block's | partition: 0 routing violations, drc and LVS pass (port-signoff-9); tile on the gated RTL: 2 M4.AUX.3 markers in drc and 1 LVS short, at one routing marker (tile-route-8) | port-signoff-9; tile-signoff-4 |
+| Routing layers | partition M1-M5, top M1-M7 | partition routed on M2-M5 with no violation after 7 passes (port-route-10); tile on M2-M7 with no violation after its ECO (tile-route-8) | port-signoff-13 `routing`; tile-signoff-5 `routing` |
+| SLVT share | <= 28% of cells | partition 4.16% (1,045 of 25,149) in port-route-10; tile 0.83% (266 of 31,974) after its ECO in tile-route-8 | `scripts/slvt_share.tcl` |
+| Hold buffers | < 8% partition, < 10% top, of cell area | partition 2.46% (1,475 buffers) in port-route-10; tile 0.82% (484) after its ECO in tile-route-8 | `scripts/hold_buffers.tcl` on port-route-10 and tile-route-8 |
+| Core insertion delay | <= 600 ps | tile with its partitions, routed: 501.6 ps at SS and 312.2 ps at FF at the latest sink, tile-route-8 after its ECO; partition alone 160.2 to 195.9 ps at SS (port-idle-5) | `tests/flat_checks.sh clocks` on tile-signoff-5 with port-signoff-11 |
+| Port clock insertion delay | <= 350 ps | tile routed: `tx_clk` 377.5 ps at SS and 277.3 ps at FF (a trunk from the west pin to the farthest partitions at about 232 ps, their trees about 145 ps), receive clocks up to 152.9 ps, tile-route-8 | `tests/flat_checks.sh clocks` on tile-signoff-5 |
+| Unscheduled core skew | <= 100 ps | tile routed 118.4 ps at SS (top registers 406.0 to 501.6 ps, partitions' 383.2 to 445.2 ps) and 68.9 ps at FF, tile-route-8 after its ECO | `tests/flat_checks.sh clocks` on tile-signoff-5 |
+| Scheduled arrivals | within 15 ps of the schedule, at SS and FF | tile routed: bank clocks -95.5 to -51.6 ps at SS against -80 ps and -59.4 to -22.1 ps at FF against -45 ps; the queue manager's regfiles and the free list's SRAMs up to 40.9 ps early at SS, tile-route-8 after its ECO | `tests/flat_checks.sh clocks` on tile-signoff-5 |
+| Idle standard-cell power | <= 15% of full load | partition 1.555 mW idle against 6.982 mW, 22.3%, after three attempts (port-idle-5; 49.0% in port-idle-1); the routed tile with its eight partitions 16.21 mW against 68.32 mW, 23.73%, the tile's own cells 30.4% (tile-route-8 with port-route-9); in signoff/pending, limited by the free-running clock ahead of the gates (partition core tree 0.443 mW; the tile's trunks, taps and pads 1.071 mW) and the ungated registers | port-idle-5; `scripts/idle_power.sh` on tile-signoff-5 |
+| Flat timing across the hierarchy | both modes, SS and FF | tile-route-8 with port-route-9: `func` setup -209.6 ps at SS across the boundary (the configuration response bus from one BUFx10 into all eight partitions), hold -1.0 ps at SS, met at FF; `shift` hold -205.2 ps at SS and -165.7 ps at FF inside the partitions (receive FIFO into core registers' data pins, with the tile's core latency) | `tests/flat_checks.sh timing` on tile-signoff-5 |
+| Static IR drop | 1.0% partition, 1.5% top | partition 0.277% (port-signoff-13); tile 2.357% on VDD (16.5 mV) at the band's east end, VSS 1.494% (tile-signoff-5) | port-signoff-13 and tile-signoff-5 `ir` |
+| DRC and LVS | no class of error beyond a stock block's | partition: drc and LVS pass (port-signoff-13); tile: drc and LVS pass after its ECO (tile-route-8) | port-signoff-13; tile-signoff-5 |
 | Scan chains | 36, each in one clock domain | partition 4 chains, 6,370 flops, ordered by clock gate, shift simulation passes on the routed partition (port-route-7); placed tile 36 chains, 54,576 flops, passes (before the tile's chains were ordered by gate) | `tests/scan_shift.sh` |
 | Control outputs after reset | none unknown | 25 of 25 known | `tests/four_state.sh` (Icarus) |
 
@@ -53,7 +53,7 @@ Figures name the run or test that produced them, on this branch's commits from `
 
 Closed here: the specification and interface ([doc/](doc/index.rst)), with the link's idle words and credit refresh and the outcome wherever simultaneous requests meet; the review tables, the revision's cases V1 to V5, its review W1 to W4 and the lowered-limit fault D10 among them; the link credit protocol (with the new send rule) and the queue-manager pipeline checked in Murphi (`make model`); the RTL of both levels with its leaf and root clock gates; the self-checking testbench with random register starts and the new link checks; scan stitching with its shift simulation; the partition's flow with registers kept through synthesis, the capture registers on the receive tree, a shift-mode hold stage and the ECO stage in the chain, and the partition's sign-off: SIGNOFF PASS on the partition that `make` builds from a clean checkout (port-signoff-8) and on port-route-7 after its ECO (port-signoff-7); the tile's supply connection and port buffers at every stage, its clock stage on globally routed clock nets, and its ECO stage; the hand-off views with their check against flat timing; the integration notes; and the project's own scripts for the four-state simulation, the scan shift, the hold-buffer and SLVT shares, the floorplan and outline, flat timing and the clock targets, idle power and the views.
 
-Open, with each miss in [signoff/pending](signoff/pending): the tile on the gated RTL, routed in detail with its clock nets held (tile-route-8) but not signed off (tile-signoff-4): setup -370.5 ps at SS on the configuration buses into the partitions, hold -1.4 ps at FF on one endpoint, shift-mode output hold -160.5 ps, slew over the limit on 573 pins, one LVS short and two DRC markers at one routing marker, one clock pin at 64.0 ps of slew, and the ECO stage's routing not yet finished; the tile's IR drop (2.357% against 1.5%); the partition's slew on a build at other thread counts (port-route-9); idle power (22.3% of full load in the partition after three attempts; the tile not measured); flat timing and the clock targets script at the tile (not yet run on the held-clock route); the earliest output arrivals of the block views; and release 1.0.
+Open, with each miss in [signoff/pending](signoff/pending): the tile's sign-off (tile-route-8 after its ECO: setup -9.8 ps on 32 endpoints, the transmit link's output hold in `shift`, slew on 373 pins, one clock pin's slew, the IR drop at 2.357%), the clock targets at the tile (core skew, `tx_clk` insertion, the SRAM clocks' schedule), flat timing across the boundary and in `shift`, idle power (22.3% in the partition, 23.73% at the tile with its partitions, after three attempts), the earliest output arrivals of the block views, and release 1.0.
 
 ## Use
 
