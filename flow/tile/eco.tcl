@@ -122,9 +122,14 @@ check_placement -verbose
 # The router can stop on a pin that has no access point after the edits
 # (DRT-1231), on a net that the ECO did not touch. That net loses its wire
 # and the router starts again.
+# The error's message is its code alone (DRT-1231), so the pin is read from
+# the router's log (r10's ECO stopped so on u_config.up_table[9]'s SE pin).
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $out_dir/5_3_eco_drc.rpt -droute_end_iter $droute_end_iter -verbose 1} message]} break
-  if {$attempt == 4 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $out_dir/5_3_eco_drc.rpt -droute_end_iter $droute_end_iter -verbose 1} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} break
+  if {$attempt == 4 || ![regexp {Pin (\S+) does not have access point} $text -> pin]} {
     error $message
   }
   set inst [find_inst_escaped [file dirname $pin]]
