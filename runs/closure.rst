@@ -155,3 +155,51 @@ A row gives the class as found, the cause, the fix and the run that carried it, 
      - the ECO stage reroutes the nets at markers; it stopped before its routing
      - tile-route-7
      - open
+   * - tile
+     - setup on the configuration buses
+     - -370.5 ps at SS on 327 endpoints (tile-signoff-4); flat timing -209.6 ps on the response bus after the ECO (tile-signoff-5)
+     - one register drives each bit to all eight partitions through one BUFx10, 2.6 ns of slew at the partition pins; the partition views carried no input slew limit, so neither the repairs nor sign-off's electrical check saw it, and the views' scalar setup hid the delay inside
+     - every input pin of a written view gets the kit's 320 ps limit (``flow/view_limits.tcl``)
+     - r10 (port-route-10 views)
+     - placement's worst setup -28.3 ps, no configuration bus among the failing groups; after routing -52.6 ps on one ``cfg_wr_data`` bit into ``u_port7`` before the ECO (tile-signoff-6)
+   * - tile
+     - IR drop
+     - 2.357% on VDD at the band's east end (limit 1.5%), 1.5 to 1.8% at regfiles that no VDD strap on M7 crossed
+     - each regfile draws about 7.3 mW through three M6 straps and at most one M7 strap; the last VDD strap on M7 stood 4 µm west of the east regfile
+     - M7 straps at 5.4 µm (10.8 µm before); M7 carried 11% of the global route
+     - r10 (tile-signoff-6)
+     - within the limit: VDD 7.2 mV (1.03%) at the same regfile, VSS 7.1 mV (1.02%); the pending row removed
+   * - tile
+     - slew after the ECO
+     - 373 pins at SS, worst 0.636 ns (tile-signoff-5)
+     - 361 of them were over before the ECO: small drivers on nets that detailed routing took round the SRAM columns at twice their estimated length, which the ECO's ``repair_design`` timed on placement estimates
+     - ``repair_design`` after global routing with 20% of slew and 10% of capacitance in hand, in the ECO with 30% and 20%
+     - r10
+     - 820 pins before the ECO (tile-signoff-6), 46 of them partition pins tied low by the tile's one TIELO cell (21.9 ns), visible since the views' slew limit; after the ECO: see tile-signoff-7
+   * - tile
+     - clock targets on the routed tile
+     - core skew 118.4 ps (limit 100), ``tx_clk`` 377.5 ps (350), SRAM clocks up to 40.9 ps off their schedule at SS (tile-route-8 after its ECO)
+     - the skew stage's corrections came from the clock nets' extraction without the signal nets (first pass); signal routing moved the top's registers about 40 ps later
+     - tile-route-8's final clock comparison adopted as ``constraints/clock_corrections.tsv``
+     - r10 (tile-signoff-6)
+     - core insertion 468.7 ps, core skew 65.8 ps, bank clocks -96.8 to -68.4 ps against -80 ± 15, the queue manager's and free list's within 15 ps, at SS on the detailed route; ``tx_clk`` 378.5 ps still over (a trunk of three 150 µm segments from the west pin, about 232 ps to the farthest partitions, plus their 145 ps trees)
+   * - tile
+     - output hold in ``shift``
+     - -160.9 ps at SS on 277 of 580 outputs (tile-signoff-5)
+     - the transmit link's outputs and forwarded clocks leave through the transmit tree alone and count, as the locked limits set, from the core registers' mean arrival
+     - tried: their functional pin reference kept in shift with an own ``against = "pin"``, refused by the lock check and taken back; an ECO step repairs shift-mode hold on the other outputs (``scan_out[0]`` -59.1 ps)
+     - r10
+     - open for the transmit link: delay would push it past its functional 510 ps window; the design must hold those outputs in shift
+   * - tile
+     - flat timing in ``shift``
+     - the run stopped on the partitions' crossing exceptions (``tx_clk`` not found in shift)
+     - they are applied only where the partition's own constraints source them
+     - tile-signoff-5
+     - runs; hold -205.2 ps at SS inside the partitions (receive FIFO into core registers' data pins, with the tile's core latency); open
+   * - partition
+     - slew on a build at other thread counts
+     - 41 pins at FF on one 106-load net (port-route-9)
+     - the routing stage's repair without a margin
+     - 20% of slew and 10% of capacitance in hand
+     - port-route-10
+     - closed: 0 pins over at every corner, SIGNOFF PASS (port-signoff-13)
