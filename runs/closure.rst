@@ -67,10 +67,10 @@ A row gives the class as found, the cause, the fix and the run that carried it, 
    * - tile
      - clock-pin slew, TT
      - 90.1 ps on 4 register pins (``read_ring_cell``), limit 60 ps
-     - not yet found
-     - open
-     - open
-     - open
+     - the detoured clock nets of tile-route-3 to tile-route-7
+     - clock nets routed first and held (tile-route-8)
+     - tile-route-8; r10
+     - 64.8 ps on one pin (tile-signoff-5); met on r10 (tile-signoff-6)
    * - partition
      - port skew and clock-pin slew
      - capture registers 99 ps ahead of the receive mean (limit 64 ps), 72.6 ps slew at TT
@@ -147,14 +147,14 @@ A row gives the class as found, the cause, the fix and the run that carried it, 
      - the routing stage's repair on the global route did not see it, and the ECO stage repaired timing only
      - the ECO stage's setup step runs ``repair_design`` with a fifth in hand when pins are over their slew limit, and reroutes resized cells' nets
      - port-route-9
-     - 0 pins over at SS after 5 buffers; the ECO's routing of 131 nets had not converged after four passes (1,122 markers) when stopped; open
+     - 0 pins over at SS after 5 buffers; the ECO's routing of 131 nets had not converged after four passes (1,122 markers) when stopped; closed by the routing stage's margins (port-route-10, below)
    * - tile
      - routing markers on the gated RTL
      - 13 after 20 detailed-routing passes, 12 at u_bank6.u_ram2's pin edge; 5 LVS shorts, 1 DRC marker
      - crowded pin access at one SRAM's pin edge beside the centre channel
      - the ECO stage reroutes the nets at markers; it stopped before its routing
-     - tile-route-7
-     - open
+     - tile-route-7; tile-route-8
+     - closed on tile-route-8 after its ECO: no marker, DRC and LVS clean (tile-signoff-5)
    * - tile
      - setup on the configuration buses
      - -370.5 ps at SS on 327 endpoints (tile-signoff-4); flat timing -209.6 ps on the response bus after the ECO (tile-signoff-5)
