@@ -125,3 +125,6 @@ The shift-mode hold step found 36 endpoints at -96.6 ps at FF and met them with 
 The functional ECO found 904 pins over the slew limit with its 30% margin (821 over the limit itself, 46 of them the tied partition pins), inserted 561 buffers in 886 nets, resized 153 cells, found no hold miss, and routed 1,500 nets again after a full global route.
 Its first attempt stopped in detailed routing with DRT-1231 (``u_config.up_table[9]``'s SE pin has no access point), because the retry loop looked for the pin in the error's message, which holds the code alone; the loop now reads the router's log, and the second attempt took the pin's net (``net11282``) and went on.
 Its routing then stalled: 22,383, 1,231, 23,473, 2,342, 1,786, 1,155, 1,118, 1,117, 1,116, 1,116, 1,112 markers (cut spacing on V6 and V5, shorts and end-of-line keep-outs on M2 to M6), where tile-route-8's ECO had routed 744 nets to none in 12 passes.
+Passes 11 to 20 ended at 1,108 markers (335 end-of-line keep-outs, 314 cut spacing, 247 shorts, 128 metal spacing), 88% of them in the SRAM band's middle (x 140 to 280 µm, y 100 to 140 µm), where the macro rows leave a 9 µm channel and the crossbar crosses: the ECO's 561 slew buffers went largely there, on nets that detailed routing had taken round the SRAM columns.
+The ECO's slew margin (30%) is what added them; slew has to be repaired before detailed routing there, or the ECO must place its buffers outside the band's channels.
+The ECO database is not signed off.
