@@ -128,3 +128,18 @@ Its routing then stalled: 22,383, 1,231, 23,473, 2,342, 1,786, 1,155, 1,118, 1,1
 Passes 11 to 20 ended at 1,108 markers (335 end-of-line keep-outs, 314 cut spacing, 247 shorts, 128 metal spacing), 88% of them in the SRAM band's middle (x 140 to 280 µm, y 100 to 140 µm), where the macro rows leave a 9 µm channel and the crossbar crosses: the ECO's 561 slew buffers went largely there, on nets that detailed routing had taken round the SRAM columns.
 The ECO's slew margin (30%) is what added them; slew has to be repaired before detailed routing there, or the ECO must place its buffers outside the band's channels.
 The ECO database is not signed off.
+
+On the ECO database ``make``'s final stage reads setup -181.6 ps at SS and 716 lines of slew misses in its electrical report: worse than the detailed route it started from.
+
+Flat timing on the detailed route (``tests/flat_checks.sh timing`` with tile-signoff-6 and port-signoff-13)::
+
+   flat: func ss setup -91.9 ps tns -1122.7 ps hold -3.1 ps hold tns -14.4 ps
+   flat: across the partition boundary: setup -89.1 ps, hold -3.1 ps
+   flat: func ff setup 199.5 ps tns 0.0 ps hold 5.0 ps hold tns 0.0 ps
+   flat: shift ss setup 889.6 ps tns 0.0 ps hold -218.8 ps hold tns -119472.8 ps
+   flat: across the partition boundary: setup 889.6 ps, hold -104.1 ps
+   flat: shift ff setup 886.7 ps tns 0.0 ps hold -162.8 ps hold tns -93584.8 ps
+
+Across the boundary in ``func`` the configuration response bus no longer binds (-209.6 ps in tile-route-8, now -89.1 ps); inside the partitions ``shift`` hold misses as in tile-route-8 (receive FIFO into core registers with the tile's core latency).
+
+Next, from these figures: the tie-low cell is split one per load at placement (committed after this run, ``flow/tile/place.tcl``); the ECO's slew repair is to stay out of the band's channels; the ``tx_clk`` trunk needs closer repeaters or a shallower partition tree; the transmit link's outputs need holding in ``shift``.

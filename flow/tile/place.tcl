@@ -38,6 +38,11 @@ foreach tie [$block getInsts] {
 }
 puts "place: $macro_ties tie-high cells, one per regfile"
 repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
+# One tie-low cell drove every constant zero of the tile, the partitions'
+# cfg_port_id and cfg_rsp_status bits among them, across the whole die: 21.9 ns
+# of slew at 46 partition pins once the partition views limit their inputs
+# (tile-signoff-6). It is split one cell per load too.
+repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
 buffer_ports
 buffer_switching_ports $port_buffer
 
