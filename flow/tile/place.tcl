@@ -38,11 +38,43 @@ foreach tie [$block getInsts] {
 }
 puts "place: $macro_ties tie-high cells, one per regfile"
 repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
-# One tie-low cell drove every constant zero of the tile, the partitions'
-# cfg_port_id and cfg_rsp_status bits among them, across the whole die: 21.9 ns
-# of slew at 46 partition pins once the partition views limit their inputs
-# (tile-signoff-6). It is split one cell per load too.
-repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
+# One tie-low cell drove every constant zero of the tile across the whole
+# die, the partitions' cfg_port_id and cfg_rsp_status bits and the macros'
+# unused inputs among them: 21.9 ns of slew at 46 partition pins once the
+# partition views limit their inputs (tile-signoff-6). Each partition and
+# macro gets a tie-low cell of its own for its tied pins, as each regfile
+# gets a tie-high cell. The scan flops' scan inputs stay on the synthesis
+# cell, since chain stitching connects them after placement (split one cell
+# per load, they took 4,017 cells).
+set synth_tie_lo [[ord::get_db] findMaster TIELOx1_ASAP7_75t_L]
+set tie_lo_master [[ord::get_db] findMaster TIELOx1_ASAP7_75t_R]
+set block_ties 0
+foreach tie [$block getInsts] {
+  if {[$tie getMaster] ne $synth_tie_lo} continue
+  set net [[$tie findITerm L] getNet]
+  if {$net eq "NULL"} continue
+  set by_block {}
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {$load eq $tie || ![[$load getMaster] isBlock]} continue
+    dict lappend by_block [$load getName] $iterm
+  }
+  dict for {name iterms} $by_block {
+    regsub -all {[^A-Za-z0-9_]} $name _ tag
+    set cell [odb::dbInst_create $block $tie_lo_master tie_lo_$tag]
+    set tied [odb::dbNet_create $block tie_lo_$tag]
+    [$cell findITerm L] connect $tied
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $tied
+    }
+    incr block_ties
+  }
+}
+if {$block_ties == 0} {
+  error "place: no partition or macro pin on a tie-low cell"
+}
+puts "place: $block_ties tie-low cells, one per partition or macro with tied pins"
 buffer_ports
 buffer_switching_ports $port_buffer
 
