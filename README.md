@@ -13,7 +13,7 @@ Since then the partition's credit counts and its cell buffer's cell state load t
 The testbench, mutants, coverage and the latency probe pass on that RTL, and the credit model, which the last two changes do not touch, passed before them.
 The partition was routed on that RTL with the flow's clock-gate library fix, so that the flow times gated registers in `shift` as sign-off does (port-route-7): its scan chains now keep each clock gate's flops together, which took the shift-mode hold repair from 3,693 buffers without convergence to 724 and the partition's hold buffers from 5.03% to 2.44% of its cell area.
 Sign-off on its detailed route before the ECO (port-signoff-5) left one shift-mode hold miss of 0.46 ps and measured idle power at 25.4% of full load (port-idle-3). The ECO had aimed its buffers at the wrong endpoints, because with two corners loaded and the SPEF read once the fast corner had no extracted parasitics; it now works one corner a session and first swaps the launching registers of near misses to a slower threshold voltage, which needs no routing: five LVT scan flops became RVT, and every check passes (port-eco-2, port-signoff-7).
-The tile on the gated RTL is routed with its clock nets routed first and held (run tile-route-8, built partly by hand from its skew stage on, on the partition of port-route-9) and **not signed off**. After its ECO stage (tile-signoff-5) routing, DRC and LVS are clean, hold is met in both modes at every corner, and setup misses by 9.8 ps at SS on 32 endpoints into a regfile's read enable (typical-only view: estimate); open are the transmit link's outputs in `shift` (output hold -160.9 ps against the core registers' mean, which the locked limits set), slew over the limit on 373 pins, one clock pin at 64.8 ps of slew, the IR drop (2.357%), the clock targets (core skew 118.4 ps, `tx_clk` 377.5 ps, the SRAM clocks' schedule) and flat timing across the boundary (-209.6 ps on the configuration response bus into the partitions). A rebuild by `make` with the causes of those misses fixed (partition views with an input slew limit, M7 straps at 5.4 um, repair margins, the clock corrections of tile-route-8, a shift-mode hold step in the ECO) was routing when this was written.
+The tile on the gated RTL is **not signed off**. Two layouts stand for it. tile-route-8 (built partly by hand from its skew stage on, on the partition of port-route-9), after its ECO stage (tile-signoff-5): routing, DRC and LVS clean, hold met in both modes at every corner, setup -9.8 ps at SS on 32 endpoints into a regfile's read enable (typical-only view: estimate), slew over the limit on 373 pins, IR 2.357%, core skew 118.4 ps. tile-route-10, built by `make` in a clean folder with the causes of those misses fixed (partition views with an input slew limit, M7 straps at 5.4 um, repair margins, the clock corrections from tile-route-8's signal-routed extraction, a shift-mode hold step in the ECO), on its detailed route (tile-signoff-6): IR 1.034% and clock-pin slew within their limits, core insertion 468.7 ps and core skew 65.8 ps at SS, every clock target met at FF; one routing marker, setup -91.9 ps, and 820 slew pins, 46 of them partition pins that one tie-low cell drove across the die (placement now gives each partition and macro its own). Its ECO's routing stalled at 1,108 markers in the band's middle, where the ECO's slew buffers went. Both leave open the transmit link's output hold in `shift` (-161.5 ps against the core registers' mean, which the locked limits set), `tx_clk` insertion (378.5 ps at SS against 350), and flat timing in `shift` inside the partitions.
 Every open item is in [signoff/pending](signoff/pending), and the closure table is [runs/closure.rst](runs/closure.rst).
 
 ## Targets
@@ -23,7 +23,7 @@ Figures name the run or test that produced them, on this branch's commits from `
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock | 0.941 ns | 0.941 ns in every run | SDC, bench, sign-off `period_ns` |
-| Setup, `func`, SS, with OCV | >= 0 | partition +8.5 ps built by `make` in a clean folder (port-signoff-13), signed off; tile -9.8 ps on 32 endpoints into a regfile's read enable after its ECO, tile-route-8 (estimate) | port-signoff-13; tile-signoff-5 |
+| Setup, `func`, SS, with OCV | >= 0 | partition +8.5 ps built by `make` in a clean folder (port-signoff-13), signed off; tile -9.8 ps on 32 endpoints after its ECO, tile-route-8 (estimate); -91.9 ps on 28 endpoints on tile-route-10's detailed route without an ECO | port-signoff-13; tile-signoff-5, tile-signoff-6 |
 | Hold, `func`, FF | >= 0 | partition +5.0 ps (port-signoff-13), met with the forwarded-clock windows; tile +5.1 ps at FF, +9.2 ps at SS after its ECO, tile-route-8 (estimate) | port-signoff-13; tile-signoff-5 |
 | `shift` mode, SS and FF | >= 0 | partition hold +5.0 ps at FF, +28.5 ps at SS (port-signoff-13), removal and `tx_clk_out` output hold met; tile hold +2.5 ps at FF, output hold -160.9 ps at SS on 277 of 580 outputs (the transmit link against the core registers' mean), tile-route-8 | port-signoff-13; tile-signoff-5 |
 | Aggregate throughput | >= 544 Gb/s | 544.1 Gb/s | bench `rate` (`bench_core_gbps`) |
@@ -38,13 +38,13 @@ Figures name the run or test that produced them, on this branch's commits from `
 | Routing layers | partition M1-M5, top M1-M7 | partition routed on M2-M5 with no violation after 7 passes (port-route-10); tile on M2-M7 with no violation after its ECO (tile-route-8) | port-signoff-13 `routing`; tile-signoff-5 `routing` |
 | SLVT share | <= 28% of cells | partition 4.16% (1,045 of 25,149) in port-route-10; tile 0.83% (266 of 31,974) after its ECO in tile-route-8 | `scripts/slvt_share.tcl` |
 | Hold buffers | < 8% partition, < 10% top, of cell area | partition 2.46% (1,475 buffers) in port-route-10; tile 0.82% (484) after its ECO in tile-route-8 | `scripts/hold_buffers.tcl` on port-route-10 and tile-route-8 |
-| Core insertion delay | <= 600 ps | tile with its partitions, routed: 501.6 ps at SS and 312.2 ps at FF at the latest sink, tile-route-8 after its ECO; partition alone 160.2 to 195.9 ps at SS (port-idle-5) | `tests/flat_checks.sh clocks` on tile-signoff-5 with port-signoff-11 |
-| Port clock insertion delay | <= 350 ps | tile routed: `tx_clk` 377.5 ps at SS and 277.3 ps at FF (a trunk from the west pin to the farthest partitions at about 232 ps, their trees about 145 ps), receive clocks up to 152.9 ps, tile-route-8 | `tests/flat_checks.sh clocks` on tile-signoff-5 |
-| Unscheduled core skew | <= 100 ps | tile routed 118.4 ps at SS (top registers 406.0 to 501.6 ps, partitions' 383.2 to 445.2 ps) and 68.9 ps at FF, tile-route-8 after its ECO | `tests/flat_checks.sh clocks` on tile-signoff-5 |
-| Scheduled arrivals | within 15 ps of the schedule, at SS and FF | tile routed: bank clocks -95.5 to -51.6 ps at SS against -80 ps and -59.4 to -22.1 ps at FF against -45 ps; the queue manager's regfiles and the free list's SRAMs up to 40.9 ps early at SS, tile-route-8 after its ECO | `tests/flat_checks.sh clocks` on tile-signoff-5 |
+| Core insertion delay | <= 600 ps | tile with its partitions, routed: 468.7 ps at SS and 300.7 ps at FF at the latest sink (tile-route-10, detailed route); 501.6 ps at SS in tile-route-8 after its ECO; partition alone 160.2 to 195.9 ps at SS (port-idle-5) | `tests/flat_checks.sh clocks` on tile-signoff-6 and tile-signoff-5 |
+| Port clock insertion delay | <= 350 ps | tile routed: `tx_clk` 378.5 ps at SS and 276.8 ps at FF (a trunk from the west pin to the farthest partitions at about 232 ps, their trees about 145 ps), receive clocks up to 153 ps (tile-route-10) | `tests/flat_checks.sh clocks` on tile-signoff-6 |
+| Unscheduled core skew | <= 100 ps | tile routed 65.8 ps at SS and 36.9 ps at FF (tile-route-10, detailed route); 118.4 ps at SS in tile-route-8 after its ECO | `tests/flat_checks.sh clocks` on tile-signoff-6 and tile-signoff-5 |
+| Scheduled arrivals | within 15 ps of the schedule, at SS and FF | tile routed (tile-route-10): at FF every line within 15 ps; at SS the bank clocks -96.9 to -68.4 ps against -80 ps (1.9 ps outside), the queue manager's regfiles and the free list's SRAMs within | `tests/flat_checks.sh clocks` on tile-signoff-6 |
 | Idle standard-cell power | <= 15% of full load | partition 1.555 mW idle against 6.982 mW, 22.3%, after three attempts (port-idle-5; 49.0% in port-idle-1); the routed tile with its eight partitions 16.21 mW against 68.32 mW, 23.73%, the tile's own cells 30.4% (tile-route-8 with port-route-9); in signoff/pending, limited by the free-running clock ahead of the gates (partition core tree 0.443 mW; the tile's trunks, taps and pads 1.071 mW) and the ungated registers | port-idle-5; `scripts/idle_power.sh` on tile-signoff-5 |
-| Flat timing across the hierarchy | both modes, SS and FF | tile-route-8 with port-route-9: `func` setup -209.6 ps at SS across the boundary (the configuration response bus from one BUFx10 into all eight partitions), hold -1.0 ps at SS, met at FF; `shift` hold -205.2 ps at SS and -165.7 ps at FF inside the partitions (receive FIFO into core registers' data pins, with the tile's core latency) | `tests/flat_checks.sh timing` on tile-signoff-5 |
-| Static IR drop | 1.0% partition, 1.5% top | partition 0.277% (port-signoff-13); tile 2.357% on VDD (16.5 mV) at the band's east end, VSS 1.494% (tile-signoff-5) | port-signoff-13 and tile-signoff-5 `ir` |
+| Flat timing across the hierarchy | both modes, SS and FF | tile-route-10 on its detailed route with port-route-10: `func` setup -91.9 ps at SS (-89.1 ps across the boundary; -209.6 ps in tile-route-8), hold -3.1 ps at SS, FF met; `shift` hold -218.8 ps at SS and -162.8 ps at FF inside the partitions (receive FIFO into core registers' data pins, with the tile's core latency) | `tests/flat_checks.sh timing` on tile-signoff-6 |
+| Static IR drop | 1.0% partition, 1.5% top | partition 0.277% (port-signoff-13); tile 1.034% on VDD and 1.024% on VSS with M7 straps at 5.4 um (tile-route-10), 2.357% before (tile-route-8) | port-signoff-13, tile-signoff-6 `ir` |
 | DRC and LVS | no class of error beyond a stock block's | partition: drc and LVS pass (port-signoff-13); tile: drc and LVS pass after its ECO (tile-route-8) | port-signoff-13; tile-signoff-5 |
 | Scan chains | 36, each in one clock domain | partition 4 chains, 6,370 flops, ordered by clock gate, shift simulation passes on the routed partition (port-route-7); placed tile 36 chains, 54,576 flops, passes (before the tile's chains were ordered by gate) | `tests/scan_shift.sh` |
 | Control outputs after reset | none unknown | 25 of 25 known | `tests/four_state.sh` (Icarus) |
@@ -53,7 +53,7 @@ Figures name the run or test that produced them, on this branch's commits from `
 
 Closed here: the specification and interface ([doc/](doc/index.rst)), with the link's idle words and credit refresh and the outcome wherever simultaneous requests meet; the review tables, the revision's cases V1 to V5, its review W1 to W4 and the lowered-limit fault D10 among them; the link credit protocol (with the new send rule) and the queue-manager pipeline checked in Murphi (`make model`); the RTL of both levels with its leaf and root clock gates; the self-checking testbench with random register starts and the new link checks; scan stitching with its shift simulation; the partition's flow with registers kept through synthesis, the capture registers on the receive tree, a shift-mode hold stage and the ECO stage in the chain, and the partition's sign-off: SIGNOFF PASS on the partition that `make` builds from a clean checkout (port-signoff-8) and on port-route-7 after its ECO (port-signoff-7); the tile's supply connection and port buffers at every stage, its clock stage on globally routed clock nets, and its ECO stage; the hand-off views with their check against flat timing; the integration notes; and the project's own scripts for the four-state simulation, the scan shift, the hold-buffer and SLVT shares, the floorplan and outline, flat timing and the clock targets, idle power and the views.
 
-Open, with each miss in [signoff/pending](signoff/pending): the tile's sign-off (tile-route-8 after its ECO: setup -9.8 ps on 32 endpoints, the transmit link's output hold in `shift`, slew on 373 pins, one clock pin's slew, the IR drop at 2.357%), the clock targets at the tile (core skew, `tx_clk` insertion, the SRAM clocks' schedule), flat timing across the boundary and in `shift`, idle power (22.3% in the partition, 23.73% at the tile with its partitions, after three attempts), the earliest output arrivals of the block views, and release 1.0.
+Open, with each miss in [signoff/pending](signoff/pending): the tile's sign-off (on tile-route-10: one routing marker, setup -91.9 ps without an ECO and an ECO whose routing stalled, slew on 820 pins; on tile-route-8 after its ECO: setup -9.8 ps, slew on 373 pins, IR 2.357%), the transmit link's output hold in `shift`, `tx_clk` insertion and 1.9 ps of the bank clocks' schedule at SS, flat timing across the boundary and in `shift`, idle power (22.3% in the partition, 23.73% at the tile with its partitions, after three attempts), the earliest output arrivals of the block views, and release 1.0.
 
 ## Use
 
