@@ -4,7 +4,7 @@ An eight-port, output-queued shared-buffer switch tile for a lossless, cut-throu
 Cells of 64 bytes arrive on eight 64-bit links at 781.25 MHz, are striped word by word over eight SRAM banks by a rotating slot schedule, are linked into 32 output queues and leave under hop-by-hop credit flow control on four virtual lanes.
 The tile is two levels: the port partition `port_partition`, hardened once and placed eight times, and the top `switch_tile` with the crossbars, the 512-cell shared buffer (32 regfile macros), the queue manager (4 regfile and 2 SRAM macros) and the in-band configuration unit.
 
-<img src="runs/images/tile_final.png" width="480" alt="routed tile: four partitions north, four south, the macro band between them">
+<img src="runs/images/tile_route10_route_final.png" width="480" alt="routed tile (tile-route-10, detailed route): four partitions north, four south, the macro band between them">
 
 The partition is signed off on the layout that `make` builds in a clean build folder at its default thread counts (`make -j2 THREADS=8 DRT_THREADS=14`, rebuild r10 from `7e1c369`, run port-route-10): port-signoff-13, SIGNOFF PASS with every check, recorded. Its routing stage's repair now keeps 20% of slew and 10% of capacitance in hand; a build at other thread counts (port-route-9) had failed on one placement buffer's slew. It was signed off before on port-idle-5's layout (port-signoff-10) and on a clean build of `8247685` (port-signoff-9). The tile is **not signed off**.
 The RTL changed after its freeze at `dcffecd` for idle power (run port-idle-1, 49.0% of full load against 15%): an idle link now carries idle words and a credit refresh every 64 word times, every register group that moves cells loads through a leaf clock gate, and the partition has two gates near its core root.
