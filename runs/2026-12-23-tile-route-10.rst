@@ -143,3 +143,5 @@ Flat timing on the detailed route (``tests/flat_checks.sh timing`` with tile-sig
 Across the boundary in ``func`` the configuration response bus no longer binds (-209.6 ps in tile-route-8, now -89.1 ps); inside the partitions ``shift`` hold misses as in tile-route-8 (receive FIFO into core registers with the tile's core latency).
 
 Next, from these figures: the tie-low cell is split one per load at placement (committed after this run, ``flow/tile/place.tcl``); the ECO's slew repair is to stay out of the band's channels; the ``tx_clk`` trunk needs closer repeaters or a shallower partition tree; the transmit link's outputs need holding in ``shift``.
+
+Sign-off's slack and electrical groups alone on the ECO database (``--only slack,electrical``, tile-signoff-7): setup -181.6 ps at SS on 534 endpoints (``u_bank0.read_valid`` into ``eg_data``, nets rerouted round the stalled markers), hold met in both modes at every corner (the shift-mode hold step met ``scan_in[35]``'s -23.0 ps), output hold in shift -163.1 ps on the transmit link (left out of the step by design), slew over the limit on 716 pins at SS and 327 at FF, the tied partition pins still first.
