@@ -68,7 +68,7 @@ Rows of 1.62 µm along both link edges hold the buffers of the link pins next to
    * - ``VDD``, ``VSS``
      - Whole tile
      - M7
-     - 34 ``VDD`` and 35 ``VSS`` vertical straps, 0.288 µm wide, each rail at a pitch of 10.8 µm
+     - 69 ``VDD`` and 69 ``VSS`` vertical straps, 0.288 µm wide, each rail at a pitch of 5.4 µm (the flow from tile-route-10 on; 10.8 µm before)
 
 Link pins are 0.024 × 0.3 µm and west-edge pins 0.3 × 0.024 µm, each on a routing track of its layer.
 The exact pin coordinates are in the tile's LEF.
@@ -104,8 +104,8 @@ Its supply pins are its M7 straps, and the chip grid connects to them from above
      - Whole tile
    * - M7
      - Vertical
-     - 0.288 µm, 0.096 µm, 10.8 µm
-     - Whole tile, the tile's supply pins
+     - 0.288 µm, 0.096 µm, 5.4 µm
+     - Whole tile, the tile's supply pins; at 10.8 µm the drop reached 2.357% at the regfiles that no ``VDD`` strap crossed (tile-signoff-5)
 
 Each partition has M1 and M2 rails and its own M5 straps (0.12 µm at 5.4 µm), which are its supply pins and connect to the top's M6 straps.
 
@@ -126,7 +126,7 @@ The drops of the two levels add, so the limit is shared between them, and the ch
    * - Top
      - 1.5%
      - 10.5 mV
-     - Not measured (run tile-signoff-1 could not count the current of 293 clock-stage cells whose supply pins are on no net)
+     - 1.034% (7.24 mV) on ``VDD`` at ``u_bank3.u_ram3``, 1.024% (7.17 mV) on ``VSS``, run tile-signoff-6 on tile-route-10 (M7 straps at 5.4 µm; 2.357% on ``VDD`` with 10.8 µm, tile-signoff-5). Each regfile counts at about 7.3 mW (its typical-only Liberty plus the 1.5 mW that the specification adds), so the figure is an estimate
 
 The top's IR analysis counts each partition instance at the power of its own sign-off run and the macros at the power that the specification assumes for them.
 
@@ -582,7 +582,7 @@ The following items are open.
 
 * The tile has not passed sign-off. Run tile-signoff-1 left 35 routing markers with 13 shorts, supply pins of 293 clock-stage cells on no net, ``func`` setup -159.2 ps at SS and hold -127.1 ps at FF with no timing repair after the tree, and slew misses. The views are written from that database.
 * The tile's clock insertion, skew and achieved schedule miss their targets on the routed tile (section Clocks).
-* The top's IR drop has not been measured, so the tile's share of the 2.5% is unknown.
+* The top's IR drop (1.034% on tile-route-10) rests on the typical-only SRAM views and on a layout that is not signed off.
 * The views were written from databases that predate the idle words and credit refresh of the interface, and must be written again from the databases built on that RTL.
 * The earliest output arrivals miss the view check's 10 ps in the partition's SS view and in the tile's SS and FF views (section Timing models), so hold at registers fed by a block's outputs rests on flat timing.
 * The tile's views have been checked against its flat layout only at the link pins and forwarded clock outputs. The reset, scan and test pins are not compared.
