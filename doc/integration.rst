@@ -68,7 +68,7 @@ Rows of 1.62 µm along both link edges hold the buffers of the link pins next to
    * - ``VDD``, ``VSS``
      - Whole tile
      - M7
-     - 69 ``VDD`` and 69 ``VSS`` vertical straps, 0.288 µm wide, each rail at a pitch of 5.4 µm (the flow from tile-route-10 on; 10.8 µm before)
+     - 68 ``VDD`` and 69 ``VSS`` vertical straps, 0.288 µm wide, each rail at a pitch of 5.4 µm (the flow from tile-route-10 on; 10.8 µm before)
 
 Link pins are 0.024 × 0.3 µm and west-edge pins 0.3 × 0.024 µm, each on a routing track of its layer.
 The exact pin coordinates are in the tile's LEF.
@@ -122,7 +122,7 @@ The drops of the two levels add, so the limit is shared between them, and the ch
    * - Partition
      - 1.0%
      - 7.0 mV
-     - 0.26% (1.82 mV) on ``VDD``, 0.27% (1.92 mV) on ``VSS``, run port-signoff-7 (0.24% and 0.23% in run port-signoff-3)
+     - 0.277% on the worse rail, run port-signoff-13 on port-route-10; 0.26% (1.82 mV) on ``VDD`` and 0.27% (1.92 mV) on ``VSS`` in run port-signoff-7
    * - Top
      - 1.5%
      - 10.5 mV
