@@ -427,6 +427,7 @@ With the quarter reserve on M6 as well, the band gave about 1,170, no more than 
 The clock nets are routed first and kept: the skew stage routes them globally alone, the clock routing stage routes them in detail on that route before any signal net has a wire, and the global-routing stage routes the signal nets in full twice around their wires (before and after its repairs), each route stopping after 25 congestion iterations and leaving at most 50 congested cells to detailed routing; a full route of the gated RTL took 31 to 37 minutes with the clock nets in it (run tile-route-6).
 The global-routing stage repairs on the global route's parasitics written out and read back, since with the router as their source it reroutes the changed nets at every buffer.
 Power straps are M5 over the macros' M4 supply pins and M6 and M7 over the whole tile.
+M7 straps stand at 5.4 µm, half the M6 pitch: each regfile draws about 7.3 mW (its typical-only view and the 1.5 mW added to it), and at 10.8 µm the regfiles that no ``VDD`` strap on M7 crossed reached 1.5 to 2.4% of static drop against the top's 1.5% (run tile-signoff-5), against 1.03% at 5.4 µm (tile-signoff-6, estimate).
 
 Clocks
 ------
