@@ -541,6 +541,7 @@ Each is written in a session with that corner alone, because with both loaded th
 They are written under the functional SDC with ``test_mode`` and ``scan_en`` held low, so they describe the ``func`` mode only.
 They carry no driver on the inputs and no load on the outputs, because the model writer counts a driver into every input arc and a load twice into every output arc.
 The tile's Liberty rests on the SRAMs' typical-only views, so every arc through a macro is an estimate.
+Every input pin carries a ``max_transition`` of 320 ps, the limit of the kit's cells behind it, since the input checks are scalar and do not grow with the slew that the level above delivers; without it the tile drove the partitions' configuration buses with 2.6 ns unseen (tile-signoff-4). Views written before tile-route-10 lack it.
 
 A view contains the following.
 
