@@ -490,3 +490,23 @@ The sign-off runs' own figures are kept in ``runs/signoff.csv``.
      - 0 after 7 passes; ``drc`` and ``lvs`` pass
      - 4,369.6 µm², hold buffers 2.46%, 6.981 mW full load, IR 0.277%
      - :doc:`2026-12-23-port-route-10`
+   * - tile-route-10
+     - tile by ``make`` in a clean build folder (rebuild r10) with the views' input slew limit, M7 straps at 5.4 µm, repair margins, tile-route-8's clock corrections and the ECO's shift-mode hold step; final on the detailed route signed off as tile-signoff-6; ECO routing stalled (tile-signoff-7, slack and electrical)
+     - sign-off on the detailed route (FAIL: 1 routing and DRC marker, stale pending rows; open: slack, electrical)
+     - -91.9 ps (detailed route); -181.6 ps after the ECO
+     - see the record
+     - +7.4 ps at FF (final); sign-off met in func
+     - 0 congested cells
+     - 1 after 20 passes; 1,108 after the ECO's routing
+     - IR 1.034%; core skew 65.8 ps, ``tx_clk`` 378.5 ps at SS; 820 slew pins
+     - :doc:`2026-12-23-tile-route-10`
+   * - views-2
+     - the partition's hand-off views from port-route-10 and their check against flat timing
+     - ``tests/check_views.sh port case``
+     - within 1 ps (setup)
+     - 
+     - within 1 ps (hold)
+     - 
+     - 
+     - earliest clock-to-output up to 20.2 ps later than flat at SS
+     - :doc:`2026-12-23-views-2`
