@@ -62,7 +62,8 @@ if {!$timing_view} {
 if {$forwarded_checks} {
   set_output_delay -clock tx_clk_out -max -510 $tx_link -add_delay
   set_output_delay -clock tx_clk_out -min 0 $tx_link -add_delay
-  # tx_clk_out is tx_clk through buffers only and the link output registers
+  # tx_clk_out is tx_clk through its gate (u_tx_clk_out_gate, open while
+  # test_mode is low) and a buffer, and the link output registers
   # run on tx_clk, so data and clock leave on the same edge. Setup is checked
   # against that edge.
   set_multicycle_path 0 -setup -to [get_clocks tx_clk_out]

@@ -466,15 +466,16 @@ The reset synchronizers' flops are kept off the chains.
 
 The tile has no clock multiplexers, so the shift mode needs the following of the chip and the tester.
 
-* ``test_mode`` is high for the whole test, which forces every clock gate on and makes every reset synchronizer follow its pin.
+* ``test_mode`` is high for the whole test, which forces every clock gate on, makes every reset synchronizer follow its pin and holds the link outputs and forwarded clocks low.
 * Every reset pin is held inactive and the link inputs are held.
 * ``scan_en`` is high while shifting.
 * The tester's 100 MHz clock reaches all ten clock pins through the chip's test clock path.
 * ``scan_in`` may change from 0 to 4 ns after a scan clock edge, and ``scan_out`` settles at least 4 ns before the next edge, both counted from the clock's mean arrival at the registers.
 
 The longest chain of 2,488 flops takes 24.9 µs to load at 100 MHz.
-A port linked to another tile shifts its receive chain on the neighbour's forwarded clock, which is the tester's clock delayed by the neighbour's transmit tree.
-Each chain lies in one clock domain, so this delay needs no lock-up latch.
+While ``test_mode`` is high every partition holds its link outputs and its forwarded clock ``p<n>_tx_clk_out`` low, so a linked neighbour sees no clock edge or word during the test.
+A neighbour's forwarded clock therefore cannot clock this tile's receive chains: the chip's test clock path must bring the tester's clock to every ``p<n>_rx_clk`` pin itself.
+Each chain lies in one clock domain, so the chains need no lock-up latch.
 
 In the functional mode ``test_mode`` and ``scan_en`` are low and the chip must hold every ``scan_in`` low.
 The partitions' chain outputs reach ``scan_out[31:0]`` through an AND gate with ``scan_en``, so those pins are low in functional operation.

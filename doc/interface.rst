@@ -66,7 +66,7 @@ Tile pins
      - 1
      - in
      - static
-     - Forces every clock gate on and makes every reset synchronizer follow its pin
+     - Forces every clock gate on, makes every reset synchronizer follow its pin, and holds every ``p<n>_tx_valid``, ``p<n>_tx_ctrl``, ``p<n>_tx_data`` and ``p<n>_tx_clk_out`` low
    * - ``scan_en``
      - 1
      - in

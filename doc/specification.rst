@@ -714,7 +714,10 @@ Each of the 36 chains has its own tile pin pair (``scan_in[35:0]``, ``scan_out[3
 In the ``shift`` mode the tester's 100 MHz clock is applied at every clock pin, so the tile needs no clock multiplexers.
 ``test_mode`` forces every clock gate on and makes every reset synchronizer follow its pin.
 Shift-mode hold is repaired in the partition in a stage of its own after the clock tree, with the shift constraints, because the chains, the crossings and the reset inputs are then timed as one clock, which the functional repair never sees.
-The forwarded clock's shift budget counts from the ``tx_clk`` pin, because ``tx_clk_out`` is a buffered copy of that pin and passes no register.
+While ``test_mode`` is high the link is quiet: each partition holds ``tx_clk_out``, ``tx_valid``, ``tx_ctrl`` and ``tx_data`` low, so the neighbour sees neither a clock edge nor a word while the chains shift, and these pins have no timing path in ``shift``.
+The forwarded clock passes a named two-input AND (``u_tx_clk_out_gate``) with the inverted ``test_mode``, and each link output an AND after its output register; with ``test_mode`` low both are transparent.
+This changed the frozen RTL, for a report: the tile's ``shift`` budget counts output hold from the core registers' mean arrival, which the tile's core tree puts about 300 ps after the transmit registers, and tile-signoff-6 read output hold of -161.5 ps on ``tx_clk_out`` and -92.8 ps on ``tx_data`` at SS on 277 of the tile's 580 outputs.
+Delay on these outputs would have pushed them out of their 510 ps functional window.
 
 Chains are stitched by location after global placement, from ``scan_in[i]`` through each flop's SI, from its QN to the next SI, and from the last QN through a buffer to ``scan_out[i]``.
 A chain visits the flops behind one clock gate together, so that a shift path passes from one gate's branch of the tree into another's only between groups: stitched by location alone, about every second shift path crossed branches, and with gated registers timed in shift 4,031 of the partition's 6,370 endpoints came within the 10 ps hold margin (run port-route-7).

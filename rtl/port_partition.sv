@@ -55,7 +55,32 @@ module port_partition #(
   // scan chains are stitched after synthesis
   assign scan_out = 4'd0;
 
-  assign tx_clk_out = tx_clk;
+  // Link outputs in test mode
+  // While test_mode is high the link is quiet: the forwarded clock and the
+  // link outputs are held low, so the neighbour sees neither a clock edge nor
+  // a word while the chains shift. In shift the tile's output budget counts
+  // from the mean arrival of the core registers, which the tile's core tree
+  // puts about 300 ps after the transmit registers (tile-signoff-6: output
+  // hold -161.5 ps on tx_clk_out and -92.8 ps on tx_data at SS); held
+  // outputs have no such path. The clock's gate is a named kit cell, so that
+  // the clock tree stage finds it and the forwarded clock passes one known
+  // cell.
+  logic link_enable;
+  logic tx_valid_link;
+  logic [1:0] tx_ctrl_link;
+  logic [63:0] tx_data_link;
+
+  assign link_enable = ~test_mode;
+
+  AND2x2_ASAP7_75t_L u_tx_clk_out_gate (
+    .A(tx_clk),
+    .B(link_enable),
+    .Y(tx_clk_out)
+  );
+
+  assign tx_valid = tx_valid_link & link_enable;
+  assign tx_ctrl = tx_ctrl_link & {2{link_enable}};
+  assign tx_data = tx_data_link & {64{link_enable}};
 
   // reset synchronizers
   logic core_rst_n_sync;
@@ -319,9 +344,9 @@ module port_partition #(
     .response_header(response_header),
     .response_word1(response_word1),
     .response_taken(response_taken),
-    .tx_valid(tx_valid),
-    .tx_ctrl(tx_ctrl),
-    .tx_data(tx_data)
+    .tx_valid(tx_valid_link),
+    .tx_ctrl(tx_ctrl_link),
+    .tx_data(tx_data_link)
   );
 
 endmodule

@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/.."
 runs="workload rate hotspot reset_rx"
-cells=tb/icg_cell.v
+cells="tb/icg_cell.v tb/and2_cell.v"
 bench="tb/tile_model.sv tb/neighbour_pkg.sv tb/tile_tests.sv tb/link_neighbour.sv tb/tile_tb.sv"
 failed=0
 passed=0
@@ -19,7 +19,7 @@ for depth in 8 16 24; do
   fi
   rtl="rtl/link_pkg.sv $(ls rtl/*.sv | grep -v -e link_pkg -e port_partition) $work/port_partition.sv"
   if ! verilator --binary --timing -O1 -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module tile_tb --Mdir "$work/obj" -o tile_tb \
-      "$cells" sim/fakeregfile_128x64.v sim/fakeram7_256x32.v $rtl $bench > "$work/build.log" 2>&1; then
+      $cells sim/fakeregfile_128x64.v sim/fakeram7_256x32.v $rtl $bench > "$work/build.log" 2>&1; then
     echo "depth $depth: build failed"
     failed=$((failed + 1))
     continue

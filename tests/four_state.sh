@@ -43,7 +43,7 @@ rtl=$(jq -r '.files[]' designs/tile.json) || fail "no file list in designs/tile.
 [ -n "$rtl" ] || fail "empty file list in designs/tile.json"
 rm -f "$work/four_state.vvp"
 if ! iverilog -g2012 -s four_state_tb -o "$work/four_state.vvp" \
-    tb/icg_cell.v sim/fakeregfile_128x64.v sim/fakeram7_256x32.v $rtl tests/four_state_tb.sv > "$work/build.log" 2>&1; then
+    tb/icg_cell.v tb/and2_cell.v sim/fakeregfile_128x64.v sim/fakeram7_256x32.v $rtl tests/four_state_tb.sv > "$work/build.log" 2>&1; then
   grep -v "constant selects in always_" "$work/build.log" | tail -20
   fail "iverilog build, see $work/build.log"
 fi

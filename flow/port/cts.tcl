@@ -65,27 +65,36 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus PLACED
 }
 
-# The tree builder would balance the forwarded clock's buffers like a
-# register and put delay buffers ahead of them. Only the output buffer at the
-# pin is kept, and it joins the link output registers' own buffer once the
-# tree is built.
+# The tree builder would balance the forwarded clock's gate like a register
+# and put delay buffers ahead of it. The gate (u_tx_clk_out_gate, which holds
+# tx_clk_out low in test mode) and the output buffer behind it are kept; any
+# buffers between tx_clk and the gate are taken out, and the gate's clock
+# input joins the link output registers' own buffer once the tree is built.
 set tx_net [[$block findBTerm tx_clk] getNet]
+set forward_gate [$block findInst u_tx_clk_out_gate]
+if {$forward_gate eq "NULL"} {
+  error "cts: no instance u_tx_clk_out_gate on the forwarded clock"
+}
+set forward_input [$forward_gate findITerm A]
+set net [$forward_input getNet]
 set chain {}
-set net [[$block findBTerm tx_clk_out] getNet]
-while {[set driver [$net getFirstOutput]] ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+while {$net ne $tx_net && [set driver [$net getFirstOutput]] ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
   lappend chain [$driver getInst]
   set net [[[$driver getInst] findITerm A] getNet]
-  if {$net eq $tx_net} break
 }
 if {$net ne $tx_net} {
-  error "cts: no buffer chain from tx_clk to tx_clk_out"
+  error "cts: the forwarded clock's gate is not fed from tx_clk through buffers"
 }
-set forward_input [[lindex $chain 0] findITerm A]
 $forward_input disconnect
-foreach inst [lrange $chain 1 end] {
+foreach inst $chain {
   set output [[$inst findITerm Y] getNet]
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $output
+}
+set net [[$block findBTerm tx_clk_out] getNet]
+set driver [$net getFirstOutput]
+if {$driver eq "NULL" || ([$driver getInst] ne $forward_gate && ![string match BUF* [[[$driver getInst] getMaster] getName]])} {
+  error "cts: tx_clk_out is driven neither by its gate nor by a buffer"
 }
 
 # buffer at each clock pin

@@ -28,13 +28,8 @@ set existing {}
 foreach inst [$block getInsts] {
   dict set existing [$inst getName] [cell_state $inst]
 }
-# The transmit link's outputs and forwarded clocks are left out of this
-# repair. In shift they count from the core registers' mean arrival, which
-# the forwarded clocks, through the transmit tree alone, reach up to 160.9 ps
-# early (tile-signoff-5); delay enough to meet that would move them past
-# their functional window of 510 ps at the pins. The exception serves this
-# repair alone: sign-off times them, and the miss stays open.
-set_false_path -hold -to [get_ports {p*_tx_clk_out p*_tx_valid p*_tx_ctrl[*] p*_tx_data[*]}]
+# The transmit link's outputs and forwarded clocks are held low by test_mode
+# in the partition, so shift gives them no path to repair.
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 1
 
 # only the new cells are legalized
