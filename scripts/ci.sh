@@ -27,6 +27,7 @@ sources() {
   step four-state bash tests/four_state.sh
   step congestion-check bash tests/congestion_check.sh
   step merge-spef bash tests/merge_spef.sh
+  step scan-data-hold bash -c 'tclsh scripts/scan_data_hold.tcl tests/cases/scan_next_state_asap7.txt && ! tclsh scripts/scan_data_hold.tcl tests/cases/scan_next_state_uses_data.txt'
 }
 
 # the partition through placement, the tile's netlist and floorplan, early sign-off of both
@@ -47,7 +48,7 @@ wait $sources_pid $layout_pid
 
 passed=0
 failed=0
-for name in tile-bench port-bench latency-probe depth-sweep four-state congestion-check merge-spef port-place port-views port-early tile-synth tile-floorplan tile-early; do
+for name in tile-bench port-bench latency-probe depth-sweep four-state congestion-check merge-spef scan-data-hold port-place port-views port-early tile-synth tile-floorplan tile-early; do
   if [ ! -f "$logs/$name.result" ]; then
     echo "FAIL 0" > "$logs/$name.result"
   fi

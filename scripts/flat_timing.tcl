@@ -15,6 +15,24 @@ set flat_mode $::env(MODE)
 set flat_corner $::env(CORNER)
 source [file join [file dirname [info script]] flat_design.tcl]
 
+# scan flops' data pins in shift
+# With scan_en held high every scan flop loads SI, and the Liberty next state
+# of each such cell is shown not to depend on D, so its D pin's hold check is
+# dropped in shift. Flat, the tile's core latency puts the partitions' core
+# registers about 300 ps behind the receive registers that feed their D pins.
+set scan_note ""
+if {$flat_mode eq "shift"} {
+  source [file join [file dirname [info script]] scan_data_hold.tcl]
+  lassign [scan_data_pins $libraries] data_pins untimed masters
+  if {![llength $data_pins]} {
+    fail "shift: no scan flop has SE held high"
+  }
+  set_false_path -hold -to $data_pins
+  set scan_note [format "hold not checked at %d scan flops' D pins (SE held high, next state of %s independent of D); %d scan flops with SE not held" \
+    [llength $data_pins] [join $masters {, }] $untimed]
+  puts "flat: $scan_note"
+}
+
 # worst slack and total negative slack
 set figures {}
 foreach {name command} {
@@ -50,6 +68,9 @@ puts $handle [format "setup %.1f ps, tns %.1f ps, hold %.1f ps, hold tns %.1f ps
   [dict get $figures setup] [dict get $figures tns] [dict get $figures hold] [dict get $figures hold_tns]]
 if {[llength $partitions]} {
   puts $handle "across the partition boundary: setup $boundary_setup, hold $boundary_hold"
+}
+if {$scan_note ne ""} {
+  puts $handle $scan_note
 }
 close $handle
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 >> $report

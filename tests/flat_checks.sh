@@ -46,7 +46,7 @@ for run in "${runs[@]}"; do
   elif [ $status -ne 0 ] && [[ $last != *": FAIL "* ]]; then
     last="$script: FAIL sta exit status $status, see $log"
   fi
-  grep -E "^(flat: (func|shift) |flat: across|clock_targets: (insertion|unscheduled|schedule|reference))" "$log"
+  grep -E "^(flat: (func|shift) |flat: across|flat: hold not checked|clock_targets: (insertion|unscheduled|schedule|reference))" "$log"
   echo "$last ($((SECONDS - start)) s)"
   if [ $status -ne 0 ] || [[ $last != *": PASS "* ]]; then
     failed=$((failed + 1))
