@@ -590,3 +590,4 @@ The following items are open.
 * The tile's views have been checked against its flat layout only at the link pins and forwarded clock outputs. The reset, scan and test pins are not compared.
 * The hand-off SDC files of both levels read back against their netlists without a warning, but no sign-off run has been made from them.
 * The SRAM views are typical only, so every figure of the tile that passes through a macro is an estimate.
+* Only the functional and shift modes are timed. In shift the scan flops' D pins carry no hold check, because ``scan_en`` selects SI. A capture cycle (``scan_en`` low under the tester's clock) is not timed: in flat timing the partitions' core registers capture about 300 ps after the receive FIFO entries that feed them (hold about -220 ps at SS on tile-signoff-6), so capture patterns must not rely on those paths.
