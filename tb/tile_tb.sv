@@ -34,6 +34,7 @@ module tile_tb;
     core_reset_n = 1'b1;
     tx_reset_n = 1'b1;
     rx_reset_n = '1;
+    test_mode = 1'b0;
     core_period = 0.941;
     void'($value$plusargs("period_ns=%f", core_period));
     void'($value$plusargs("errors_shown=%d", errors_shown));
@@ -99,7 +100,7 @@ module tile_tb;
     .tx_clk(tx_clk),
     .core_rst_n(core_rst_n),
     .tx_rst_n(tx_rst_n),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_en(1'b0),
     .scan_in(36'h0),
     .scan_out(scan_out),
@@ -159,6 +160,20 @@ module tile_tb;
       scoreboard::fail($sformatf("transmit links %b not idle in a reset or its quiet period", tx_valid));
     end
     hold_at_edge = !core_rst_n || !tx_rst_n || quiet_left[0] > 8;
+  end
+
+  // links held low in test mode
+  // sampled 0.1 ns after both edges of tx_clk, where a forwarded clock that still followed tx_clk would be high
+  always @(tx_clk) begin
+    logic [PORTS-1:0] driven;
+    #0.1;
+    if (test_mode) begin
+      held_samples++;
+      for (int p = 0; p < PORTS; p++)
+        driven[p] = tx_valid[p] || tx_ctrl[p] != 2'd0 || tx_data[p] != 64'h0 || tx_clk_out[p];
+      if (driven != '0)
+        scoreboard::fail($sformatf("test mode: links %b driven (tx_clk_out %b, tx_valid %b)", driven, tx_clk_out, tx_valid));
+    end
   end
 
   // watchdog

@@ -11,6 +11,8 @@ package tile_tests;
   logic core_reset_n;
   logic tx_reset_n;
   logic [PORTS-1:0] rx_reset_n;
+  logic test_mode;
+  int held_samples;
   int tag_counter;
   int access_tag [PORTS];
   int response_wait = 1500;
@@ -1645,6 +1647,27 @@ package tile_tests;
       conclude(1'b1);
     endtask
 
+    // test_mode changes in the low phase of tx_clk, because a change in the high phase would cut the forwarded clock short or add an edge
+    static task hold_links_for_test(int periods);
+      longint target;
+      target = tx_edges + 1;
+      wait (tx_edges >= target);
+      #(0.75 * tx_period);
+
+      // the neighbours stop judging the link until the next reset, because the tile's transmit side runs on unseen through the window
+      for (int p = 0; p < PORTS; p++)
+        monitor[p] = 1'b0;
+      held_samples = 0;
+      test_mode = 1'b1;
+      target = tx_edges + periods;
+      wait (tx_edges >= target);
+      #(0.75 * tx_period);
+      test_mode = 1'b0;
+      if (held_samples < 2 * periods)
+        scoreboard::fail($sformatf("test mode: links sampled %0d times in %0d tx_clk periods", held_samples, periods));
+      $display("test mode: links sampled %0d times in %0d tx_clk periods", held_samples, periods);
+    endtask
+
     static task run_idle();
       int changes [PORTS];
       initialize();
@@ -1658,6 +1681,10 @@ package tile_tests;
         if (credit_changes[p] != changes[p])
           scoreboard::fail($sformatf("idle: port %0d credit counts changed on an idle link", p));
       conclude(1'b0);
+
+      // test mode last, since the tile's state is undefined after it until a reset
+      // 80 word times cover a refresh credit word on every link, which puts real words behind the hold on valid and data
+      hold_links_for_test(80);
     endtask
 
     static task run_routing();
