@@ -241,8 +241,9 @@ Forwarded clocks
 ~~~~~~~~~~~~~~~~
 
 Each port forwards its transmit clock on ``p<n>_tx_clk_out``.
-Inside the partition ``tx_clk_out`` is ``tx_clk`` through buffers only, and its output buffer is fed from the same tree buffer as the 67 link output registers, so the forwarded clock leaves with its data.
-It runs whenever ``tx_clk`` runs, also during a transmit reset and in the ``shift`` mode, so a neighbour's receive side always has its clock.
+Inside the partition ``tx_clk_out`` is ``tx_clk`` through one AND gate with the inverted ``test_mode`` and buffers, and the gate is fed from the same tree buffer as the 67 link output registers, so the forwarded clock leaves with its data.
+It runs whenever ``tx_clk`` runs and ``test_mode`` is low, also during a transmit reset, so a neighbour's receive side has its clock in functional operation.
+While ``test_mode`` is high it is held low, and ``test_mode`` must change only while ``tx_clk`` is low or stopped, or the gate passes a short pulse to the neighbour.
 
 Between two tiles the link connects as follows.
 
@@ -302,7 +303,7 @@ Each is 40% of the 1.28 ns period.
      - Driver ``BUFx4_ASAP7_75t_R``, load 4 fF
 
 The check against ``p<n>_tx_clk_out`` is a multicycle of 0 for setup and -1 for hold on the forwarded clock.
-This is exact because the forwarded clock is ``tx_clk`` through buffers only and the link output registers run on ``tx_clk``, so data and clock leave on the same edge.
+This is exact because the forwarded clock is ``tx_clk`` through its test-mode gate and buffers only, and the link output registers run on ``tx_clk``, so data and clock leave on the same edge.
 OpenSTA gives a generated clock the slow corner's latency at the fast corner when both corners are loaded, so checks against the forwarded clocks must be made with one corner loaded.
 
 A receive side reads at most one word per core cycle and its FIFO has no back-pressure, so a PHY or neighbour must not send valid words faster than 1.0625 GHz on average.

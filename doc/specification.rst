@@ -514,7 +514,7 @@ The tree builder roots the gates' tree in a buffer of fanout two beside the pin 
 The pin buffer therefore drives the first level of the gates' tree itself, and series buffers ahead of the ungated registers are removed while those registers arrive more than 10 ps after the gated ones on average, which takes one stage of about 18 ps at SS off every tree.
 The receive capture registers (``input_valid``, ``input_ctrl`` and ``input_data``) are leaves of the balanced receive tree, within 5% of the period of the receive clock's mean as sign-off requires of registers on port paths.
 The hold that each link input then needs against the pin window is covered by hold buffers inside the partition and counts in its hold-buffer share.
-The link output registers and ``tx_clk_out`` share one buffer fed from the tree level above the leaves, and ``tx_clk_out`` keeps only its output buffer, so the forwarded clock leaves with its data and has no delay buffer of its own.
+The link output registers and ``tx_clk_out``'s gate share one buffer fed from the tree level above the leaves, and behind the gate ``tx_clk_out`` keeps only its output buffer, so the forwarded clock leaves with its data and has no delay buffer of its own.
 
 The partition's link budgets count from its own clock pins, which the edge reaches later than the tile's pins.
 The receive window stays 0 to 510 ps at ``rx_clk``, because the tile's ``p<n>_rx_clk`` wire and the data wires move clock and data alike.
@@ -534,7 +534,7 @@ A gate is forced on while its domain's reset is asserted, so synchronous resets 
 
 Each port forwards its transmit clock on ``tx_clk_out`` (``p<n>_tx_clk_out`` at the tile), so that the neighbour's receive side is clocked with the link data.
 The constraints time the link outputs against this clock as well as against ``tx_clk``, as a generated clock on the output pin with a multicycle of 0 for setup and -1 for hold.
-The exception is exact by construction: ``port_partition`` drives ``tx_clk_out`` from ``tx_clk`` by a plain connection and ``switch_tile`` connects it straight to its pin, so the only logic between the two is clock buffering, and the link output registers are clocked by ``tx_clk``.
+The exception is exact by construction: ``port_partition`` drives ``tx_clk_out`` from ``tx_clk`` through one AND gate whose other input is the inverted ``test_mode``, held low in the ``func`` mode, and ``switch_tile`` connects it straight to its pin, so the only logic between the two is that gate and clock buffering, and the link output registers are clocked by ``tx_clk``.
 The data that a ``tx_clk`` edge launches therefore leaves with the forwarded copy of that same edge, which is the edge that multicycle 0 selects for setup and -1 selects for hold.
 The flow's sessions load both corners at once, and OpenSTA then gives a generated clock the slow corner's latency at the fast one, so they leave the link checks against the forwarded clocks out (``::skip_forwarded_clock``), and sign-off makes them with one corner loaded.
 

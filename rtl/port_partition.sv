@@ -55,16 +55,11 @@ module port_partition #(
   // scan chains are stitched after synthesis
   assign scan_out = 4'd0;
 
-  // Link outputs in test mode
-  // While test_mode is high the link is quiet: the forwarded clock and the
-  // link outputs are held low, so the neighbour sees neither a clock edge nor
-  // a word while the chains shift. In shift the tile's output budget counts
-  // from the mean arrival of the core registers, which the tile's core tree
-  // puts about 300 ps after the transmit registers (tile-signoff-6: output
-  // hold -161.5 ps on tx_clk_out and -92.8 ps on tx_data at SS); held
-  // outputs have no such path. The clock's gate is a named kit cell, so that
-  // the clock tree stage finds it and the forwarded clock passes one known
-  // cell.
+  // link held low in test mode
+  // In shift the tile's outputs count from the core registers' mean arrival,
+  // which the transmit tree reaches about 300 ps early, so the link and its
+  // forwarded clock are held instead. The clock tree stage finds the gate by
+  // its instance name.
   logic link_enable;
   logic tx_valid_link;
   logic [1:0] tx_ctrl_link;
