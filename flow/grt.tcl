@@ -71,6 +71,21 @@ proc restore_held_clock_guides {guides} {
   puts "held clock nets: $restored guides put back on $count nets"
 }
 
+proc incremental_global_route {report} {
+  global global_route_iterations max_global_route_congestion
+  file delete $report
+  global_route -end_incremental -allow_congestion -verbose -congestion_iterations $global_route_iterations \
+    -congestion_report_file $report
+  check_global_route_congestion $report $max_global_route_congestion
+}
+
+proc slew_violations {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  return [regexp -all -line {VIOLATED} $text]
+}
+
 # The cells on the held clock nets stay where they are through the repairs:
 # marked FIRM, which the detailed placer does not move. Without it the
 # repairs' 200 or so new and resized cells had the placer shift enough
@@ -159,10 +174,9 @@ set clock_cells [held_clock_cells]
 set fixed_clock_cells [fix_held_clock_cells]
 
 # repair against the routed wires, hold with the scan enable free as after the tree
-# A level may repair outside incremental routing and route globally again in
-# full (global_route_full_after_repair, the tile). Its repairs then run on the
-# global route's parasitics written out and read back, fixed for the nets
-# they do not change: with global routing as the parasitics' source, every
+# A level may repair on its global route's parasitics written out and read
+# back, fixed for the nets that the repairs do not change
+# (global_route_full_after_repair, the tile): with global routing as the parasitics' source, every
 # buffer that hold repair placed had the router update its changed nets first
 # (grt::GlobalRouter::updateDirtyRoutes under est::updateParasitics), and the
 # tile's repair after global routing had not ended after an hour (run
@@ -187,12 +201,27 @@ if {$incremental} {
     route_parasitics 5_1_grt_global
   }
   report_timing_summary 5_1_grt_fixed_parasitics
+  # The route after the repairs is incremental, so that every net they leave
+  # alone keeps the route that they were planned on. A second full route
+  # re-dealt the detours: 645 of the 752 pins over the slew limit after
+  # detailed routing had been under it on the first route's parasitics, with
+  # their capacitance up by a median 1.71 times on the second (tile-route-10).
+  global_route -start_incremental
 }
 # Slew and capacitance with a margin: detailed routing adds to the global
 # route's wires, and port-route-9 failed sign-off on 41 pins at 0.377 ns
 # against 0.32, every one a load of one placement buffer's 106-load net, and
 # tile-signoff-4 on 573 pins and 2 drivers' capacitance.
+# Case analysis makes the scan inputs' buffers constant, and repair_design
+# skips a net with a constant driver, so at the tile it is lifted for the
+# repair: 30 pins on those nets were over the slew limit in tile-route-10.
+if {!$incremental} {
+  unset_case_analysis [get_ports {scan_in[*]}]
+}
 repair_design -slew_margin 20 -cap_margin 10
+if {!$incremental} {
+  set_case_analysis 0 [get_ports {scan_in[*]}]
+}
 set repairs [expr {[info exists global_route_repairs] ? $global_route_repairs : {setup hold}}]
 if {"setup" in $repairs} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
@@ -210,10 +239,34 @@ if {$incremental} {
   global_route -end_incremental -congestion_report_file $out_dir/5_1_congestion_repair.rpt
 } else {
   release_changed_clock_nets $clock_cells
-  full_global_route $out_dir/5_1_congestion_repair.rpt
+  incremental_global_route $out_dir/5_1_congestion_repair.rpt
   restore_held_clock_guides $clock_guides
 }
 route_parasitics 5_1_grt_final
+
+# slew on the final route
+# The nets that the repairs buffered were planned on placement estimates. A
+# second round repairs what the final route leaves over the limit, and
+# routes its nets incrementally.
+if {!$incremental} {
+  set over [slew_violations]
+  puts "5_1_grt: $over pins over the slew limit on the final global route"
+  if {$over > 0} {
+    set clock_cells [held_clock_cells]
+    set fixed_clock_cells [fix_held_clock_cells]
+    global_route -start_incremental
+    unset_case_analysis [get_ports {scan_in[*]}]
+    repair_design -slew_margin 20 -cap_margin 10
+    set_case_analysis 0 [get_ports {scan_in[*]}]
+    detailed_placement -max_displacement {60 60}
+    free_held_clock_cells $fixed_clock_cells
+    release_changed_clock_nets $clock_cells
+    incremental_global_route $out_dir/5_1_congestion_slew.rpt
+    restore_held_clock_guides $clock_guides
+    route_parasitics 5_1_grt_final
+    puts "5_1_grt: [slew_violations] pins over the slew limit after the second round"
+  }
+}
 
 check_placement -verbose
 report_timing_summary 5_1_grt

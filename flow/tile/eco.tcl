@@ -26,10 +26,12 @@ foreach inst [$block getInsts] {
 # repair
 buffer_switching_ports $port_buffer
 # The nets that repair_design changes are timed on placement estimates until
-# they are routed again: in tile-route-8 361 of the 373 pins over the slew
-# limit after the ECO had been over before it, on nets that detailed routing
-# took round the SRAM columns at about twice their estimated length.
-repair_design -slew_margin 30 -cap_margin 20
+# they are routed again. A margin of 30% put 561 buffers into the band's
+# channels and their routing stalled (tile-route-10); the routing stage now
+# leaves few pins over the limit, so the ECO keeps 10%.
+unset_case_analysis [get_ports {scan_in[*]}]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_in[*]}]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent $eco_hold_buffer_percent
