@@ -23,6 +23,83 @@ foreach inst [$block getInsts] {
   dict set existing [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# slew on detoured nets
+# repair_design plans its buffers on Steiner trees, so it leaves a net whose
+# box is short however far routing took it round (tile-route-11: 104 pins on
+# 74 nets over the limit after the routing stage's two rounds, worst 584 ps).
+# Each such net gets a buffer: beside a weak driver, where it drives the
+# whole routed wire, or behind a strong one halfway to the pins over the limit.
+proc slew_violator_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      dict set pins $pin 1
+    }
+  }
+  return [dict keys $pins]
+}
+
+proc iterm_center {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+set detour_buffer BUFx6f_ASAP7_75t_L
+set dbu [$block getDbUnitsPerMicron]
+set detour_nets {}
+foreach name [slew_violator_pins] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} continue
+  set net [get_nets -of_objects $pin]
+  set db_net [sta::sta_to_db_net $net]
+  if {[$db_net getSigType] eq "CLOCK" || [$db_net isSpecial]} continue
+  set driver [$db_net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set key [$db_net getName]
+  if {![dict exists $detour_nets $key]} {
+    dict set detour_nets $key [list $driver {}]
+  }
+  if {[sta::pin_direction $pin] eq "input"} {
+    lassign [dict get $detour_nets $key] driver loads
+    dict set detour_nets $key [list $driver [concat $loads [list $name]]]
+  }
+}
+set detour_buffers 0
+dict for {key item} $detour_nets {
+  lassign $item driver loads
+  set master [[$driver getInst] getMaster]
+  lassign [iterm_center $driver] x y
+  set strong [regexp {^(INV|BUF)x([6-9]|1[0-9]|2[0-9])} [$master getName]]
+  if {$strong && [llength $loads]} {
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+      lassign [iterm_center [sta::sta_to_db_pin [get_pins $load]]] load_x load_y
+      incr sum_x $load_x
+      incr sum_y $load_y
+    }
+    set x [expr {($x + $sum_x / [llength $loads]) / 2}]
+    set y [expr {($y + $sum_y / [llength $loads]) / 2}]
+    insert_buffer -load_pins [get_pins $loads] -buffer_cell $detour_buffer \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_detour_$detour_buffers -net_name eco_detour_net_$detour_buffers
+  } else {
+    insert_buffer -net [get_nets $key] -buffer_cell $detour_buffer \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_detour_$detour_buffers -net_name eco_detour_net_$detour_buffers
+  }
+  incr detour_buffers
+}
+puts "eco: $detour_buffers buffers on nets over the slew limit on their routed wires"
+
 # repair
 buffer_switching_ports $port_buffer
 # The nets that repair_design changes are timed on placement estimates until
