@@ -71,14 +71,6 @@ proc restore_held_clock_guides {guides} {
   puts "held clock nets: $restored guides put back on $count nets"
 }
 
-proc incremental_global_route {report} {
-  global global_route_iterations max_global_route_congestion
-  file delete $report
-  global_route -end_incremental -allow_congestion -verbose -congestion_iterations $global_route_iterations \
-    -congestion_report_file $report
-  check_global_route_congestion $report $max_global_route_congestion
-}
-
 proc slew_violations {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
@@ -201,12 +193,6 @@ if {$incremental} {
     route_parasitics 5_1_grt_global
   }
   report_timing_summary 5_1_grt_fixed_parasitics
-  # The route after the repairs is incremental, so that every net they leave
-  # alone keeps the route that they were planned on. A second full route
-  # re-dealt the detours: 645 of the 752 pins over the slew limit after
-  # detailed routing had been under it on the first route's parasitics, with
-  # their capacitance up by a median 1.71 times on the second (tile-route-10).
-  global_route -start_incremental
 }
 # Slew and capacitance with a margin: detailed routing adds to the global
 # route's wires, and port-route-9 failed sign-off on 41 pins at 0.377 ns
@@ -238,34 +224,21 @@ free_held_clock_cells $fixed_clock_cells
 if {$incremental} {
   global_route -end_incremental -congestion_report_file $out_dir/5_1_congestion_repair.rpt
 } else {
+  # The route after the repairs is a full one. An incremental route keeps
+  # every untouched net on the route that the repairs were planned on, but
+  # the first route packs the band's M6: on it detailed routing still had
+  # 9,741 markers after six passes (2,328 M6 shorts), against 660 after five
+  # on a full second route (tile-route-11 against tile-route-10). The full
+  # route re-deals the detours, which leaves slew misses to the ECO.
   release_changed_clock_nets $clock_cells
-  incremental_global_route $out_dir/5_1_congestion_repair.rpt
+  full_global_route $out_dir/5_1_congestion_repair.rpt
   restore_held_clock_guides $clock_guides
 }
 route_parasitics 5_1_grt_final
 
-# slew on the final route
-# The nets that the repairs buffered were planned on placement estimates. A
-# second round repairs what the final route leaves over the limit, and
-# routes its nets incrementally.
+# slew on the final route, for the ECO
 if {!$incremental} {
-  set over [slew_violations]
-  puts "5_1_grt: $over pins over the slew limit on the final global route"
-  if {$over > 0} {
-    set clock_cells [held_clock_cells]
-    set fixed_clock_cells [fix_held_clock_cells]
-    global_route -start_incremental
-    unset_case_analysis [get_ports {scan_in[*]}]
-    repair_design -slew_margin 20 -cap_margin 10
-    set_case_analysis 0 [get_ports {scan_in[*]}]
-    detailed_placement -max_displacement {60 60}
-    free_held_clock_cells $fixed_clock_cells
-    release_changed_clock_nets $clock_cells
-    incremental_global_route $out_dir/5_1_congestion_slew.rpt
-    restore_held_clock_guides $clock_guides
-    route_parasitics 5_1_grt_final
-    puts "5_1_grt: [slew_violations] pins over the slew limit after the second round"
-  }
+  puts "5_1_grt: [slew_violations] pins over the slew limit on the final global route"
 }
 
 check_placement -verbose
