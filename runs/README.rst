@@ -510,3 +510,23 @@ The sign-off runs' own figures are kept in ``runs/signoff.csv``.
      - 
      - earliest clock-to-output up to 20.2 ps later than flat at SS
      - :doc:`2026-12-23-views-2`
+   * - port-route-11
+     - partition with the link and ``tx_clk_out`` held low in test mode, by ``make THREADS=7 DRT_THREADS=6`` in a clean build folder (rebuild r12); sign-off port-signoff-14 (recorded); views-3
+     - sign-off, SIGNOFF PASS (port-signoff-14)
+     - +10.6 ps (final); sign-off +5.2 ps
+     - 0
+     - +5.4 ps (final); sign-off +1.5 ps at FF, shift +0.8 ps
+     - 0
+     - 0 after 8 passes; ``drc`` and ``lvs`` pass
+     - 4,373.5 µm², hold buffers 2.28%, SLVT 4.01%, 6.984 mW, IR 0.216%; views-3: earliest clock-to-output up to 20.0 ps later than flat at SS
+     - :doc:`2026-12-23-port-route-11`
+   * - tile-route-11
+     - tile on port-route-11 with one tie-low cell per partition or macro, the route after the repairs incremental and the scan inputs repaired (rebuild r12); stopped in detailed routing
+     - detailed routing, pass 7 (stopped, not converging)
+     - -3.4 ps (routing stage)
+     - see the record
+     - +9.8 ps at FF (routing stage)
+     - 0 congested cells
+     - 46,655 after the first pass, 9,741 after six
+     - 104 slew pins on the final global route (about 750 in tile-route-10)
+     - :doc:`2026-12-23-tile-route-11`
