@@ -203,3 +203,31 @@ A row gives the class as found, the cause, the fix and the run that carried it, 
      - 20% of slew and 10% of capacitance in hand
      - port-route-10
      - closed: 0 pins over at every corner, SIGNOFF PASS (port-signoff-13)
+   * - tile
+     - output hold in ``shift`` (design change)
+     - -161.5 ps on ``tx_clk_out``, -92.8 ps on ``tx_data`` at SS (tile-signoff-6)
+     - as above: the transmit tree reaches the link about 300 ps before the core registers' mean that the shift budget counts from
+     - the partition holds the link outputs and ``tx_clk_out`` low while ``test_mode`` is high (a named AND on the forwarded clock), tested by the ``idle`` run
+     - port-route-11 (port-signoff-14, SIGNOFF PASS)
+     - in the partition: no link path in ``shift``, link output setup +232.2 ps against ``tx_clk_out``; at the tile: waits for a tile layout on port-route-11
+   * - tile
+     - slew after detailed routing
+     - 752 pins that are not on tie-low nets (tile-signoff-6)
+     - the routing stage repaired on its first full route and a second full route detoured other nets (565 already over on the final global route); scan inputs hidden from repair by case analysis; ``repair_design`` plans on Steiner trees
+     - tried: an incremental route after the repairs (104 pins on the final global route, but detailed routing did not converge); then a full route again, scan inputs repaired, and an ECO step that buffers each net over the limit on its routed wires
+     - tile-route-11 (stopped); tile-route-12 (running)
+     - open
+   * - tile
+     - flat hold in ``shift`` inside the partitions
+     - -218.8 ps at SS (tile-signoff-6 with port-signoff-13)
+     - D-pin hold checks of scan flops whose SE is held high
+     - the flat script drops them after showing each scan cell's next state independent of D with SE high
+     - tile-signoff-6 with port-signoff-13
+     - -104.1 ps, on ``tx_clk_out`` (now held by ``test_mode``) and ``scan_in[35]`` before the tile's shift ECO step; open
+   * - tile
+     - ``tx_clk`` insertion
+     - 378.5 ps at SS (tile-route-10)
+     - signal wires on the M6 tracks beside the trunk add 74 ps of coupling delay to its 158.5 ps
+     - planned: a spacing-only rule on the three trunk segments and BUFx8 taps (estimated 192 to 200 ps of trunk)
+     - not yet run
+     - open
