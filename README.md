@@ -29,7 +29,7 @@ Figures name the run or test that produced them, on this branch's commits from `
 | Aggregate throughput | >= 544 Gb/s | 544.1 Gb/s | bench `rate` (`bench_core_gbps`) |
 | Testbench on RTL and netlists | every run passes | 12 of 12 on the RTL at both levels, six of them from random register starts, `hotspot` with the lowered-limit sweep, `idle` ending with a test-mode window in which every link output and forwarded clock must stay low; 24 of 24 on the routed partition's netlist after its ECO (port-signoff-7); the tile's netlist not run on the gated RTL | sign-off `bench`; `gatesim` (port-signoff-5) |
 | Mutants | 26 of 30 general, 14 of 20 control | tile 27 of 30, 19 of 20; partition 30 of 30, 17 of 20, on the RTL with the credit-count gates and the D10 fix | sign-off `mutants` |
-| Coverage | 90% of lines and branches | tile 100% and 98.4%; partition 100% and 99.3% | sign-off `coverage`, in CI from freeze |
+| Coverage | 90% of lines and branches | tile 100% and 100% (CI on the test-mode RTL); partition 100% and 100% | sign-off `coverage`, in CI from freeze |
 | Fixed latency, partition to partition | <= 16 core cycles | 15 cycles, all 512 input, output and slot-phase cases | `tests/latency_probe.sh` |
 | Partition size | about 23,000 cells | 23,149 synthesized at `RX_FIFO_DEPTH` 14 on the current RTL; 23,055 on the first gated RTL, 26,569 routed with trees, hold buffers and fill | CI synthesis at `85e31ef`; port-route-4 and port-route-5 |
 | Top size | about 19,000 cells of its own | 29,166 synthesized with the leaf gates; 30,319 placed with the link-pin and port buffers | tile-place-5 |
