@@ -29,7 +29,11 @@ foreach inst [$block getInsts] {
   dict set existing [$inst getName] [cell_state $inst]
 }
 # The transmit link's outputs and forwarded clocks are held low by test_mode
-# in the partition, so shift gives them no path to repair.
+# in the partition, but its timing views describe the func mode and keep the
+# arcs from tx_clk to them, so the tile would time them in shift and this
+# repair would delay them (tile-route-12: -120.6 ps on p4_tx_clk_out, and the
+# repair stopped at its buffer cap). The exception serves this repair alone.
+set_false_path -hold -to [get_ports {p*_tx_clk_out p*_tx_valid p*_tx_ctrl[*] p*_tx_data[*]}]
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 1
 
 # only the new cells are legalized
