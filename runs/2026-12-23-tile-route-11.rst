@@ -86,7 +86,7 @@ Fix for the next run (tile-route-12)
 - The ECO's own ``repair_design`` keeps 10% of slew in hand, not 30%.
 
 tile-route-12 started from tile-route-11's clock routing stage: its routing-stage database was removed, so that ``make`` rebuilt from there (``flow/grt.tcl`` keeps its earlier file date, since the partition's path through it did not change). Its routing stage read 651 pins over the slew limit on the final global route, setup -132.3 ps and hold +8.1 ps, and detailed routing went 29,543, 5,535, 4,014, 1,247, 741, 358 and on to 3 markers after 20 passes (43 minutes on 14 threads, 740,326 µm; tile-route-10: 1 after 20), the three at x 240 to 244 µm in the band's middle (an M4 spacing and shorts on M6 and M2), which the ECO reroutes. Its shift-mode ECO step then stopped at its buffer cap (RSZ-0060) on the link outputs, with -120.6 ps of hold on ``p4_tx_clk_out``: the partition holds them low in test mode, but its timing views are written in the ``func`` mode and keep the arcs from ``tx_clk``, so the tile still times them in ``shift``.
-The step's repair-only false path on those outputs is back, and the ECO was started again; the tile's ``shift`` constraints still have to disable those view arcs before sign-off can see the design change.
+The step's repair-only false path on those outputs is back, and the step, run again, inserted 62 hold buffers (hold -65.7 to +10.0 ps at FF in shift); the tile's ``shift`` constraints still have to disable those view arcs before sign-off can see the design change.
 The ECO had not finished when this record was written and nothing else from it is landed.
 
 Diagnosis of ``tx_clk``
