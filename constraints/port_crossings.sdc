@@ -27,6 +27,14 @@ set snapshot [get_cells {u_transmit.snapshot_word* u_transmit.snapshot_need*}]
 set_max_delay 941 -ignore_clock_latency -from $snapshot -to [get_clocks tx_clk]
 set_false_path -hold -from $snapshot -to [get_clocks tx_clk]
 
+# A FIFO side that reads the other's pointer sees that side's release of a link reset
+# through the two stages of a reset_follow; one core period bounds the
+# release's path like the other synchronizers' inputs.
+set follow_first_stages [get_cells {u_rx_fifo_follow_reset.stages[0]*
+  u_tx_follow_reset.stages[0]* u_tx_fifo_follow_reset.stages[0]*}]
+set_max_delay 941 -ignore_clock_latency -to $follow_first_stages
+set_false_path -hold -to $follow_first_stages
+
 # After a core reset the quiet-period register holds the rx and tx domains in
 # reset, and reaches their reset_sync cells asynchronously like the pins do.
 set quiet [get_cells quiet_rst_n*]

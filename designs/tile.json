@@ -5,6 +5,7 @@
     "rtl/clock_gate.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_follow.sv",
     "rtl/async_fifo.sv",
     "rtl/receive_cell_buffer.sv",
     "rtl/receive_tables.sv",

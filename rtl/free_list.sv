@@ -28,6 +28,8 @@ module free_list (
   logic take_spare;
   logic take_head;
   logic pack;
+  logic pack_direct;
+  logic pack_memory;
 
   logic pack_valid;
   logic [26:0] pack_word;
@@ -105,23 +107,35 @@ module free_list (
   end
 
   // packed word, three cells
+  // A pack goes straight into the head cache when the pointer memory is empty,
+  // no fetch lands in the same cycle and the cache has room, so that its
+  // three cells can be allocated from the next cycle on. Otherwise it goes
+  // through the memory, and the head cache holds at least three cells in the
+  // next cycle: six or more when it had no room, three or more when a fetch
+  // lands, and with older words in the memory the fetches keep it so. One
+  // cell is allocated a cycle at most, and a packed word reaches the head
+  // cache at the end of the third cycle after its pack, so every free cell
+  // can be allocated in every cycle (the assertion below).
+  assign pack_direct = pack & (write_word == read_word) & !pack_valid & !fetch_valid & (head_count <= 4'd5);
+  assign pack_memory = pack & !pack_direct;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pack_valid <= 1'b0;
     end else begin
-      pack_valid <= pack;
+      pack_valid <= pack_memory;
     end
   end
 
   clock_gate u_pack_gate (
     .clk(clk),
-    .enable(pack | !rst_n),
+    .enable(pack_memory | !rst_n),
     .test_mode(test_mode),
     .gated_clk(pack_gated_clk)
   );
 
   always_ff @(posedge pack_gated_clk) begin
-    if (pack) begin
+    if (pack_memory) begin
       pack_word <= {free_cell, spare[1], spare[0]};
     end
   end
@@ -187,11 +201,11 @@ module free_list (
       head_read <= 3'd0;
       head_write <= 3'd0;
     end else begin
-      head_count <= head_count + (fetch_valid ? 4'd3 : 4'd0) - (take_head ? 4'd1 : 4'd0);
+      head_count <= head_count + (fetch_valid | pack_direct ? 4'd3 : 4'd0) - (take_head ? 4'd1 : 4'd0);
       if (take_head) begin
         head_read <= head_read + 3'd1;
       end
-      if (fetch_valid) begin
+      if (fetch_valid | pack_direct) begin
         head_write <= head_write + 3'd3;
       end
     end
@@ -199,7 +213,7 @@ module free_list (
 
   clock_gate u_head_gate (
     .clk(clk),
-    .enable(fetch_valid | !rst_n),
+    .enable(fetch_valid | pack_direct | !rst_n),
     .test_mode(test_mode),
     .gated_clk(head_gated_clk)
   );
@@ -209,6 +223,27 @@ module free_list (
       head_entry[head_write] <= fetch_data[8:0];
       head_entry[head_write + 3'd1] <= fetch_data[17:9];
       head_entry[head_write + 3'd2] <= fetch_data[26:18];
+    end else if (pack_direct) begin
+      head_entry[head_write] <= spare[0];
+      head_entry[head_write + 3'd1] <= spare[1];
+      head_entry[head_write + 3'd2] <= free_cell;
+    end
+  end
+
+  // Every free cell can be allocated in every cycle: the cells never handed
+  // out, the tail cache, the head cache, a packed word on its way to the
+  // memory, the words in the memory and a fetch on its way to the head cache.
+  logic [8:0] memory_words;
+  logic [10:0] free_total;
+
+  assign memory_words = write_word - read_word;
+  assign free_total = (11'd512 - 11'(fresh_count)) + 11'(spare_count) + 11'(head_count)
+                    + (pack_valid ? 11'd3 : 11'd0) + 11'd3 * 11'(memory_words)
+                    + (fetch_valid ? 11'd3 : 11'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (alloc_ready || free_total == 11'd0);
     end
   end
 

@@ -87,12 +87,15 @@ module port_partition #(
   logic rx_quiet_rst_n;
   logic rx_domain_rst_n;
   logic rx_core_side_rst_n;
+  logic rx_core_side_follow_rst_n;
   logic rx_fifo_rst_n;
   logic tx_pin_rst_n;
+  logic tx_pin_follow_rst_n;
   logic tx_core_rst_n;
   logic tx_quiet_rst_n;
   logic tx_domain_rst_n;
   logic tx_core_side_rst_n;
+  logic tx_core_side_follow_rst_n;
   logic tx_fifo_rst_n;
 
   reset_sync u_core_reset (
@@ -129,6 +132,20 @@ module port_partition #(
   // domains, so that the links go idle on the first edge of a core reset.
   // test_mode masks the quiet register, which sits on a scan chain, so that
   // shifting never toggles these resets.
+  //
+  // Each side of a crossing FIFO clears its pointer and its handshake toggle
+  // with a synchronous reset at its own edges and shows them to the other
+  // side only through a synchronizer. So a side that reads the other's
+  // pointer leaves a link reset through a reset_follow, which asserts at the
+  // pin and releases two of its edges after the other side's reset_sync for
+  // that pin has released. That other side cleared its registers at least
+  // one of its edges before its release, so the two stages that carry the
+  // release also carry the cleared pointer and toggle, whatever the pulse
+  // width and the phase of the two clocks. Both sides of the transmit FIFO
+  // follow. The receive FIFO's link side writes without reading the read
+  // pointer, so it leaves reset through its reset_sync alone and takes the
+  // first word after the pin rises. A core reset needs no follower, because
+  // it holds both sides through the quiet period of 254 core cycles.
 
   // core side released two edges after the quiet period, like the link sides
   reset_sync u_quiet_reset (
@@ -169,7 +186,15 @@ module port_partition #(
     .rst_n(rx_core_side_rst_n)
   );
 
-  assign rx_fifo_rst_n = rx_core_side_rst_n & core_rst_n_sync & (core_quiet_rst_n | test_mode);
+  reset_follow u_rx_fifo_follow_reset (
+    .clk(core_clk),
+    .rst_n_in(rx_rst_n),
+    .peer_rst_n(rx_pin_rst_n),
+    .test_mode(test_mode),
+    .rst_n(rx_core_side_follow_rst_n)
+  );
+
+  assign rx_fifo_rst_n = rx_core_side_follow_rst_n & core_rst_n_sync & (core_quiet_rst_n | test_mode);
 
   // transmit domain
   reset_sync u_tx_reset (
@@ -193,7 +218,15 @@ module port_partition #(
     .rst_n(tx_quiet_rst_n)
   );
 
-  assign tx_domain_rst_n = tx_pin_rst_n & tx_core_rst_n & (tx_quiet_rst_n | test_mode);
+  reset_follow u_tx_follow_reset (
+    .clk(tx_clk),
+    .rst_n_in(tx_rst_n),
+    .peer_rst_n(tx_core_side_rst_n),
+    .test_mode(test_mode),
+    .rst_n(tx_pin_follow_rst_n)
+  );
+
+  assign tx_domain_rst_n = tx_pin_follow_rst_n & tx_core_rst_n & (tx_quiet_rst_n | test_mode);
 
   reset_sync u_tx_fifo_reset (
     .clk(core_clk),
@@ -202,7 +235,15 @@ module port_partition #(
     .rst_n(tx_core_side_rst_n)
   );
 
-  assign tx_fifo_rst_n = tx_core_side_rst_n & core_rst_n_sync & (core_quiet_rst_n | test_mode);
+  reset_follow u_tx_fifo_follow_reset (
+    .clk(core_clk),
+    .rst_n_in(tx_rst_n),
+    .peer_rst_n(tx_pin_rst_n),
+    .test_mode(test_mode),
+    .rst_n(tx_core_side_follow_rst_n)
+  );
+
+  assign tx_fifo_rst_n = tx_core_side_follow_rst_n & core_rst_n_sync & (core_quiet_rst_n | test_mode);
 
   // in_slot is only registered, and a phase counter aligned by every slot
   // marks the next slot a cycle ahead, so no logic hangs off the pin. The

@@ -92,6 +92,7 @@ module port_receive
   logic [1:0]  link_ctrl;
   logic [63:0] link_data;
   logic        link_clk;
+  logic        link_header_ok;
 
   always_ff @(posedge rx_clk) begin
     input_valid <= rx_valid;
@@ -110,8 +111,11 @@ module port_receive
     .gated_clk(link_clk)
   );
 
+  // A header opens a cell only if its CRC-8 holds and its type is not the
+  // reserved one; the check is taken in the input stage beside the data.
   always_ff @(posedge link_clk) begin
     link_data <= input_data;
+    link_header_ok <= crc8(input_data[63:8]) == input_data[7:0] && input_data[63:62] != 2'd3;
   end
 
   // an idle word inside a cell is written as a link error so that the core
@@ -129,6 +133,9 @@ module port_receive
   // A header or credit word inside a cell can only come from a corrupted
   // ctrl, so it is written as a header of the reserved type. The core side
   // then ends the cell and counts a header error without reading the word.
+  // A header that fails its check opens no cell and is written with the
+  // reserved type too, so that the core side opens none either; the body
+  // words after it are words outside a cell.
   assign link_misplaced = link_valid && link_open && (link_ctrl == CTRL_HEADER || link_ctrl == CTRL_CREDIT);
 
   always_comb begin
@@ -146,7 +153,7 @@ module port_receive
       link_write = 1'b1;
     end
 
-    if (link_misplaced) begin
+    if (link_misplaced || (link_valid && link_ctrl == CTRL_HEADER && !link_header_ok)) begin
       link_write_ctrl = CTRL_HEADER;
       link_write_type = 2'd3;
     end
@@ -170,7 +177,7 @@ module port_receive
       link_index <= '0;
     end else if (link_misplaced) begin
       link_open <= 1'b0;
-    end else if (link_valid && link_ctrl == CTRL_HEADER) begin
+    end else if (link_valid && link_ctrl == CTRL_HEADER && link_header_ok) begin
       link_open <= 1'b1;
       link_index <= '0;
     end else if (link_valid && link_ctrl == CTRL_BODY && link_open) begin
@@ -273,6 +280,7 @@ module port_receive
   logic       cell_open;
   logic [2:0] cell_index;
   logic       word1_header;
+  logic       word1_opens;
   logic       word1_body;
   logic       word1_truncate;
   logic       word1_stray;
@@ -297,6 +305,9 @@ module port_receive
   end
 
   assign word1_header = word1_valid && word1_ctrl == CTRL_HEADER;
+  // the link side writes every header that fails its check with the
+  // reserved type, and such a header opens no cell
+  assign word1_opens = word1_header && word1_data[63:62] != 2'd3;
   assign word1_body = word1_valid && word1_ctrl == CTRL_BODY && cell_open;
   assign word1_truncate = word1_valid && word1_ctrl != CTRL_BODY && cell_open;
   assign word1_stray = word1_valid && word1_ctrl == CTRL_ERROR && !cell_open && !word1_injected;
@@ -306,7 +317,7 @@ module port_receive
     if (!rst_n) begin
       cell_open <= 1'b0;
       cell_index <= '0;
-    end else if (word1_header) begin
+    end else if (word1_opens) begin
       cell_open <= 1'b1;
       cell_index <= '0;
     end else if (word1_body) begin

@@ -128,18 +128,25 @@ from = ["u_receive.u_fifo.u_write_gray_sync.d", "u_transmit.snapshot_done_toggle
 reason = "Gray-coded FIFO pointers and the credit-word handshake toggles, each through a two-stage sync_2ff"
 
 [[crossing]]
+scheme = "synchroniser"
+modes = ["func"]
+from = ["u_rx_reset.stages", "u_tx_fifo_reset.stages", "u_tx_reset.stages"]
+to = ["u_rx_fifo_follow_reset.stages", "u_tx_follow_reset.stages", "u_tx_fifo_follow_reset.stages"]
+reason = "a crossing FIFO's side that reads the other's pointer sees that side's release of a link reset through the two stages of a reset_follow, which the link reset pin clears"
+
+[[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["tx_rst_n"]
-to = ["u_tx_fifo_reset.stages", "u_tx_reset.stages"]
-reason = "asserted asynchronously, released through the tx domain's reset_sync"
+to = ["u_tx_fifo_reset.stages", "u_tx_reset.stages", "u_tx_fifo_follow_reset.stages", "u_tx_follow_reset.stages"]
+reason = "asserted asynchronously, released through the tx domain's reset_sync, and for each side of the transmit FIFO through a reset_follow of the other side's reset_sync"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["rx_rst_n"]
-to = ["u_rx_fifo_reset.stages", "u_rx_reset.stages"]
-reason = "asserted asynchronously, released through the rx domain's reset_sync"
+to = ["u_rx_fifo_reset.stages", "u_rx_reset.stages", "u_rx_fifo_follow_reset.stages"]
+reason = "asserted asynchronously, released through the rx domain's reset_sync, and for the core side of the receive FIFO through a reset_follow of the rx side's reset_sync"
 
 [[crossing]]
 scheme = "reset"
