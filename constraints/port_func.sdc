@@ -113,8 +113,7 @@ set reset_pins [get_ports {core_rst_n rx_rst_n tx_rst_n}]
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_input_delay -clock rx_clk 0 [get_ports rx_rst_n]
 set_input_delay -clock tx_clk 0 [get_ports tx_rst_n]
-set reset_flops [get_cells {u_core_reset.stages* u_rx_reset.stages* u_rx_core_reset.stages* u_rx_fifo_reset.stages*
-  u_rx_fifo_follow_reset.stages*
+set reset_flops [get_cells {u_core_reset.stages* u_rx_reset.stages* u_rx_core_reset.stages* u_rx_fifo_follow_reset.stages*
   u_tx_reset.stages* u_tx_core_reset.stages* u_tx_fifo_reset.stages* u_tx_follow_reset.stages* u_tx_fifo_follow_reset.stages*}]
 set_max_delay 941 -ignore_clock_latency -from $reset_pins -to $reset_flops
 set_false_path -hold -from $reset_pins -to $reset_flops

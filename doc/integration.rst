@@ -354,8 +354,9 @@ Resets
 ------
 
 Every reset pin is active low, asserted asynchronously and released through a two-flop ``reset_sync`` on the clock of the logic that it releases.
+A FIFO side that reads the other side's pointer is released instead through a ``reset_follow``, which asserts at the pin and releases on the second edge of its own clock after the other side's ``reset_sync`` has released.
 The logic itself has synchronous resets from the synchronizers, which are the only asynchronous flops in the design.
-A domain therefore leaves reset on the second edge of its own clock after its pin rises, and that clock must be running.
+A domain therefore leaves reset on the second edge of its own clock after its pin rises, or after the other side's release, and both clocks must be running.
 Both sides of each crossing FIFO are held in reset while either of its domains is, so every FIFO reset also needs the core clock.
 
 .. list-table::
@@ -370,13 +371,13 @@ Both sides of each crossing FIFO are held in reset while either of its domains i
      - The top, the core side of every partition, and every port's receive and transmit sides and FIFOs through the quiet period
      - Core logic on the second core edge after the pin rises, link words accepted from 264 core cycles after it rises
    * - ``tx_rst_n``
-     - In each partition ``u_tx_reset`` (tx) and ``u_tx_fifo_reset`` (core)
+     - In each partition ``u_tx_reset`` and ``u_tx_follow_reset`` (tx), ``u_tx_fifo_reset`` and ``u_tx_fifo_follow_reset`` (core)
      - Every transmit side and both sides of every transmit FIFO
-     - Second ``tx_clk`` edge after the pin rises, the FIFOs' core sides on the second core edge
+     - The transmit side on the second ``tx_clk`` edge after ``u_tx_fifo_reset`` releases, the FIFOs' core sides on the second core edge after ``u_tx_reset`` releases
    * - ``p<n>_rx_rst_n``
-     - In partition n ``u_rx_reset`` (rx) and ``u_rx_fifo_reset`` (core)
+     - In partition n ``u_rx_reset`` (rx) and ``u_rx_fifo_follow_reset`` (core)
      - Port n's input register and both sides of its receive FIFO
-     - Second ``p<n>_rx_clk`` edge after the pin rises, the FIFO's core side on the second core edge
+     - Second ``p<n>_rx_clk`` edge after the pin rises, the FIFO's core side on the second core edge after ``u_rx_reset`` releases
 
 After a core reset each port sends only idle words and ignores its receive link for a quiet period of 256 core cycles from the rising edge of ``core_rst_n``, so that every word sent before the reset has left both directions of the link.
 The quiet-period register of each partition releases the receive and transmit sides and the FIFOs' core sides through synchronizers of their own (``u_rx_quiet_reset``, ``u_tx_quiet_reset`` and ``u_quiet_reset``).

@@ -86,7 +86,6 @@ module port_partition #(
   logic rx_core_rst_n;
   logic rx_quiet_rst_n;
   logic rx_domain_rst_n;
-  logic rx_core_side_rst_n;
   logic rx_core_side_follow_rst_n;
   logic rx_fifo_rst_n;
   logic tx_pin_rst_n;
@@ -178,13 +177,6 @@ module port_partition #(
   );
 
   assign rx_domain_rst_n = rx_pin_rst_n & rx_core_rst_n & (rx_quiet_rst_n | test_mode);
-
-  reset_sync u_rx_fifo_reset (
-    .clk(core_clk),
-    .rst_n_in(rx_rst_n),
-    .test_mode(test_mode),
-    .rst_n(rx_core_side_rst_n)
-  );
 
   reset_follow u_rx_fifo_follow_reset (
     .clk(core_clk),

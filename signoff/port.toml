@@ -145,8 +145,8 @@ reason = "asserted asynchronously, released through the tx domain's reset_sync, 
 scheme = "reset"
 modes = ["func"]
 from = ["rx_rst_n"]
-to = ["u_rx_fifo_reset.stages", "u_rx_reset.stages", "u_rx_fifo_follow_reset.stages"]
-reason = "asserted asynchronously, released through the rx domain's reset_sync, and for the core side of the receive FIFO through a reset_follow of the rx side's reset_sync"
+to = ["u_rx_reset.stages", "u_rx_fifo_follow_reset.stages"]
+reason = "asserted asynchronously, released through the rx domain's reset_sync, and on the core side of the receive FIFO through a reset_follow of the rx side's reset_sync"
 
 [[crossing]]
 scheme = "reset"
