@@ -87,7 +87,7 @@ A link may therefore carry valid words at no more than the core clock rate on av
 This always holds at 781.25 MHz.
 When the port clocks run faster than the core (the ``rate`` run), the gaps between cells must be idle words, because credit words in every gap would fill the FIFO faster than it drains.
 
-A cell is released into the top at its port's slot once four of its words are visible in the core domain, and its header has been checked and routed by then.
+A cell is released into the top at its port's slot once four of its words are in the core-side buffer, and its header has been checked and routed by then.
 The core side moves words out of the FIFO into its own buffer as soon as they are visible, and streams a released cell from that buffer one word per core cycle.
 The buffer belongs to the core domain and is cleared only by a core reset.
 A cell in it whose tail was lost to a receive reset is handled as a truncated cell.
@@ -253,7 +253,7 @@ A value crossing a ``sync_2ff`` can be caught one edge later than the edge after
 Receive release threshold
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A cell is released when k of its words are visible, and word j is then read j core cycles later.
+A cell is released when k of its words are in the core-side buffer, and word j is then read j core cycles later.
 In the worst case word k-1 became visible with the shortest delay and every later word becomes visible with the longest, one core cycle more.
 Word j is then visible (j - k + 1)·Tr + Tc after the release and is needed j·Tc after it.
 The condition
@@ -275,19 +275,21 @@ With a receive clock faster than the core the condition holds for any k.
 Receive path occupancy
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The receive FIFO and the core-side buffer together must hold every word that arrives while a cell waits for its release and its slot.
+The receive FIFO, the header pipeline and the core-side buffer together must hold every word that arrives while a cell waits for its release and its slot.
 The bound rests on the following assumptions.
 
-* A word is visible in the core domain at most V = 3·Tc after its FIFO write.
-* The release uses the count at the start of the slot cycle c, and the slot comes at most W = 7·Tc after the fourth word is visible.
+* A word taken at the pin is written into the FIFO two link edges later, after the input and link registers.
+* The FIFO shows a word at most 3·Tc after its write, and the core side pops it in that cycle. The word is counted in the core-side buffer five cycles after the start of its pop cycle (the pop, the three stages of the header pipeline and the buffer's count), so V = 8·Tc from the FIFO write to the count.
+* The release uses the count at the start of the slot cycle c, and the slot comes at most W = 7·Tc after the count reaches four.
 * Word 0 leaves the storage at the end of cycle c+1, d = 2·Tc after the start of cycle c, to be on ``in_data`` in cycle c+2.
-* The core side reads one word per cycle from the FIFO, and idle gaps carry no valid words when the link is faster than the core.
+* The core side pops one word per cycle. When the link is faster than the core, a cell's word 3 is therefore popped at most 3·Tc after its word 0, and idle gaps carry no valid words.
 
+The release slot starts at most 2·Tr + V + W = 2·Tr + 15·Tc = 16.7 ns after word 3 is taken at the pin.
 The longest time from the FIFO write of a cell's word 0 to its leaving the storage is
 
 .. code-block:: text
 
-   D = (k - 1)·Tr + V + W + d = 3·Tr + 12·Tc
+   D = (k - 1)·max(Tr, Tc) + V + W + d = 3·max(Tr, Tc) + 17·Tc
 
 and the storage must hold N, the number of valid words written within D of that word 0.
 From then on the cell drains one word per core cycle, which is no slower than the link's average word rate, and the next cell is ready only after this one is released.
@@ -301,16 +303,20 @@ From then on the cell drains one word per core cycle, which is no slower than th
      - N
    * - Back-to-back cells
      - 1.28 ns, one cell per 10.24 ns
-     - 15.13 ns
-     - 12 words
+     - 19.84 ns
+     - 16 words
    * - ``rate`` run
      - 0.8 ns, cells at least 7.2 ns apart, one per 8 core cycles on average
-     - 13.69 ns
-     - 16 words
+     - 18.82 ns
+     - 22 words
 
-A FIFO alone would hold the bound only from a depth of 16.
-The design therefore pops every visible word at once into a core-side buffer of three cells (24 words), which holds the words that wait for their slot at every accepted depth.
-Each cell holds its place in that buffer from its header until the cycle after its word 7 is read, at most 27.7 ns after the header reached the pin, while the header of the third following cell cannot arrive before 36.7 ns, so a fourth cell place is never needed.
+A FIFO alone would hold the bound only from a depth of 22.
+The design therefore pops every word as soon as the FIFO shows it, into the header pipeline and a core-side buffer of three cells (24 words), which hold the words that wait for their slot at every accepted depth.
+Each cell holds its place in that buffer from its header until the end of the cycle in which its word 7 is read, which is cycle c+8 of its release slot c.
+At 781.25 MHz that is at most 5·Tr + 24·Tc = 29.0 ns after its header was taken at the pin, while the header of the third following cell is taken at least 24·Tr later and reaches the buffer no sooner than 26·Tr + 5·Tc = 38.0 ns after it.
+When the link is faster than the core, headers reach the buffer at least eight cycles apart, because every word has a pop cycle of its own.
+A cell's word 3 is then counted at most five cycles after its header reaches the buffer, its slot comes at most seven cycles later or eight after the slot of the cell before, and its place is free at most 21 cycles after its header arrived, while the third following header arrives 24 cycles or more after it.
+A fourth cell place is therefore never needed.
 Every core cycle added to V or d raises N by one word at 781.25 MHz and by up to two words in the ``rate`` run, and must be checked against this sum.
 
 Transmit FIFO and start threshold
@@ -365,8 +371,10 @@ The estimate below follows one cell through two neighbouring tiles without conte
      - 7.9
    * - Link and receive input register
      - 1.3
+   * - Link register and receive FIFO write
+     - 2.6
    * - Receive storage, release and slot wait (D)
-     - 15.1
+     - 19.8
    * - Top, from ``in_data`` to the free after word 7 is read (21 cycles)
      - 19.8
    * - Credit return to the input partition
@@ -376,9 +384,9 @@ The estimate below follows one cell through two neighbouring tiles without conte
    * - Reverse link, receive and header check
      - 5.0
    * - Total
-     - 122.7
+     - 130.0
 
-Sixteen cells cover 163.8 ns of link time, so a single lane can keep its link busy with about 40 ns to spare.
+Sixteen cells cover 163.8 ns of link time, so a single lane can keep its link busy with about 34 ns to spare.
 This is the sizing rule of *ATLAS I* (section 3.1), where the buffer space a link needs is its throughput times the round-trip time of data and credits.
 
 Floorplan
