@@ -287,7 +287,7 @@ A reset that discards cells or credit state on either side of a link is followed
      - Sender
      - Receiver
    * - Core reset ends
-     - Clears its counts and sets ``req_seq`` to 0, becomes unsynced and opens a request after the quiet period
+     - Clears its counts and sets ``req_seq`` to 0, becomes unsynced and opens a request after the quiet period. Its first ``REQUEST`` leaves at most 264 core cycles and 9 ``tx_clk`` periods (260 ns) after ``core_rst_n`` rises, unless an ``ACK`` goes first, and ``NEED`` words may leave ahead of it
      - Clears its counts, sets ``need``
    * - Transmit reset ends
      - Becomes unsynced and opens a request, because cells in the transmit FIFO were lost after they were counted in ``sent``
@@ -338,7 +338,7 @@ Between cells a transmitter sends a credit word in a word time only when one of 
    * - It owes an ``ACK``
      - ``ACK``, once, ahead of any cell not yet started
    * - It is unsynced with a request open
-     - ``REQUEST``, in every word time between cells
+     - ``REQUEST``, in every word time between cells. After an ``ACK`` the port sends idle words until its next credit word has crossed from the core domain, and ``REQUEST`` resumes at most 6 core cycles and 5 ``tx_clk`` periods (nine word times) after the ``ACK``
    * - Its receiver has ``need`` set
      - ``NEED``, in every word time between cells
    * - A ``freed`` count has changed since its last credit word, or its last credit word was an ``ACK``
@@ -368,7 +368,7 @@ Receive path
 A receive side writes every valid word of its link into the receive FIFO and reads it in the core domain.
 It ignores its link while its receive domain or the core domain is in reset, because both sides of the FIFO are held in reset while either domain is.
 
-The core side releases a cell into the top at its port's slot once at least four of the cell's words are visible in the core domain, which is enough for the cell to stream into the top without a gap at any receive clock up to the nominal period (derivation in the specification).
+The core side releases a cell into the top at its port's slot once four of its words are in the core-side buffer, which is enough for the cell to stream into the top without a gap at any receive clock up to the nominal period (derivation in the specification).
 A cell is not released while an earlier cell of the same port is still streaming.
 
 .. list-table::
@@ -422,7 +422,7 @@ A cell ends early when, before its word 7, the link delivers an idle word, a hea
 A truncated cell that has not been released is discarded and its credit freed at once.
 A truncated cell that is already streaming into the top keeps the words it has, is completed with zero words and marked bad, so it leaves its output with a stomped CRC and its credit is freed when it leaves the buffer.
 Body words after a truncation are dropped up to the next header.
-A header or credit word that arrives before word 7 of an open cell ends that cell and is itself taken as a header error: the receiver counts ``HEADER_ERRORS``, sets ``need``, takes no count from the word and drops words up to the next header.
+A header or credit word that arrives before word 7 of an open cell ends that cell and is itself taken as a header error: the receiver counts ``HEADER_ERRORS``, sets ``need``, takes no count from the word and drops body words and link errors up to the next header or credit word.
 No sender ends a cell with a header or a credit word, so such a word can only come from a corrupted ``ctrl``, which no CRC covers (a body word whose ``ctrl`` bit 0 flips reads as a header), and its credit field must not be trusted even when its CRC-8 passes.
 A truncated request is never executed and counts in ``DISCARDS``.
 
@@ -437,6 +437,8 @@ A grant for a queue that turns out empty receives no cell and changes no count.
 ``sent`` is incremented when a cell's header is written to the transmit FIFO.
 The FIFO holds 32 words.
 A cell starts on the link once four of its words are in the FIFO, which keeps the cell free of gaps for any ``tx_clk`` up to 1.3 times the core clock frequency (derivation in the specification).
+When no other cell is leaving, its header leaves at most five ``tx_clk`` periods (6.4 ns) after its fourth word is written into the FIFO, and one word time later when an ``ACK`` or a ``NEED`` goes ahead of it.
+After an ``ACK`` sent while ``need`` is set, the cell also waits for the ``NEED`` that follows, which leaves at most 6 core cycles and 5 ``tx_clk`` periods after the ``ACK``.
 When no cell can start, the port sends an idle word, or a credit word where `Idle words and credit refresh`_ calls for one.
 
 Configuration
@@ -462,13 +464,16 @@ Words 2 to 6 and bits 31:0 of word 7 are ignored.
      - zero
    * - 31:0
      - write data
-     - the register's value after the operation
+     - the register's value after the operation, zero for an unknown address
 
 A request is executed only after its word 7 has passed the CRC-32 check.
 A request that fails it changes no register, counts in ``CRC_ERRORS`` and gets no response.
 A request with an ``op`` other than read or write is answered by the partition with status 2 and data zero and never reaches the configuration unit.
 The response is a cell of type 2 on the ingress port and on the request's arrival lane, with ``hops`` set to the request's ``ret_hops``, ``route`` to its ``ret_route``, ``ret_hops`` and ``ret_route`` zero, the request's ``tag``, zero words 2 to 6 and a zero payload in word 7.
-Each port holds one pending request or response at a time, from the request's header until the response starts on the link.
+Each port holds one pending request or response at a time, from the request's header until the response's header has left the transmit FIFO.
+A request that fails its CRC-32 frees the slot with its word 7, and a truncated request frees it with the word that cuts it short, but a request whose header follows that word in the next word time may still be discarded.
+A response that is in the transmit FIFO or on its way into it when ``tx_rst_n`` falls is lost with the FIFO, its request gets no answer, and the slot is free again.
+A response not yet granted by then is sent after the resynchronization.
 
 Requests from different ports are executed one at a time, each exactly once and as a whole.
 The configuration unit takes five core cycles for each execution (grant, a cycle for the grant to reach the request selects, register select, read and commit) and grants waiting requests in round-robin order of their ports, starting after the port that it executed last.
@@ -527,7 +532,7 @@ The response to a write that lowers a ``CREDIT_LIMIT`` is sent only once that po
      - ``CREDIT_LIMIT`` of port p, lane l
      - 5:0
      - 16
-     - Cells that port p may have outstanding downstream on lane l
+     - Cells that port p may have outstanding downstream on lane l. A request must not set the limit of its own ingress port and arrival lane to 0, because its response then never gets a credit and the port discards every later request
    * - 0x040 + p
      - ``HEADER_ERRORS`` of port p
      - 15:0
@@ -623,8 +628,8 @@ Where the outcome is "order free", the design may take the requests in either or
      - ``cfg_rsp_valid`` is high for at most one port in any cycle
    * - Request with ``hops`` 0 at a port that holds one pending
      - Receive side
-     - The new request is discarded, as in `Receive path`_
-     - The pending request is executed and answered as if alone
+     - The new request is discarded, as in `Receive path`_. The slot is checked after the header has crossed into the core domain and freed once the pending response's header has left the transmit FIFO, so a request whose header is taken at the pins from 4.8 ns to 1.0 ns before that response's header leaves on the link is order free, and a later one is taken
+     - The pending request is executed and answered as if alone. A request that is taken becomes the next pending request
    * - Routing register or ``LANE_MAP`` write against headers
      - Routing copies in each partition
      - The copies change at the end of the cycle after ``cfg_wr_valid``. A header reads them over two cycles and writes are at least five cycles apart, so a header does not see a later write without an earlier one
