@@ -569,7 +569,7 @@ While a domain is in reset, no port of that domain accepts a transfer.
      - Links send idle words while held and through the quiet period, then every port resynchronizes both directions
    * - ``tx_rst_n``
      - Every transmit FIFO and link output register. Cells in the FIFOs are lost.
-     - Transmit links are idle while held, then every port resynchronizes its sending direction
+     - Transmit links are idle while held and send their first credit word at most 4 core cycles and 8 ``tx_clk`` periods (14.0 ns) after ``tx_rst_n`` rises, then every port resynchronizes its sending direction
    * - ``p<n>_rx_rst_n``
      - Port n's receive FIFO and input register. Cells in them are lost, and a cell streaming into the top is completed and marked bad.
      - Port n asks for resynchronization with ``NEED``
@@ -672,7 +672,7 @@ Where the outcome is "order free", the design may take the requests in either or
      - Not reached while at most 512 cells are outstanding toward the tile (*Queue manager and free list*, section Free list). A dropped cell counts in no register, and its credit does not return
    * - Resets of two domains ending together
      - Partition resets
-     - Each crossing FIFO is released when the later of its two domains leaves reset, the quiet period counting as core reset
+     - Each side of a crossing FIFO is released once both of its domains have left reset, the quiet period counting as core reset. After a link reset, the core side of the receive FIFO and both sides of the transmit FIFO are released two of their own clock edges after the other side's reset synchronizer
      - With ``core_rst_n`` among them, the port acts as after a core reset alone (`Resets`_). Transmit and receive resets that end together each act as if alone
    * - ``test_mode`` or ``scan_en`` high during traffic
      - Tile

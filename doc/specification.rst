@@ -150,6 +150,9 @@ All SRAMs, clock gates and synchronizers are used through wrappers.
    * - ``reset_sync``
      - Asynchronous flops
      - One per domain and level
+   * - ``reset_follow``
+     - Asynchronous flops
+     - Release of a crossing FIFO side after the other side's ``reset_sync``
 
 Configuration unit
 ~~~~~~~~~~~~~~~~~~
@@ -761,7 +764,7 @@ Scan
 ----
 
 ASAP7's scan flop has no asynchronous reset and only an inverted output.
-All logic therefore uses synchronous resets from one ``reset_sync`` per domain, whose flops are the only asynchronous ones and are kept off the chains, and every chain inverts.
+All logic therefore uses synchronous resets from the ``reset_sync`` and ``reset_follow`` cells, whose flops are the only asynchronous ones and are kept off the chains, and every chain inverts.
 
 Chains never cross clock domains.
 Each partition has one ``rx_clk`` chain, one ``tx_clk`` chain and two ``core_clk`` chains, 32 in all, and the top has four core chains.
@@ -808,6 +811,11 @@ A domain can be reset alone, and no port accepts a transfer while the logic behi
      - Port n's input register and receive FIFO, with the words in them
 
 Both sides of each crossing FIFO are held in reset while either of its domains is in reset, because a pointer reset on one side alone would show stale words as new.
+Each side clears its pointer and handshake toggle at its own clock edges, and the other side sees them only through a synchronizer.
+After a link reset, the core side of the receive FIFO and both sides of the transmit FIFO are therefore released by a ``reset_follow``, which is asserted at the pin and releases two of its own clock edges after the other side's ``reset_sync`` for that pin has released.
+Each side then sees the other's cleared pointer and toggle, whatever the pulse width and the phase of the two clocks.
+The receive FIFO's link side writes without reading the read pointer, is released by its own ``reset_sync`` and takes the first word after ``p<n>_rx_rst_n`` rises.
+A core reset needs no follower, because the quiet period holds both sides for 254 core cycles.
 A reset that discards cells or credit state is followed by a resynchronization of the affected link directions.
 What each reset does at the pins, including the truncation of a cell already streaming into the top, is given in :doc:`interface`.
 
