@@ -378,7 +378,7 @@ A cell is not released while an earlier cell of the same port is still streaming
      - Action
      - Credit
    * - Header error
-     - Discard the cell, count ``HEADER_ERRORS``, set ``need``
+     - Open no cell, count ``HEADER_ERRORS``, set ``need``. The body words that follow are words outside a cell
      - none, resynchronization repairs it
    * - Data cell, route found
      - Forward to the output port and lane

@@ -52,7 +52,7 @@ Receive logic runs from the west half of the outer edge (link pins) to the west 
      - Contents
    * - Link input
      - ``rx_clk``
-     - Input register and the write side of the receive FIFO
+     - Input register, header CRC-8 and type check, and the write side of the receive FIFO
    * - Receive FIFO
      - ``rx_clk``, ``core_clk``
      - ``RX_FIFO_DEPTH`` entries of 66 bits (``ctrl`` and ``data``), Gray pointers through ``sync_2ff``
