@@ -202,6 +202,7 @@ After reset every cell is free and none is stored anywhere.
 A 10-bit counter gives out the cells that were never used (0 to 511 in order), so no memory is initialised.
 Freed cells go to a tail cache of two pointers.
 A third free packs the two cached pointers and the new one into one word (cells in bits 8:0, 17:9 and 26:18), which is written in the next cycle at the word write pointer.
+When the memory is empty, no word is on its way into it (``pack_valid``) or out of it (``fetch_valid``) and the head cache holds at most five pointers, the pack is written straight into the head cache instead.
 Even words are in ``u_ram0`` and odd words in ``u_ram1``, both addressed by word bits 8:1.
 A head cache of eight pointers fetches a word whenever it holds at most five pointers, counting a word in flight, and the word lands in the cycle after the fetch.
 
@@ -223,7 +224,7 @@ A head cache of eight pointers fetches a word whenever it holds at most five poi
 
 The tail cache serves allocations ahead of the memory, so a steady stream of one free and one allocation per cycle is served from flops and the macros stay idle.
 At most 512 cells are free, so the memory never holds more than 171 words, and the 9-bit word pointers cannot overrun each other.
-Both caches are behind clock gates (``u_pack_gate`` for the packed word, ``u_head_gate`` for the head cache).
+The tail cache, the packed word and the head cache are behind clock gates (``u_spare_gate``, ``u_pack_gate`` and ``u_head_gate``).
 
 A fetch never meets a write on one macro.
 A fetch in the cycle of a write needs a fetch in the cycle before too, so the head cache held at most two pointers with nothing in flight two cycles before the write.
@@ -231,8 +232,12 @@ It would then have fetched already, unless the memory was empty, and a single wr
 An immediate assertion in ``free_list`` checks this in simulation.
 
 A cell freed in cycle F can be allocated from F+1 while it sits in the tail cache.
-If it is packed in F, it is written in F+1, fetched in F+2 and can be allocated from F+4.
-``alloc_ready`` is therefore never low for more than three cycles in a row while a cell is free, and under the credit limits the tile never needs a cell that was freed fewer than four cycles before.
+The cells of a pack in cycle F that goes straight into the head cache can be allocated from F+1 as well.
+A pack that goes through the memory is written in F+1, and a fetch in F+2 brings it into the head cache at the end of F+3.
+In that case the head cache holds at least three pointers in F+1: six or more when it had no room, three or more when a fetch lands in F, and five or more when older words wait in the memory and none lands in F.
+No allocation takes a head pointer in F, because the tail cache is full, and at most one is made in each later cycle.
+These pointers last until the next word lands, because the head cache fetches whenever the memory holds a word and the cache holds at most five pointers.
+``alloc_ready`` is therefore high in every cycle in which a cell is free, and an assertion in ``free_list`` checks this in every testbench run.
 
 Macro models
 ------------
