@@ -282,10 +282,10 @@ The receive FIFO, the header pipeline and the core-side buffer together must hol
 The bound rests on the following assumptions.
 
 * A word taken at the pin is written into the FIFO two link edges later, after the input and link registers.
-* The FIFO shows a word at most 3·Tc after its write, and the core side pops it in that cycle. The word is counted in the core-side buffer five cycles after the start of its pop cycle (the pop, the three stages of the header pipeline and the buffer's count), so V = 8·Tc from the FIFO write to the count.
+* The FIFO shows a word at most 3·Tc after its write, and at 781.25 MHz the core side pops it in that cycle. The word is counted in the core-side buffer five cycles after the start of its pop cycle (the pop, the three stages of the header pipeline and the buffer's count), so V = 8·Tc from the FIFO write to the count.
 * The release uses the count at the start of the slot cycle c, and the slot comes at most W = 7·Tc after the count reaches four.
 * Word 0 leaves the storage at the end of cycle c+1, d = 2·Tc after the start of cycle c, to be on ``in_data`` in cycle c+2.
-* The core side pops one word per cycle. When the link is faster than the core, a cell's word 3 is therefore popped at most 3·Tc after its word 0, and idle gaps carry no valid words.
+* The core side pops one word per cycle. When the link is faster than the core, a cell's word 3 is therefore popped at most 6·Tc after the FIFO write of its word 0, provided that word 0 waits behind no word of the cell before, and idle gaps carry no valid words.
 
 The release slot starts at most 2·Tr + V + W = 2·Tr + 15·Tc = 16.7 ns after word 3 is taken at the pin.
 The longest time from the FIFO write of a cell's word 0 to its leaving the storage is
@@ -314,7 +314,7 @@ From then on the cell drains one word per core cycle, which is no slower than th
      - 22 words
 
 A FIFO alone would hold the bound only from a depth of 22.
-The design therefore pops every word as soon as the FIFO shows it, into the header pipeline and a core-side buffer of three cells (24 words), which hold the words that wait for their slot at every accepted depth.
+The design therefore pops every word that the FIFO shows, one per cycle, into the header pipeline and a core-side buffer of three cells (24 words), which hold the words that wait for their slot at every accepted depth.
 Each cell holds its place in that buffer from its header until the end of the cycle in which its word 7 is read, which is cycle c+8 of its release slot c.
 At 781.25 MHz that is at most 5·Tr + 24·Tc = 29.0 ns after its header was taken at the pin, while the header of the third following cell is taken at least 24·Tr later and reaches the buffer no sooner than 26·Tr + 5·Tc = 38.0 ns after it.
 When the link is faster than the core, headers reach the buffer at least eight cycles apart, because every word has a pop cycle of its own.
