@@ -287,7 +287,7 @@ The bound rests on the following assumptions.
 * Word 0 leaves the storage at the end of cycle c+1, d = 2·Tc after the start of cycle c, to be on ``in_data`` in cycle c+2.
 * The core side pops one word per cycle. When the link is faster than the core, a cell's word 3 is therefore popped at most 6·Tc after the FIFO write of its word 0, provided that word 0 waits behind no word of the cell before, and idle gaps carry no valid words.
 
-The release slot starts at most 2·Tr + V + W = 2·Tr + 15·Tc = 16.7 ns after word 3 is taken at the pin.
+At 781.25 MHz the release slot starts at most 2·Tr + V + W = 2·Tr + 15·Tc = 16.7 ns after word 3 is taken at the pin.
 The longest time from the FIFO write of a cell's word 0 to its leaving the storage is
 
 .. code-block:: text
