@@ -370,8 +370,8 @@ The estimate below follows one cell through two neighbouring tiles without conte
      - ns
    * - Three cells ahead in the sender's transmit FIFO
      - 30.7
-   * - Start threshold, synchronizer and output register
-     - 7.9
+   * - Start threshold, synchronizer and output register (3·Tc + 5·Tt)
+     - 9.2
    * - Link and receive input register
      - 1.3
    * - Link register and receive FIFO write
@@ -384,12 +384,12 @@ The estimate below follows one cell through two neighbouring tiles without conte
      - 1.9
    * - Wait for a reverse header that carries the lane (four cells)
      - 41.0
-   * - Reverse link, receive and header check
-     - 5.0
+   * - Reverse link, receive and header check, to the sender's count (3·Tr + 8·Tc)
+     - 11.4
    * - Total
-     - 130.0
+     - 137.7
 
-Sixteen cells cover 163.8 ns of link time, so a single lane can keep its link busy with about 34 ns to spare.
+Sixteen cells cover 163.8 ns of link time, so a single lane can keep its link busy with about 26 ns to spare.
 This is the sizing rule of *ATLAS I* (section 3.1), where the buffer space a link needs is its throughput times the round-trip time of data and credits.
 
 Floorplan
