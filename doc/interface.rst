@@ -365,7 +365,7 @@ The refresh timer counts word times from the last credit word of any kind and re
 Receive path
 ------------
 
-A receive side writes every valid word of its link into the receive FIFO and reads it in the core domain.
+A receive side writes the valid words of its link into the receive FIFO and reads them in the core domain. A run of body words or link errors outside a cell is written as one link error, and the words dropped after a truncation (below) are not written.
 It ignores its link while its receive domain or the core domain is in reset, because both sides of the FIFO are held in reset while either domain is.
 
 The core side releases a cell into the top at its port's slot once four of its words are in the core-side buffer, which is enough for the cell to stream into the top without a gap at any receive clock up to the nominal period (derivation in the specification).
@@ -421,7 +421,7 @@ Truncated cells
 A cell ends early when, before its word 7, the link delivers an idle word, a header, a credit word or a link error, or when a word that the top is due to receive is not yet in the receive path.
 A truncated cell that has not been released is discarded and its credit freed at once.
 A truncated cell that is already streaming into the top keeps the words it has, is completed with zero words and marked bad, so it leaves its output with a stomped CRC and its credit is freed when it leaves the buffer.
-Body words after a truncation are dropped up to the next header.
+After a truncation by an idle word or a link error, the next body word is outside a cell and is written as one link error, which sets ``need``, and the body words after it are dropped up to the next header or credit word.
 A header or credit word that arrives before word 7 of an open cell ends that cell and is itself taken as a header error: the receiver counts ``HEADER_ERRORS``, sets ``need``, takes no count from the word and drops body words and link errors up to the next header or credit word.
 No sender ends a cell with a header or a credit word, so such a word can only come from a corrupted ``ctrl``, which no CRC covers (a body word whose ``ctrl`` bit 0 flips reads as a header), and its credit field must not be trusted even when its CRC-8 passes.
 A truncated request is never executed and counts in ``DISCARDS``.

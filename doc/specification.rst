@@ -82,7 +82,7 @@ Synthesis of the partition gave 22,695 cells at depth 12, 23,204 at 14 and 23,63
 The core side pops every word as soon as it is visible, so the FIFO itself holds only the words in flight through the pointer synchronizers (at most three at 781.25 MHz), and the elastic buffer behind it holds the cells that wait for their slot.
 
 The receive FIFO has no back-pressure.
-Every valid link word is written into it, and the core side reads at most one word per core cycle.
+Every valid link word is written into it, except runs of words outside a cell (written as one link error) and words dropped after a truncation, and the core side reads at most one word per core cycle.
 A link may therefore carry valid words at no more than the core clock rate on average.
 This always holds at 781.25 MHz.
 When the port clocks run faster than the core (the ``rate`` run), the gaps between cells must be idle words, because credit words in every gap would fill the FIFO faster than it drains.
@@ -149,7 +149,7 @@ All SRAMs, clock gates and synchronizers are used through wrappers.
      - FIFO pointers and single-bit crossings
    * - ``reset_sync``
      - Asynchronous flops
-     - One per domain and level
+     - One per reset pin and clock domain
    * - ``reset_follow``
      - Asynchronous flops
      - Release of a crossing FIFO side after the other side's ``reset_sync``
