@@ -43,6 +43,8 @@ module link_neighbour #(
   logic need_was;
   logic ack_last;
   logic cut_word_pending;
+  logic injected_error;
+  logic receive_pulsed;
 
   // receiver state, from the tile
   cell_t incoming;
@@ -192,6 +194,13 @@ module link_neighbour #(
     logic accepted;
     logic broken;
     accepted = tile_accepting();
+    if (injected_error) begin
+      injected_error = 1'b0;
+      if (accepted) begin
+        header_errors[PORT]++;
+        expect_need(64);
+      end
+    end
     if (header_pending && rx_valid && rx_ctrl == CTRL_HEADER) begin
       header_pending = 1'b0;
       broken = header_item.header_broken || header_item.type_reserved;
@@ -328,15 +337,18 @@ module link_neighbour #(
     need_was = 1'b0;
     ack_last = 1'b0;
     cut_word_pending = 1'b0;
+    injected_error = 1'b0;
+    receive_pulsed = 1'b0;
     quiet_left[PORT] = 0;
     leave_own_reset();
   end
 
   always @(posedge rx_clk) begin
     // the tile sets need when its receive reset ends, and a REQUEST on that first edge clears it again
-    if (rx_rst_n && !receive_was_released && core_rst_n)
+    if (rx_rst_n && (!receive_was_released || receive_pulsed) && core_rst_n)
       expect_need(64);
     receive_was_released = rx_rst_n;
+    receive_pulsed = 1'b0;
     word_landed();
     fire_seen <= fire_count;
     since_credit++;
@@ -388,6 +400,11 @@ module link_neighbour #(
         if (word_index == 8)
           in_cell = 1'b0;
       end
+    end else if (inject[PORT].size() > 0) begin
+      link_word_t word;
+      word = inject[PORT].pop_front();
+      drive(1'b1, word.ctrl, word.data);
+      injected_error = word.ctrl == CTRL_HEADER && (!word_crc_good(word.data) || word.data[63:62] == 2'd3);
     end else if (link_error_between[PORT] > 0) begin
       drive(1'b1, CTRL_ERROR, 64'h0);
       stray_pending = 1'b1;
@@ -436,6 +453,10 @@ module link_neighbour #(
   always @(posedge tx_rst_n)
     if (fire_on[PORT] == 2)
       fire();
+
+  // a receive reset pulse between two edges still sets need in the tile
+  always @(negedge rx_rst_n)
+    receive_pulsed = 1'b1;
 
   always @(posedge core_clk)
     if (!core_rst_n)
@@ -616,6 +637,9 @@ module link_neighbour #(
             ack_freed = word[36 + 6 * l +: 6];
             if (((ack_received - ack_freed) & 63) > send_limit[PORT][l])
               scoreboard::fail($sformatf("port %0d ack lane %0d holds %0d cells", PORT, l, (ack_received - ack_freed) & 63));
+            if (bound_ack[PORT] && ((ack_received - sent[PORT][l]) & 63) != 0 && ((ack_received - sent[PORT][l]) & 63) < 32)
+              scoreboard::fail($sformatf("port %0d ack lane %0d reports %0d cells received, the link carried %0d", PORT, l, ack_received,
+                                         sent[PORT][l]));
             sent[PORT][l] = ack_received;
             seen_freed[PORT][l] = ack_freed;
           end

@@ -6,6 +6,11 @@ package neighbour_pkg;
   typedef enum int {CUT_NONE, CUT_RESET, CUT_IDLE, CUT_ERROR, CUT_HEADER, CUT_CREDIT} cut_t;
 
   typedef struct {
+    logic [1:0] ctrl;
+    logic [63:0] data;
+  } link_word_t;
+
+  typedef struct {
     cell_t words;
     logic header_broken;
     logic body_broken;
@@ -45,6 +50,9 @@ package neighbour_pkg;
   logic drop_next_change [PORTS];
   logic lose_requests [PORTS];
   int release_cells [PORTS];
+  // raw words sent between cells ahead of anything else, one a word time
+  link_word_t inject [PORTS][$];
+  logic bound_ack [PORTS];
 
   // lowering CREDIT_LIMIT writes, kept by the port that carries the response
   typedef struct {
@@ -143,6 +151,8 @@ package neighbour_pkg;
         drop_next_change[p] = 1'b0;
         lose_requests[p] = 1'b0;
         release_cells[p] = 0;
+        inject[p].delete();
+        bound_ack[p] = 1'b0;
         lowering[p].armed = 1'b0;
         flipped_words[p] = 0;
         refresh_gap_max[p] = 0;

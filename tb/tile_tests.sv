@@ -13,6 +13,8 @@ package tile_tests;
   logic [PORTS-1:0] rx_reset_n;
   logic test_mode;
   int held_samples;
+  longint rx_edges [PORTS];
+  int header_error_events [PORTS];
   int tag_counter;
   int access_tag [PORTS];
   int response_wait = 1500;
@@ -1083,6 +1085,94 @@ package tile_tests;
       drain(2000);
     endtask
 
+    // freed counts of a neighbour, as its credit words carry them
+    static function logic [23:0] freed_counts(int port);
+      logic [23:0] field;
+      for (int l = 0; l < LANES; l++)
+        field[6 * l +: 6] = 6'(freed[port][l]);
+      return field;
+    endfunction
+
+    // Bad headers on the idle link from neighbour 3, which holds the tile's cells on lane 1 and sends no credit word of its own, so
+    // the tile sends more only if it takes the CREDIT behind them. A CREDIT whose ctrl reads as a header fails the header's crc-8.
+    static task header_check();
+      localparam int PORT = 3;
+      link_word_t word;
+      int bad_headers;
+      int events;
+      int needs;
+      int follow;
+      int carried [LANES];
+      logic [31:0] value;
+      string name;
+      frozen[PORT] = 1'b1;
+      for (int i = 0; i < 16 + 8; i++)
+        send_data(4, 1, PORT);
+      wait_held(PORT, 1, 16);
+      wait_core(100);
+
+      for (int step = 0; step < 3; step++) begin
+        name = step == 0 ? "bad header then CREDIT" : step == 1 ? "bad header then a cell" : "three bad headers then CREDIT";
+        bad_headers = step == 2 ? 3 : 1;
+        events = header_error_events[PORT];
+        needs = needs_seen[PORT];
+        hushed[PORT] = 1'b1;
+        if (step != 1) begin
+          release_cells[PORT] = 4;
+          for (int waited = 0; waited < 100 && release_cells[PORT] != 0; waited++)
+            wait_core(1);
+        end
+        wait_core(80);
+
+        // every word in consecutive word times
+        word.ctrl = CTRL_HEADER;
+        word.data = credit_word(KIND_CREDIT, 2'd0, freed_counts(PORT), 24'h0);
+        for (int i = 0; i < bad_headers; i++)
+          inject[PORT].push_back(word);
+        follow = next_id;
+        if (step == 1)
+          links::queue_cell(PORT, scoreboard::new_data_cell(PORT, 2'd2, destination(6), 16'(scoreboard::next_random())));
+        else begin
+          word.ctrl = CTRL_CREDIT;
+          inject[PORT].push_back(word);
+        end
+        for (int waited = 0; waited < 400 && needs_seen[PORT] == needs; waited += 4)
+          wait_core(4);
+        if (needs_seen[PORT] == needs)
+          scoreboard::fail($sformatf("%s: the tile never sent NEED", name));
+
+        // the CREDIT frees four cells of the tile's lane
+        if (step != 1) begin
+          wait_held(PORT, 1, 16);
+          if (held[PORT][1] != 16)
+            scoreboard::fail($sformatf("%s: neighbour %0d holds %0d cells on lane 1 after the CREDIT, expected 16", name, PORT, held[PORT][1]));
+        end
+
+        // the ACK of the resynchronization counts every cell that the link carried
+        for (int l = 0; l < LANES; l++)
+          carried[l] = sent[PORT][l];
+        hushed[PORT] = 1'b0;
+        for (int waited = 0; waited < 400 && !synced[PORT]; waited += 4)
+          wait_core(4);
+        for (int l = 0; l < LANES; l++)
+          if (!synced[PORT] || sent[PORT][l] != carried[l])
+            scoreboard::fail($sformatf("%s: the ACK reports %0d cells on lane %0d, the link carried %0d (synced %0d)", name, sent[PORT][l], l,
+                                       carried[l], synced[PORT]));
+        if (step == 1) begin
+          for (int waited = 0; waited < 400 && records[follow].delivered == 0; waited += 4)
+            wait_core(4);
+          if (records[follow].delivered == 0)
+            scoreboard::fail($sformatf("%s: the cell was not forwarded", name));
+        end
+        if (header_error_events[PORT] - events != bad_headers)
+          scoreboard::fail($sformatf("%s: cfg_header_error of port %0d pulsed %0d times for %0d bad headers", name, PORT,
+                                     header_error_events[PORT] - events, bad_headers));
+        access(0, 1, 1, 12'(12'h040 + PORT), 32'h0, value);
+      end
+      frozen[PORT] = 1'b0;
+      drain(2000);
+    endtask
+
     static task run_errors();
       queued_t item;
       int needs;
@@ -1191,6 +1281,7 @@ package tile_tests;
       if (needs_seen[7] == needs)
         scoreboard::fail("body word outside a cell: the tile never sent NEED");
       misplaced_words();
+      header_check();
 
       // a truncated cell either arrives filled and stomped or counts as a discard
       missing = 0;
