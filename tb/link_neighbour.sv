@@ -64,6 +64,7 @@ module link_neighbour #(
   logic tile_seq_either;
   logic core_held;
   logic transmit_held;
+  logic transmit_pulsed;
 
   function automatic logic [23:0] freed_field();
     logic [23:0] field;
@@ -454,9 +455,12 @@ module link_neighbour #(
     if (fire_on[PORT] == 2)
       fire();
 
-  // a receive reset pulse between two edges still sets need in the tile
+  // reset pulses between two edges still act on the tile
   always @(negedge rx_rst_n)
     receive_pulsed = 1'b1;
+
+  always @(negedge tx_rst_n)
+    transmit_pulsed = 1'b1;
 
   always @(posedge core_clk)
     if (!core_rst_n)
@@ -525,6 +529,7 @@ module link_neighbour #(
     first_need[PORT] = 0;
     core_held = 1'b0;
     transmit_held = 1'b0;
+    transmit_pulsed = 1'b0;
   end
 
   function automatic void take_freed(int lane, int count);
@@ -860,7 +865,7 @@ module link_neighbour #(
       end
 
     // the send rule is judged from 16 word times after the tile leaves a reset or its quiet period
-    if (!monitor[PORT] || !core_rst_n || !tx_rst_n || quiet_left[PORT] > 0 || in_reset[PORT] != 0) begin
+    if (!monitor[PORT] || !core_rst_n || !tx_rst_n || transmit_pulsed || quiet_left[PORT] > 0 || in_reset[PORT] != 0) begin
       settle = 16;
       tile_last_credit[PORT] = tx_cycle;
       tile_credit_known[PORT] = 1'b0;
@@ -875,8 +880,11 @@ module link_neighbour #(
     // a reset applies to words launched once it has been held over a whole transmit cycle
     if (!core_rst_n && core_held)
       tile_core_reset();
-    if (!tx_rst_n && transmit_held)
+    // a pulse too short to be held over a cycle applies once, at the first edge after it
+    if (!tx_rst_n && transmit_held || tx_rst_n && transmit_pulsed) begin
       tile_transmit_reset();
+      transmit_pulsed = 1'b0;
+    end
     core_held = !core_rst_n;
     transmit_held = !tx_rst_n;
     if (!monitor[PORT] || in_reset[PORT] != 0)

@@ -32,6 +32,17 @@ package tile_tests;
       #0.4;
     endtask
 
+    // distance from a time to the nearest edge of a clock whose first edge rises at first
+    static function real edge_clearance(realtime time_ns, real first, real period);
+      real phase;
+      phase = (time_ns - first) - $floor((time_ns - first) / (period / 2.0)) * (period / 2.0);
+      return phase < period / 2.0 - phase ? phase : period / 2.0 - phase;
+    endfunction
+
+    static function realtime next_rising(realtime time_ns, real first, real period);
+      return first + $ceil((time_ns - first) / period) * period;
+    endfunction
+
     static task wait_core(int cycles);
       longint target;
       target = core_cycle + cycles;
@@ -733,6 +744,54 @@ package tile_tests;
       conclude(1'b1);
     endtask
 
+    // Transmit reset pulses shorter than a core cycle under traffic on every port, each falling and rising between two core edges
+    // with a tx_clk edge between its rise and the next core edge. Every port must resynchronize its sending direction, and no cell
+    // may arrive twice.
+    static task transmit_pulses();
+      real widths [9] = '{0.05, 0.13, 0.13, 0.3, 0.45, 0.6, 0.75, 0.85, 0.2};
+      real places [9] = '{0.1, 0.5, 0.9, 0.3, 0.7, 0.2, 0.8, 0.5, 0.4};
+      int requests [PORTS];
+      realtime fall;
+      realtime rise;
+      realtime next_core;
+      logic placed;
+      foreach (widths[pulse]) begin
+        background_traffic(6);
+        wait_core(60);
+        for (int p = 0; p < PORTS; p++) begin
+          requests[p] = tile_request_seqs[p].size();
+          reset_window[p] = 1'b1;
+        end
+
+        placed = 1'b0;
+        for (int tries = 0; tries < 2000 && !placed; tries++) begin
+          wait_core(1);
+          fall = $realtime + 0.02 + places[pulse] * (core_period - widths[pulse] - 0.04);
+          rise = fall + widths[pulse];
+          next_core = $realtime + core_period;
+          placed = next_rising(rise, 0.4, tx_period) < next_core - 0.02 && edge_clearance(fall, 0.4, tx_period) > 0.02
+                   && edge_clearance(rise, 0.4, tx_period) > 0.02 && edge_clearance(fall, 0.25, core_period) > 0.02
+                   && edge_clearance(rise, 0.25, core_period) > 0.02;
+        end
+        if (!placed)
+          scoreboard::fail($sformatf("transmit pulse %0d could not be placed", pulse));
+        #(fall - $realtime);
+        tx_reset_n = 1'b0;
+        #(widths[pulse]);
+        tx_reset_n = 1'b1;
+        $display("%0t transmit reset pulse of %.2f ns", $realtime, widths[pulse]);
+        scoreboard::allow_loss(-1, $realtime);
+
+        wait_core(150);
+        for (int p = 0; p < PORTS; p++) begin
+          reset_window[p] = 1'b0;
+          if (tile_request_seqs[p].size() == requests[p])
+            scoreboard::fail($sformatf("transmit pulse of %.2f ns: port %0d sent no REQUEST after it", widths[pulse], p));
+        end
+      end
+      drain(3000);
+    endtask
+
     static task run_reset_tx();
       realtime released;
       int lost [PORTS];
@@ -839,8 +898,71 @@ package tile_tests;
           reset_window[p] = 1'b0;
         end
       end
+      transmit_pulses();
       full_credit_transfer();
       conclude(1'b1);
+    endtask
+
+    // Receive reset pulses on port 6 shorter than a core cycle, placed between two of its receive edges at spread phases, half of
+    // them in mid-traffic and half after 16 ns of a quiet link. No cell may arrive twice, and no ACK may report more cells than the
+    // link carried.
+    static task receive_pulses();
+      localparam int PORT = 6;
+      real widths [10] = '{0.05, 0.13, 0.3, 0.5, 0.7, 0.9, 0.2, 0.05, 0.4, 0.8};
+      real places [10] = '{0.9, 0.9, 0.1, 0.6, 0.4, 0.2, 0.3, 0.5, 0.8, 0.1};
+      int needs;
+      longint seen;
+      realtime fall;
+      realtime rise;
+      logic quiet;
+      logic placed;
+      bound_ack[PORT] = 1'b1;
+      foreach (widths[pulse]) begin
+        quiet = pulse % 2 == 1;
+        for (int i = 0; i < 6; i++)
+          send_data(PORT, i % LANES, (PORT + 1 + i) % PORTS);
+        background_traffic(2);
+        wait_core(40);
+        if (quiet) begin
+          paused[PORT] = 1'b1;
+          hushed[PORT] = 1'b1;
+          #30;
+        end
+        needs = needs_seen[PORT];
+        reset_window[PORT] = 1'b1;
+
+        placed = 1'b0;
+        for (int tries = 0; tries < 200 && !placed; tries++) begin
+          seen = rx_edges[PORT];
+          wait (rx_edges[PORT] > seen);
+          fall = $realtime + 0.02 + places[pulse] * (rx_period[PORT] - widths[pulse] - 0.04);
+          rise = fall + widths[pulse];
+          placed = edge_clearance(fall, 0.25, core_period) > 0.02 && edge_clearance(rise, 0.25, core_period) > 0.02
+                   && next_rising(fall, 0.25, core_period) + core_period > rise;
+        end
+        if (!placed)
+          scoreboard::fail($sformatf("receive pulse %0d could not be placed", pulse));
+        #(fall - $realtime);
+        rx_reset_n[PORT] = 1'b0;
+        #(widths[pulse]);
+        rx_reset_n[PORT] = 1'b1;
+        $display("%0t receive reset pulse of %.2f ns on port %0d, link quiet %0d", $realtime, widths[pulse], PORT, quiet);
+        scoreboard::allow_loss_from(PORT, $realtime);
+        scoreboard::lost_may_be_bad(PORT, $realtime);
+        discard_slack[PORT]++;
+        paused[PORT] = 1'b0;
+        hushed[PORT] = 1'b0;
+
+        for (int waited = 0; waited < 600 && (needs_seen[PORT] == needs || !synced[PORT]); waited += 4)
+          wait_core(4);
+        if (needs_seen[PORT] == needs || !synced[PORT])
+          scoreboard::fail($sformatf("receive pulse of %.2f ns: port %0d never resynchronized (NEED seen %0d)", widths[pulse], PORT,
+                                     needs_seen[PORT] != needs));
+        wait_core(30);
+        reset_window[PORT] = 1'b0;
+      end
+      bound_ack[PORT] = 1'b0;
+      drain(3000);
     endtask
 
     static task run_reset_rx();
@@ -895,6 +1017,7 @@ package tile_tests;
       for (int p = 0; p < PORTS; p++)
         if (tile_request_seqs[p].size() < requests[p] + 20)
           scoreboard::fail($sformatf("port %0d sent %0d REQUESTs for 20 NEEDs", p, tile_request_seqs[p].size() - requests[p]));
+      receive_pulses();
       full_credit_transfer();
       conclude(1'b1);
     endtask
