@@ -32,7 +32,6 @@ module tile_tb;
     core_cycle = 0;
     tx_edges = 0;
     rx_edges = '{default: 0};
-    header_error_events = '{default: 0};
     core_reset_n = 1'b1;
     tx_reset_n = 1'b1;
     rx_reset_n = '1;
@@ -137,17 +136,6 @@ module tile_tb;
     .p7_tx_valid(tx_valid[7]), .p7_tx_ctrl(tx_ctrl[7]), .p7_tx_data(tx_data[7]), .p7_tx_clk_out(tx_clk_out[7])
   );
 
-  // header error events at the partition boundary, read from the hardened partition's own port
-  logic [PORTS-1:0] header_error_pins;
-  assign header_error_pins = {dut.u_port7.cfg_header_error, dut.u_port6.cfg_header_error, dut.u_port5.cfg_header_error,
-                              dut.u_port4.cfg_header_error, dut.u_port3.cfg_header_error, dut.u_port2.cfg_header_error,
-                              dut.u_port1.cfg_header_error, dut.u_port0.cfg_header_error};
-
-  always @(posedge core_clk)
-    for (int p = 0; p < PORTS; p++)
-      if (header_error_pins[p] === 1'b1)
-        header_error_events[p]++;
-
   // link neighbours
   for (genvar p = 0; p < PORTS; p++) begin : neighbour
     link_neighbour #(.PORT(p)) u_neighbour (
@@ -196,7 +184,7 @@ module tile_tb;
 
   // watchdog
   initial begin
-    #15000;
+    #20000;
     scoreboard::fail("watchdog expired");
     tile_test::finish_run();
   end

@@ -14,7 +14,6 @@ package tile_tests;
   logic test_mode;
   int held_samples;
   longint rx_edges [PORTS];
-  int header_error_events [PORTS];
   int tag_counter;
   int access_tag [PORTS];
   int response_wait = 1500;
@@ -1222,7 +1221,6 @@ package tile_tests;
       localparam int PORT = 3;
       link_word_t word;
       int bad_headers;
-      int events;
       int needs;
       int follow;
       int carried [LANES];
@@ -1237,7 +1235,6 @@ package tile_tests;
       for (int step = 0; step < 3; step++) begin
         name = step == 0 ? "bad header then CREDIT" : step == 1 ? "bad header then a cell" : "three bad headers then CREDIT";
         bad_headers = step == 2 ? 3 : 1;
-        events = header_error_events[PORT];
         needs = needs_seen[PORT];
         hushed[PORT] = 1'b1;
         if (step != 1) begin
@@ -1287,9 +1284,7 @@ package tile_tests;
           if (records[follow].delivered == 0)
             scoreboard::fail($sformatf("%s: the cell was not forwarded", name));
         end
-        if (header_error_events[PORT] - events != bad_headers)
-          scoreboard::fail($sformatf("%s: cfg_header_error of port %0d pulsed %0d times for %0d bad headers", name, PORT,
-                                     header_error_events[PORT] - events, bad_headers));
+        // HEADER_ERRORS counts every cfg_header_error event of the partition once
         access(0, 1, 1, 12'(12'h040 + PORT), 32'h0, value);
       end
       frozen[PORT] = 1'b0;
@@ -1835,6 +1830,149 @@ package tile_tests;
       conclude(1'b1);
     endtask
 
+    // LANE_MAP of every port, each port writing its own
+    static task map_lanes(logic [7:0] map);
+      int tags [PORTS];
+      logic [7:0] status;
+      logic [31:0] value;
+      for (int p = 0; p < PORTS; p++) begin
+        tags[p] = new_tag();
+        links::queue_item(p, request_item(0, 2, 12'(12'h010 + p), 32'(map), tags[p]));
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        await_response(p, 0, tags[p], 2, 12'(12'h010 + p), 32'(map), 1'b1, status, value);
+        scoreboard::register_write(12'(12'h010 + p), 32'(map));
+      end
+    endtask
+
+    // every input lane at its limit of 16 behind one output lane, so the buffer holds all 512 cells
+    static function logic buffer_full(int out_port, int lane);
+      for (int p = 0; p < PORTS; p++)
+        for (int l = 0; l < LANES; l++)
+          if (links::outstanding(p, l) != 16)
+            return 1'b0;
+      return held[out_port][lane] == 16;
+    endfunction
+
+    static task wait_buffer_full(int out_port, int lane, string what);
+      for (int waited = 0; waited < 2000 && !buffer_full(out_port, lane); waited += 4)
+        wait_core(4);
+      if (!buffer_full(out_port, lane))
+        scoreboard::fail($sformatf("%s: the buffer never held 512 cells", what));
+    endtask
+
+    // Every arrival lane goes to lane 2 of output 5, whose neighbour holds its 16 cells until the buffer holds all 512, so the free
+    // list is empty and its never-used count spent. Each round then frees one cell at the output while the inputs wait, so that only
+    // that cell's input holds a credit, and then two more, which leave the first in the tail cache with the second and pack all three.
+    // The waiting input starts 12 to 16 cycles after the second release, which puts its header in the first three cycles after the
+    // pack for the inputs whose slot follows the output's by one to three cycles.
+    static task buffer_limit_rounds(int out_port, int lane);
+      int owner;
+      for (int round = 0; round < 10; round++) begin
+        for (int p = 0; p < PORTS; p++) begin
+          paused[p] = 1'b1;
+          for (int l = 0; l < LANES; l++)
+            if (pending[p][l].size() < 2)
+              send_data(p, l, out_port);
+        end
+        release_cells[out_port] = 1;
+        owner = -1;
+        for (int waited = 0; waited < 300 && owner < 0; waited++) begin
+          wait_core(1);
+          for (int p = 0; p < PORTS; p++)
+            for (int l = 0; l < LANES; l++)
+              if (links::outstanding(p, l) < 16)
+                owner = p;
+        end
+        if (owner < 0)
+          scoreboard::fail($sformatf("buffer limit, round %0d: no credit returned for the first freed cell", round));
+        wait_core(20);
+        release_cells[out_port] = 2;
+        wait_core(12 + round % 5);
+        for (int p = 0; p < PORTS; p++)
+          paused[p] = 1'b0;
+        wait_core(100);
+        wait_buffer_full(out_port, lane, $sformatf("buffer limit, round %0d", round));
+        if (!buffer_full(out_port, lane))
+          break;
+      end
+    endtask
+
+    // every input lane keeps four cells queued, half of them cut in place of word 6 or 7
+    static function void top_up_cut(int out_port);
+      queued_t item;
+      for (int p = 0; p < PORTS; p++)
+        for (int l = 0; l < LANES; l++)
+          while (pending[p][l].size() < 4) begin
+            item = data_item(p, l, out_port);
+            if (scoreboard::next_random() % 2 == 0) begin
+              item.cut = CUT_ERROR;
+              item.cut_at = 6 + int'(scoreboard::next_random() % 2);
+            end
+            links::queue_item(p, item);
+          end
+    endfunction
+
+    // The output then returns credit at the link rate for 240 cycles while every input keeps sending, half of the cells cut by a link
+    // error in place of word 6 or 7, and withholds it again until the buffer is full, four times. A cut cell discarded before its
+    // release returns its credit without a buffer cell, so frees outrun allocations.
+    static task buffer_limit();
+      localparam int OUT = 5;
+      localparam int LANE = 2;
+      int first;
+      int cut;
+      int missing;
+      map_lanes(8'haa);
+
+      // the responses must be freed before the output stops freeing
+      wait_core(30);
+      frozen[OUT] = 1'b1;
+      for (int p = 0; p < PORTS; p++)
+        for (int l = 0; l < LANES; l++)
+          for (int i = 0; i < 18; i++)
+            send_data(p, l, OUT);
+      wait_buffer_full(OUT, LANE, "buffer limit");
+      buffer_limit_rounds(OUT, LANE);
+
+      for (int p = 0; p < PORTS; p++)
+        for (int l = 0; l < LANES; l++)
+          pending[p][l].delete();
+      first = next_id;
+      for (int pass = 0; pass < 4; pass++) begin
+        frozen[OUT] = 1'b0;
+        for (int slot = 0; slot < 30; slot++) begin
+          top_up_cut(OUT);
+          wait_core(8);
+        end
+        frozen[OUT] = 1'b1;
+        for (int waited = 0; waited < 2000 && !buffer_full(OUT, LANE); waited += 8) begin
+          top_up_cut(OUT);
+          wait_core(8);
+        end
+        if (!buffer_full(OUT, LANE))
+          scoreboard::fail($sformatf("buffer limit, pass %0d: the buffer never held 512 cells again", pass));
+      end
+      frozen[OUT] = 1'b0;
+      for (int p = 0; p < PORTS; p++)
+        for (int l = 0; l < LANES; l++)
+          pending[p][l].delete();
+      drain(8000);
+
+      // a cut cell that was not delivered was discarded
+      missing = 0;
+      cut = 0;
+      for (int id = first; id < next_id; id++)
+        if (records[id].sent_time != 0 && records[id].truncated_at < 8) begin
+          cut++;
+          if (records[id].delivered == 0) begin
+            missing++;
+            discards[records[id].in_port]++;
+          end
+        end
+      $display("buffer limit: %0d of %0d cut cells discarded", missing, cut);
+      map_lanes(8'he4);
+    endtask
+
     static task run_bursts();
       initialize();
       configure_identity();
@@ -1860,6 +1998,7 @@ package tile_tests;
           wait_core(30);
         end
       end
+      buffer_limit();
       conclude(1'b1);
     endtask
 
