@@ -43,6 +43,8 @@ module link_neighbour #(
   logic need_was;
   logic ack_last;
   logic cut_word_pending;
+  logic injected_error;
+  logic receive_pulsed;
 
   // receiver state, from the tile
   cell_t incoming;
@@ -62,6 +64,7 @@ module link_neighbour #(
   logic tile_seq_either;
   logic core_held;
   logic transmit_held;
+  logic transmit_pulsed;
 
   function automatic logic [23:0] freed_field();
     logic [23:0] field;
@@ -192,6 +195,13 @@ module link_neighbour #(
     logic accepted;
     logic broken;
     accepted = tile_accepting();
+    if (injected_error) begin
+      injected_error = 1'b0;
+      if (accepted) begin
+        header_errors[PORT]++;
+        expect_need(64);
+      end
+    end
     if (header_pending && rx_valid && rx_ctrl == CTRL_HEADER) begin
       header_pending = 1'b0;
       broken = header_item.header_broken || header_item.type_reserved;
@@ -328,15 +338,18 @@ module link_neighbour #(
     need_was = 1'b0;
     ack_last = 1'b0;
     cut_word_pending = 1'b0;
+    injected_error = 1'b0;
+    receive_pulsed = 1'b0;
     quiet_left[PORT] = 0;
     leave_own_reset();
   end
 
   always @(posedge rx_clk) begin
     // the tile sets need when its receive reset ends, and a REQUEST on that first edge clears it again
-    if (rx_rst_n && !receive_was_released && core_rst_n)
+    if (rx_rst_n && (!receive_was_released || receive_pulsed) && core_rst_n)
       expect_need(64);
     receive_was_released = rx_rst_n;
+    receive_pulsed = 1'b0;
     word_landed();
     fire_seen <= fire_count;
     since_credit++;
@@ -388,6 +401,11 @@ module link_neighbour #(
         if (word_index == 8)
           in_cell = 1'b0;
       end
+    end else if (inject[PORT].size() > 0) begin
+      link_word_t word;
+      word = inject[PORT].pop_front();
+      drive(1'b1, word.ctrl, word.data);
+      injected_error = word.ctrl == CTRL_HEADER && (!word_crc_good(word.data) || word.data[63:62] == 2'd3);
     end else if (link_error_between[PORT] > 0) begin
       drive(1'b1, CTRL_ERROR, 64'h0);
       stray_pending = 1'b1;
@@ -436,6 +454,13 @@ module link_neighbour #(
   always @(posedge tx_rst_n)
     if (fire_on[PORT] == 2)
       fire();
+
+  // reset pulses between two edges still act on the tile
+  always @(negedge rx_rst_n)
+    receive_pulsed = 1'b1;
+
+  always @(negedge tx_rst_n)
+    transmit_pulsed = 1'b1;
 
   always @(posedge core_clk)
     if (!core_rst_n)
@@ -504,6 +529,7 @@ module link_neighbour #(
     first_need[PORT] = 0;
     core_held = 1'b0;
     transmit_held = 1'b0;
+    transmit_pulsed = 1'b0;
   end
 
   function automatic void take_freed(int lane, int count);
@@ -616,6 +642,9 @@ module link_neighbour #(
             ack_freed = word[36 + 6 * l +: 6];
             if (((ack_received - ack_freed) & 63) > send_limit[PORT][l])
               scoreboard::fail($sformatf("port %0d ack lane %0d holds %0d cells", PORT, l, (ack_received - ack_freed) & 63));
+            if (bound_ack[PORT] && ((ack_received - sent[PORT][l]) & 63) != 0 && ((ack_received - sent[PORT][l]) & 63) < 32)
+              scoreboard::fail($sformatf("port %0d ack lane %0d reports %0d cells received, the link carried %0d", PORT, l, ack_received,
+                                         sent[PORT][l]));
             sent[PORT][l] = ack_received;
             seen_freed[PORT][l] = ack_freed;
           end
@@ -836,7 +865,7 @@ module link_neighbour #(
       end
 
     // the send rule is judged from 16 word times after the tile leaves a reset or its quiet period
-    if (!monitor[PORT] || !core_rst_n || !tx_rst_n || quiet_left[PORT] > 0 || in_reset[PORT] != 0) begin
+    if (!monitor[PORT] || !core_rst_n || !tx_rst_n || transmit_pulsed || quiet_left[PORT] > 0 || in_reset[PORT] != 0) begin
       settle = 16;
       tile_last_credit[PORT] = tx_cycle;
       tile_credit_known[PORT] = 1'b0;
@@ -851,8 +880,11 @@ module link_neighbour #(
     // a reset applies to words launched once it has been held over a whole transmit cycle
     if (!core_rst_n && core_held)
       tile_core_reset();
-    if (!tx_rst_n && transmit_held)
+    // a pulse too short to be held over a cycle applies once, at the first edge after it
+    if (!tx_rst_n && transmit_held || tx_rst_n && transmit_pulsed) begin
       tile_transmit_reset();
+      transmit_pulsed = 1'b0;
+    end
     core_held = !core_rst_n;
     transmit_held = !tx_rst_n;
     if (!monitor[PORT] || in_reset[PORT] != 0)

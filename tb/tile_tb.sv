@@ -31,6 +31,7 @@ module tile_tb;
   initial begin
     core_cycle = 0;
     tx_edges = 0;
+    rx_edges = '{default: 0};
     core_reset_n = 1'b1;
     tx_reset_n = 1'b1;
     rx_reset_n = '1;
@@ -93,6 +94,11 @@ module tile_tb;
 
   always @(posedge tx_clk)
     tx_edges++;
+
+  for (genvar p = 0; p < PORTS; p++) begin : receive_edges
+    always @(posedge rx_clk[p])
+      rx_edges[p]++;
+  end
 
   // design under test
   switch_tile dut (
@@ -178,7 +184,7 @@ module tile_tb;
 
   // watchdog
   initial begin
-    #15000;
+    #20000;
     scoreboard::fail("watchdog expired");
     tile_test::finish_run();
   end

@@ -13,6 +13,7 @@ package tile_tests;
   logic [PORTS-1:0] rx_reset_n;
   logic test_mode;
   int held_samples;
+  longint rx_edges [PORTS];
   int tag_counter;
   int access_tag [PORTS];
   int response_wait = 1500;
@@ -29,6 +30,17 @@ package tile_tests;
       wait (tx_edges > seen);
       #0.4;
     endtask
+
+    // distance from a time to the nearest edge of a clock whose first edge rises at first
+    static function real edge_clearance(realtime time_ns, real first, real period);
+      real phase;
+      phase = (time_ns - first) - $floor((time_ns - first) / (period / 2.0)) * (period / 2.0);
+      return phase < period / 2.0 - phase ? phase : period / 2.0 - phase;
+    endfunction
+
+    static function realtime next_rising(realtime time_ns, real first, real period);
+      return first + $ceil((time_ns - first) / period) * period;
+    endfunction
 
     static task wait_core(int cycles);
       longint target;
@@ -731,6 +743,54 @@ package tile_tests;
       conclude(1'b1);
     endtask
 
+    // Transmit reset pulses shorter than a core cycle under traffic on every port, each falling and rising between two core edges
+    // with a tx_clk edge between its rise and the next core edge. Every port must resynchronize its sending direction, and no cell
+    // may arrive twice.
+    static task transmit_pulses();
+      real widths [9] = '{0.05, 0.13, 0.13, 0.3, 0.45, 0.6, 0.75, 0.85, 0.2};
+      real places [9] = '{0.1, 0.5, 0.9, 0.3, 0.7, 0.2, 0.8, 0.5, 0.4};
+      int requests [PORTS];
+      realtime fall;
+      realtime rise;
+      realtime next_core;
+      logic placed;
+      foreach (widths[pulse]) begin
+        background_traffic(6);
+        wait_core(60);
+        for (int p = 0; p < PORTS; p++) begin
+          requests[p] = tile_request_seqs[p].size();
+          reset_window[p] = 1'b1;
+        end
+
+        placed = 1'b0;
+        for (int tries = 0; tries < 2000 && !placed; tries++) begin
+          wait_core(1);
+          fall = $realtime + 0.02 + places[pulse] * (core_period - widths[pulse] - 0.04);
+          rise = fall + widths[pulse];
+          next_core = $realtime + core_period;
+          placed = next_rising(rise, 0.4, tx_period) < next_core - 0.02 && edge_clearance(fall, 0.4, tx_period) > 0.02
+                   && edge_clearance(rise, 0.4, tx_period) > 0.02 && edge_clearance(fall, 0.25, core_period) > 0.02
+                   && edge_clearance(rise, 0.25, core_period) > 0.02;
+        end
+        if (!placed)
+          scoreboard::fail($sformatf("transmit pulse %0d could not be placed", pulse));
+        #(fall - $realtime);
+        tx_reset_n = 1'b0;
+        #(widths[pulse]);
+        tx_reset_n = 1'b1;
+        $display("%0t transmit reset pulse of %.2f ns", $realtime, widths[pulse]);
+        scoreboard::allow_loss(-1, $realtime);
+
+        wait_core(150);
+        for (int p = 0; p < PORTS; p++) begin
+          reset_window[p] = 1'b0;
+          if (tile_request_seqs[p].size() == requests[p])
+            scoreboard::fail($sformatf("transmit pulse of %.2f ns: port %0d sent no REQUEST after it", widths[pulse], p));
+        end
+      end
+      drain(3000);
+    endtask
+
     static task run_reset_tx();
       realtime released;
       int lost [PORTS];
@@ -837,8 +897,71 @@ package tile_tests;
           reset_window[p] = 1'b0;
         end
       end
+      transmit_pulses();
       full_credit_transfer();
       conclude(1'b1);
+    endtask
+
+    // Receive reset pulses on port 6 shorter than a core cycle, placed between two of its receive edges at spread phases, half of
+    // them in mid-traffic and half after 16 ns of a quiet link. No cell may arrive twice, and no ACK may report more cells than the
+    // link carried.
+    static task receive_pulses();
+      localparam int PORT = 6;
+      real widths [10] = '{0.05, 0.13, 0.3, 0.5, 0.7, 0.9, 0.2, 0.05, 0.4, 0.8};
+      real places [10] = '{0.9, 0.9, 0.1, 0.6, 0.4, 0.2, 0.3, 0.5, 0.8, 0.1};
+      int needs;
+      longint seen;
+      realtime fall;
+      realtime rise;
+      logic quiet;
+      logic placed;
+      bound_ack[PORT] = 1'b1;
+      foreach (widths[pulse]) begin
+        quiet = pulse % 2 == 1;
+        for (int i = 0; i < 6; i++)
+          send_data(PORT, i % LANES, (PORT + 1 + i) % PORTS);
+        background_traffic(2);
+        wait_core(40);
+        if (quiet) begin
+          paused[PORT] = 1'b1;
+          hushed[PORT] = 1'b1;
+          #30;
+        end
+        needs = needs_seen[PORT];
+        reset_window[PORT] = 1'b1;
+
+        placed = 1'b0;
+        for (int tries = 0; tries < 200 && !placed; tries++) begin
+          seen = rx_edges[PORT];
+          wait (rx_edges[PORT] > seen);
+          fall = $realtime + 0.02 + places[pulse] * (rx_period[PORT] - widths[pulse] - 0.04);
+          rise = fall + widths[pulse];
+          placed = edge_clearance(fall, 0.25, core_period) > 0.02 && edge_clearance(rise, 0.25, core_period) > 0.02
+                   && next_rising(fall, 0.25, core_period) + core_period > rise;
+        end
+        if (!placed)
+          scoreboard::fail($sformatf("receive pulse %0d could not be placed", pulse));
+        #(fall - $realtime);
+        rx_reset_n[PORT] = 1'b0;
+        #(widths[pulse]);
+        rx_reset_n[PORT] = 1'b1;
+        $display("%0t receive reset pulse of %.2f ns on port %0d, link quiet %0d", $realtime, widths[pulse], PORT, quiet);
+        scoreboard::allow_loss_from(PORT, $realtime);
+        scoreboard::lost_may_be_bad(PORT, $realtime);
+        discard_slack[PORT]++;
+        paused[PORT] = 1'b0;
+        hushed[PORT] = 1'b0;
+
+        for (int waited = 0; waited < 600 && (needs_seen[PORT] == needs || !synced[PORT]); waited += 4)
+          wait_core(4);
+        if (needs_seen[PORT] == needs || !synced[PORT])
+          scoreboard::fail($sformatf("receive pulse of %.2f ns: port %0d never resynchronized (NEED seen %0d)", widths[pulse], PORT,
+                                     needs_seen[PORT] != needs));
+        wait_core(30);
+        reset_window[PORT] = 1'b0;
+      end
+      bound_ack[PORT] = 1'b0;
+      drain(3000);
     endtask
 
     static task run_reset_rx();
@@ -893,6 +1016,7 @@ package tile_tests;
       for (int p = 0; p < PORTS; p++)
         if (tile_request_seqs[p].size() < requests[p] + 20)
           scoreboard::fail($sformatf("port %0d sent %0d REQUESTs for 20 NEEDs", p, tile_request_seqs[p].size() - requests[p]));
+      receive_pulses();
       full_credit_transfer();
       conclude(1'b1);
     endtask
@@ -1083,6 +1207,90 @@ package tile_tests;
       drain(2000);
     endtask
 
+    // freed counts of a neighbour, as its credit words carry them
+    static function logic [23:0] freed_counts(int port);
+      logic [23:0] field;
+      for (int l = 0; l < LANES; l++)
+        field[6 * l +: 6] = 6'(freed[port][l]);
+      return field;
+    endfunction
+
+    // Bad headers on the idle link from neighbour 3, which holds the tile's cells on lane 1 and sends no credit word of its own, so
+    // the tile sends more only if it takes the CREDIT behind them. A CREDIT whose ctrl reads as a header fails the header's crc-8.
+    static task header_check();
+      localparam int PORT = 3;
+      link_word_t word;
+      int bad_headers;
+      int needs;
+      int follow;
+      int carried [LANES];
+      logic [31:0] value;
+      string name;
+      frozen[PORT] = 1'b1;
+      for (int i = 0; i < 16 + 8; i++)
+        send_data(4, 1, PORT);
+      wait_held(PORT, 1, 16);
+      wait_core(100);
+
+      for (int step = 0; step < 3; step++) begin
+        name = step == 0 ? "bad header then CREDIT" : step == 1 ? "bad header then a cell" : "three bad headers then CREDIT";
+        bad_headers = step == 2 ? 3 : 1;
+        needs = needs_seen[PORT];
+        hushed[PORT] = 1'b1;
+        if (step != 1) begin
+          release_cells[PORT] = 4;
+          for (int waited = 0; waited < 100 && release_cells[PORT] != 0; waited++)
+            wait_core(1);
+        end
+        wait_core(80);
+
+        // every word in consecutive word times
+        word.ctrl = CTRL_HEADER;
+        word.data = credit_word(KIND_CREDIT, 2'd0, freed_counts(PORT), 24'h0);
+        for (int i = 0; i < bad_headers; i++)
+          inject[PORT].push_back(word);
+        follow = next_id;
+        if (step == 1)
+          links::queue_cell(PORT, scoreboard::new_data_cell(PORT, 2'd2, destination(6), 16'(scoreboard::next_random())));
+        else begin
+          word.ctrl = CTRL_CREDIT;
+          inject[PORT].push_back(word);
+        end
+        for (int waited = 0; waited < 400 && needs_seen[PORT] == needs; waited += 4)
+          wait_core(4);
+        if (needs_seen[PORT] == needs)
+          scoreboard::fail($sformatf("%s: the tile never sent NEED", name));
+
+        // the CREDIT frees four cells of the tile's lane
+        if (step != 1) begin
+          wait_held(PORT, 1, 16);
+          if (held[PORT][1] != 16)
+            scoreboard::fail($sformatf("%s: neighbour %0d holds %0d cells on lane 1 after the CREDIT, expected 16", name, PORT, held[PORT][1]));
+        end
+
+        // the ACK of the resynchronization counts every cell that the link carried
+        for (int l = 0; l < LANES; l++)
+          carried[l] = sent[PORT][l];
+        hushed[PORT] = 1'b0;
+        for (int waited = 0; waited < 400 && !synced[PORT]; waited += 4)
+          wait_core(4);
+        for (int l = 0; l < LANES; l++)
+          if (!synced[PORT] || sent[PORT][l] != carried[l])
+            scoreboard::fail($sformatf("%s: the ACK reports %0d cells on lane %0d, the link carried %0d (synced %0d)", name, sent[PORT][l], l,
+                                       carried[l], synced[PORT]));
+        if (step == 1) begin
+          for (int waited = 0; waited < 400 && records[follow].delivered == 0; waited += 4)
+            wait_core(4);
+          if (records[follow].delivered == 0)
+            scoreboard::fail($sformatf("%s: the cell was not forwarded", name));
+        end
+        // HEADER_ERRORS counts every cfg_header_error event of the partition once
+        access(0, 1, 1, 12'(12'h040 + PORT), 32'h0, value);
+      end
+      frozen[PORT] = 1'b0;
+      drain(2000);
+    endtask
+
     static task run_errors();
       queued_t item;
       int needs;
@@ -1191,6 +1399,7 @@ package tile_tests;
       if (needs_seen[7] == needs)
         scoreboard::fail("body word outside a cell: the tile never sent NEED");
       misplaced_words();
+      header_check();
 
       // a truncated cell either arrives filled and stomped or counts as a discard
       missing = 0;
@@ -1621,6 +1830,149 @@ package tile_tests;
       conclude(1'b1);
     endtask
 
+    // LANE_MAP of every port, each port writing its own
+    static task map_lanes(logic [7:0] map);
+      int tags [PORTS];
+      logic [7:0] status;
+      logic [31:0] value;
+      for (int p = 0; p < PORTS; p++) begin
+        tags[p] = new_tag();
+        links::queue_item(p, request_item(0, 2, 12'(12'h010 + p), 32'(map), tags[p]));
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        await_response(p, 0, tags[p], 2, 12'(12'h010 + p), 32'(map), 1'b1, status, value);
+        scoreboard::register_write(12'(12'h010 + p), 32'(map));
+      end
+    endtask
+
+    // every input lane at its limit of 16 behind one output lane, so the buffer holds all 512 cells
+    static function logic buffer_full(int out_port, int lane);
+      for (int p = 0; p < PORTS; p++)
+        for (int l = 0; l < LANES; l++)
+          if (links::outstanding(p, l) != 16)
+            return 1'b0;
+      return held[out_port][lane] == 16;
+    endfunction
+
+    static task wait_buffer_full(int out_port, int lane, string what);
+      for (int waited = 0; waited < 2000 && !buffer_full(out_port, lane); waited += 4)
+        wait_core(4);
+      if (!buffer_full(out_port, lane))
+        scoreboard::fail($sformatf("%s: the buffer never held 512 cells", what));
+    endtask
+
+    // Every arrival lane goes to lane 2 of output 5, whose neighbour holds its 16 cells until the buffer holds all 512, so the free
+    // list is empty and its never-used count spent. Each round then frees one cell at the output while the inputs wait, so that only
+    // that cell's input holds a credit, and then two more, which leave the first in the tail cache with the second and pack all three.
+    // The waiting input starts 12 to 16 cycles after the second release, which puts its header in the first three cycles after the
+    // pack for the inputs whose slot follows the output's by one to three cycles.
+    static task buffer_limit_rounds(int out_port, int lane);
+      int owner;
+      for (int round = 0; round < 10; round++) begin
+        for (int p = 0; p < PORTS; p++) begin
+          paused[p] = 1'b1;
+          for (int l = 0; l < LANES; l++)
+            if (pending[p][l].size() < 2)
+              send_data(p, l, out_port);
+        end
+        release_cells[out_port] = 1;
+        owner = -1;
+        for (int waited = 0; waited < 300 && owner < 0; waited++) begin
+          wait_core(1);
+          for (int p = 0; p < PORTS; p++)
+            for (int l = 0; l < LANES; l++)
+              if (links::outstanding(p, l) < 16)
+                owner = p;
+        end
+        if (owner < 0)
+          scoreboard::fail($sformatf("buffer limit, round %0d: no credit returned for the first freed cell", round));
+        wait_core(20);
+        release_cells[out_port] = 2;
+        wait_core(12 + round % 5);
+        for (int p = 0; p < PORTS; p++)
+          paused[p] = 1'b0;
+        wait_core(100);
+        wait_buffer_full(out_port, lane, $sformatf("buffer limit, round %0d", round));
+        if (!buffer_full(out_port, lane))
+          break;
+      end
+    endtask
+
+    // every input lane keeps four cells queued, half of them cut in place of word 6 or 7
+    static function void top_up_cut(int out_port);
+      queued_t item;
+      for (int p = 0; p < PORTS; p++)
+        for (int l = 0; l < LANES; l++)
+          while (pending[p][l].size() < 4) begin
+            item = data_item(p, l, out_port);
+            if (scoreboard::next_random() % 2 == 0) begin
+              item.cut = CUT_ERROR;
+              item.cut_at = 6 + int'(scoreboard::next_random() % 2);
+            end
+            links::queue_item(p, item);
+          end
+    endfunction
+
+    // The output then returns credit at the link rate for 240 cycles while every input keeps sending, half of the cells cut by a link
+    // error in place of word 6 or 7, and withholds it again until the buffer is full, four times. A cut cell discarded before its
+    // release returns its credit without a buffer cell, so frees outrun allocations.
+    static task buffer_limit();
+      localparam int OUT = 5;
+      localparam int LANE = 2;
+      int first;
+      int cut;
+      int missing;
+      map_lanes(8'haa);
+
+      // the responses must be freed before the output stops freeing
+      wait_core(30);
+      frozen[OUT] = 1'b1;
+      for (int p = 0; p < PORTS; p++)
+        for (int l = 0; l < LANES; l++)
+          for (int i = 0; i < 18; i++)
+            send_data(p, l, OUT);
+      wait_buffer_full(OUT, LANE, "buffer limit");
+      buffer_limit_rounds(OUT, LANE);
+
+      for (int p = 0; p < PORTS; p++)
+        for (int l = 0; l < LANES; l++)
+          pending[p][l].delete();
+      first = next_id;
+      for (int pass = 0; pass < 4; pass++) begin
+        frozen[OUT] = 1'b0;
+        for (int slot = 0; slot < 30; slot++) begin
+          top_up_cut(OUT);
+          wait_core(8);
+        end
+        frozen[OUT] = 1'b1;
+        for (int waited = 0; waited < 2000 && !buffer_full(OUT, LANE); waited += 8) begin
+          top_up_cut(OUT);
+          wait_core(8);
+        end
+        if (!buffer_full(OUT, LANE))
+          scoreboard::fail($sformatf("buffer limit, pass %0d: the buffer never held 512 cells again", pass));
+      end
+      frozen[OUT] = 1'b0;
+      for (int p = 0; p < PORTS; p++)
+        for (int l = 0; l < LANES; l++)
+          pending[p][l].delete();
+      drain(8000);
+
+      // a cut cell that was not delivered was discarded
+      missing = 0;
+      cut = 0;
+      for (int id = first; id < next_id; id++)
+        if (records[id].sent_time != 0 && records[id].truncated_at < 8) begin
+          cut++;
+          if (records[id].delivered == 0) begin
+            missing++;
+            discards[records[id].in_port]++;
+          end
+        end
+      $display("buffer limit: %0d of %0d cut cells discarded", missing, cut);
+      map_lanes(8'he4);
+    endtask
+
     static task run_bursts();
       initialize();
       configure_identity();
@@ -1646,6 +1998,7 @@ package tile_tests;
           wait_core(30);
         end
       end
+      buffer_limit();
       conclude(1'b1);
     endtask
 
