@@ -170,3 +170,16 @@ reason = "the credit snapshot is held until its toggle has passed the tx domain'
 scheme = "qualified"
 from = ["u_transmit.u_fifo.g_entry[*].word", "u_receive.u_fifo.g_entry[*].word"]
 reason = "FIFO entries are read only after the write pointer that covers them has passed its two-stage synchroniser"
+
+# mutants
+# A gate that the mutant netlist puts on a reset pin's path hides the
+# reset_tx and reset_rx runs' pulses of 50 to 130 ps from Verilator's edge
+# trigger, so the run fails with no mutant on. The synchronizers are
+# simulated as written; the same netlist with the pin on the flop passes.
+[[mutants.keep]]
+module = "reset_sync"
+reason = "its asynchronous reset carries pulses of 50 ps, which a gate that the mutant netlist adds on that reset hides from Verilator"
+
+[[mutants.keep]]
+module = "reset_follow"
+reason = "its asynchronous reset carries pulses of 50 ps, which a gate that the mutant netlist adds on that reset hides from Verilator"

@@ -88,3 +88,16 @@ modes = ["func"]
 from = ["p*_rx_rst_n"]
 to = ["u_port*.rx_rst_n"]
 reason = "asserted asynchronously, released through each partition's own rx reset_sync, which the partition's run checks"
+
+# mutants
+# A gate that the mutant netlist puts on a reset pin's path hides the
+# reset_tx and reset_rx runs' pulses of 50 to 130 ps from Verilator's edge
+# trigger, so the run fails with no mutant on. The synchronizers are
+# simulated as written; the same netlist with the pin on the flop passes.
+[[mutants.keep]]
+module = "reset_sync"
+reason = "its asynchronous reset carries pulses of 50 ps, which a gate that the mutant netlist adds on that reset hides from Verilator"
+
+[[mutants.keep]]
+module = "reset_follow"
+reason = "its asynchronous reset carries pulses of 50 ps, which a gate that the mutant netlist adds on that reset hides from Verilator"
