@@ -239,6 +239,7 @@ package tile_model;
   int oldest_new_map [PORTS];
   int newest_old_map [PORTS];
   int unsigned random_state;
+  int unsigned pattern_seed = 0;
   int errors_shown = 30;
 
   function automatic int tracked_id(cell_t words);
@@ -325,7 +326,7 @@ package tile_model;
       sends = 0;
       deliveries = 0;
       errors = 0;
-      random_state = 32'h1234_5678;
+      random_state = 32'h1234_5678 ^ pattern_seed;
       for (int p = 0; p < PORTS; p++) begin
         oldest_new_map[p] = MAX_CELLS;
         newest_old_map[p] = 0;

@@ -39,6 +39,7 @@ module tile_tb;
     core_period = 0.941;
     void'($value$plusargs("period_ns=%f", core_period));
     void'($value$plusargs("errors_shown=%d", errors_shown));
+    void'($value$plusargs("pattern_seed=%d", pattern_seed));
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     tx_period = 1.28;
