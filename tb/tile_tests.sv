@@ -1913,13 +1913,43 @@ package tile_tests;
           end
     endfunction
 
-    // The output then returns credit at the link rate for 240 cycles while every input keeps sending, half of the cells cut by a link
-    // error in place of word 6 or 7, and withholds it again until the buffer is full, four times. A cut cell discarded before its
-    // release returns its credit without a buffer cell, so frees outrun allocations.
+    // full for 32 cycles, so that no credit or cut cell is still on its way
+    static task wait_steady_full(int out_port, int lane, string what);
+      int steady;
+      steady = 0;
+      for (int waited = 0; waited < 2000 && steady < 32; waited += 4) begin
+        top_up_cut(out_port);
+        wait_core(4);
+        steady = buffer_full(out_port, lane) ? steady + 4 : 0;
+      end
+      if (steady < 32)
+        scoreboard::fail($sformatf("%s: the buffer never held 512 cells", what));
+    endtask
+
+    // Each pass starts from a full buffer with no credit or cell in flight, and the output's neighbour then frees five cells, one
+    // every 14 to 18 cycles, while every input keeps sending. Three frees with no header between them pack the free list's tail cache,
+    // and a header sent on the credit of the first of them reaches the top 33 to 35 cycles after that free, so it meets the pack when
+    // its input's slot follows the output's by one to three cycles.
+    static task cut_cell_passes(int out_port, int lane, ref longint starts [$]);
+      for (int pass = 0; pass < 20; pass++) begin
+        wait_steady_full(out_port, lane, $sformatf("buffer limit, pass %0d", pass));
+        starts.push_back(core_cycle);
+        for (int i = 0; i < 5; i++) begin
+          release_cells[out_port]++;
+          top_up_cut(out_port);
+          wait_core(14 + int'(scoreboard::next_random() % 5));
+        end
+      end
+      wait_steady_full(out_port, lane, "buffer limit, last pass");
+      starts.push_back(core_cycle);
+    endtask
+
     static task buffer_limit();
       localparam int OUT = 5;
       localparam int LANE = 2;
+      longint starts [$];
       int first;
+      int pass;
       int cut;
       int missing;
       map_lanes(8'haa);
@@ -1927,31 +1957,25 @@ package tile_tests;
       // the responses must be freed before the output stops freeing
       wait_core(30);
       frozen[OUT] = 1'b1;
+      first = next_id;
       for (int p = 0; p < PORTS; p++)
         for (int l = 0; l < LANES; l++)
           for (int i = 0; i < 18; i++)
             send_data(p, l, OUT);
       wait_buffer_full(OUT, LANE, "buffer limit");
-      buffer_limit_rounds(OUT, LANE);
-
       for (int p = 0; p < PORTS; p++)
         for (int l = 0; l < LANES; l++)
           pending[p][l].delete();
-      first = next_id;
-      for (int pass = 0; pass < 4; pass++) begin
-        frozen[OUT] = 1'b0;
-        for (int slot = 0; slot < 30; slot++) begin
-          top_up_cut(OUT);
-          wait_core(8);
+
+      // the cut-cell passes go first, because a lost cell leaves the free list one cell that no input can use, which hides later losses
+      cut_cell_passes(OUT, LANE, starts);
+      for (int p = 0; p < PORTS; p++)
+        for (int l = 0; l < LANES; l++) begin
+          pending[p][l].delete();
+          send_data(p, l, OUT);
+          send_data(p, l, OUT);
         end
-        frozen[OUT] = 1'b1;
-        for (int waited = 0; waited < 2000 && !buffer_full(OUT, LANE); waited += 8) begin
-          top_up_cut(OUT);
-          wait_core(8);
-        end
-        if (!buffer_full(OUT, LANE))
-          scoreboard::fail($sformatf("buffer limit, pass %0d: the buffer never held 512 cells again", pass));
-      end
+      buffer_limit_rounds(OUT, LANE);
       frozen[OUT] = 1'b0;
       for (int p = 0; p < PORTS; p++)
         for (int l = 0; l < LANES; l++)
@@ -1970,6 +1994,20 @@ package tile_tests;
           end
         end
       $display("buffer limit: %0d of %0d cut cells discarded", missing, cut);
+
+      // a whole cell lost in a pass is named with its pass here and only once
+      for (int id = first; id < next_id; id++)
+        if (records[id].sent_time != 0 && records[id].fate == FATE_DELIVER && records[id].delivered == 0) begin
+          pass = -1;
+          for (int k = 0; k + 1 < starts.size(); k++)
+            if (records[id].sent_cycle >= starts[k] && records[id].sent_cycle < starts[k + 1])
+              pass = k;
+          if (pass >= 0) begin
+            scoreboard::fail($sformatf("buffer limit, pass %0d: cell id %0d from port %0d lane %0d lost", pass, id, records[id].in_port,
+                                       records[id].in_lane));
+            records[id].fate = FATE_EITHER;
+          end
+        end
       map_lanes(8'he4);
     endtask
 
