@@ -183,9 +183,11 @@ build/tile/5_4_eco.odb: build/tile/5_3_eco.odb build/tile/5_3_eco.spef flow/tile
 	ECO_ROUND=2 LEVEL=tile THREADS=$(DRT_THREADS) $(OPENROAD) -log build/tile/5_4_eco.log flow/tile/eco.tcl
 
 # The partition's ECO reads one mode's constraints and one corner a session:
-# shift-mode hold, functional hold, then functional setup and the routing.
+# clock-pin slew, shift-mode hold, functional hold, then functional setup and
+# the routing.
 port-eco: build/port/5_3_eco.odb
 build/port/5_3_eco.odb: build/port/5_2_route.odb build/port/5_2_route.spef flow/port/eco.tcl flow/lib/database.tcl $(PORT_SETUP) $(PORT_SDC)
+	STEP=clock $(OPENROAD) -log build/port/5_3_eco_clock.log flow/port/eco.tcl
 	STEP=shift $(OPENROAD) -log build/port/5_3_eco_shift.log flow/port/eco.tcl
 	STEP=hold $(OPENROAD) -log build/port/5_3_eco_hold.log flow/port/eco.tcl
 	STEP=setup THREADS=$(DRT_THREADS) $(OPENROAD) -log build/port/5_3_eco.log flow/port/eco.tcl

@@ -1,8 +1,9 @@
 source flow/port/setup.tcl
 source flow/lib/database.tcl
 
-# ECO on the routed partition, against the routed parasitics, in three
+# ECO on the routed partition, against the routed parasitics, in four
 # sessions of one mode and one corner each:
+#   STEP=clock  clock-pin slew at TT
 #   STEP=shift  shift-mode hold at FF
 #   STEP=hold   functional hold at FF
 #   STEP=setup  functional setup at SS, then the routing of whatever changed
@@ -21,8 +22,13 @@ set ::clock_tree_built 1
 set swap_margin 5
 set swap_file $out_dir/5_3_eco_swaps.tsv
 switch $step {
-  shift {
+  clock {
     set input 5_2_route
+    set corner tt
+    set sdc $func_sdc
+  }
+  shift {
+    set input 5_3_eco_clock
     set corner ff
     set sdc $shift_sdc
   }
@@ -47,7 +53,7 @@ rename_instance_nets
 read_spef_corners $out_dir/5_2_route.spef
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set block [ord::get_db_block]
-if {$step eq "shift"} {
+if {$step eq "clock"} {
   file delete $swap_file
 }
 
@@ -181,14 +187,64 @@ foreach inst [$block getInsts] {
 # FF, worst 0.377 ns at FF (port-signoff-11), where the routing stage's
 # repair on the global route had seen none.
 set slew_margin 20
-if {$step eq "setup"} {
+
+# Margins against sign-off's own extraction and port references, which on
+# port-route-12 read 29 ps worse setup at SS on the configuration inputs
+# (cfg_wr_addr through three hold buffers), 2.7 ps worse output hold at FF
+# (tx_data against tx_clk_out) and 7.1 ps more clock-pin slew at TT
+# (64.7 ps against 57.5 on the 68 link registers of tx_clk_link, limit 60)
+# than the flow's sessions did.
+set setup_margin 30
+set hold_margin 5
+set clock_slew_limit 50.0
+
+# clock: the driver of a clock net whose register clock pins pass the limit
+# takes the next drive strength of its buffer family
+set clock_sizes {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+proc upsize_clock_drivers {} {
+  global clock_sizes clock_slew_limit
+  set drivers {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew <= $clock_slew_limit} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+      }
+    }
+  }
+  set sized 0
+  dict for {name inst} $drivers {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF[^_]+)_ASAP7_75t_(L|R|SL)$} $master -> size vt]} {
+      puts "eco: clock: $name ($master) is not a buffer and keeps its size"
+      continue
+    }
+    set index [lsearch -exact $clock_sizes $size]
+    if {$index < 0 || $index == [llength $clock_sizes] - 1} {
+      puts "eco: clock: $name ($master) has no larger size"
+      continue
+    }
+    set to [lindex $clock_sizes [expr {$index + 1}]]_ASAP7_75t_$vt
+    $inst swapMaster [[ord::get_db] findMaster $to]
+    puts "eco: clock: $name $master to $to"
+    incr sized
+  }
+  return $sized
+}
+
+if {$step eq "clock"} {
+  set need_cells [expr {[upsize_clock_drivers] > 0}]
+} elseif {$step eq "setup"} {
   check_swapped_setup
   set slew_misses [sta::max_slew_violation_count]
   puts "eco: setup: $slew_misses pins over their slew limit at $corner"
-  set need_cells [expr {$slew_misses > 0 || ([worst_slack max] ne "none" && [worst_slack max] < 0)}]
+  set need_cells [expr {$slew_misses > 0 || ([worst_slack max] ne "none" && [worst_slack max] < $setup_margin)}]
 } else {
   swap_hold_launchers
-  set need_cells [expr {[worst_slack min] ne "none" && [worst_slack min] < 0}]
+  set margin [expr {$step eq "hold" ? $hold_margin : 0}]
+  set need_cells [expr {[worst_slack min] ne "none" && [worst_slack min] < $margin}]
 }
 
 # Buffers and sizing only for what is left: the fillers make room, and every
@@ -202,13 +258,14 @@ if {$need_cells} {
     }
     hold {
       unset_case_analysis [get_ports scan_en]
-      repair_timing -hold -hold_margin 0 -setup_margin 0 -max_buffer_percent 1
+      repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 1
       set_case_analysis 0 [get_ports scan_en]
     }
     setup {
       repair_design -slew_margin $slew_margin
       puts "eco: setup: [sta::max_slew_violation_count] pins over their slew limit after repair_design"
-      repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp
+      # the hold step's buffers stay: removing them would undo hold at FF
+      repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp -skip_buffer_removal
     }
   }
 
