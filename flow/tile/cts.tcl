@@ -332,6 +332,26 @@ dict for {name ids} $held_nets {
   }
   $net setDoNotTouch 1
 }
+
+# A clock gate that the tree builder clones can come back with its clock pin
+# unconnected: in tile-route-14 the clones of three banks' read gates left 15
+# registers without a clock. Each such clone takes its original's clock net,
+# and any clock gate still without a driven clock stops the stage.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  if {[$clock_pin getNet] eq "NULL" && [regexp {^clone_\d+_(.+)$} [$inst getName] -> original_name]} {
+    set original [$block findInst $original_name]
+    if {$original ne "NULL" && [[$original findITerm CLK] getNet] ne "NULL"} {
+      $clock_pin connect [[$original findITerm CLK] getNet]
+      puts "cts: [$inst getName] takes the clock net of $original_name"
+    }
+  }
+  set clock_net [$clock_pin getNet]
+  if {$clock_net eq "NULL" || [llength [lsearch -all -inline -not -exact [lmap iterm [$clock_net getITerms] {$iterm isOutputSignal}] 0]] == 0} {
+    error "cts: clock gate [$inst getName] has no driven clock"
+  }
+}
 detailed_placement
 check_placement -verbose
 
