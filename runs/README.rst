@@ -550,3 +550,23 @@ The sign-off runs' own figures are kept in ``runs/signoff.csv``.
      - 13 after 20 passes
      - on the detailed route: ``tx_clk`` 335.1 ps at SS, core insertion 506.6 ps, core skew 91.9 ps, bank clocks 15.4 ps off their offset
      - :doc:`2026-12-23-tile-route-13`
+   * - port-route-12
+     - partition, link-reset and header-check RTL
+     - final, ECO with margins
+     - -8.7 ps (port-signoff-16)
+     - 5 endpoints
+     - +1.0 ps (port-signoff-16)
+     - not recorded
+     - 0 markers after detailed routing, 371 after the ECO's routing (358 under the clock rule), sign-off routing and DRC pass
+     - 4,415 um2, 25,436 cells
+     - :doc:`2026-12-24-port-route-12`
+   * - tile-route-14
+     - tile, fifth configuration phase, mended free list
+     - detailed route; ECO round 1 stopped
+     - -168.0 ps (tile-signoff-9)
+     - 599 endpoints
+     - -41.0 ps in shift (tile-signoff-9)
+     - not recorded
+     - 3 markers after 20 passes; 7,586 after the ECO's first round
+     - 29,468 cells synthesized
+     - :doc:`2026-12-24-tile-route-14`

@@ -287,3 +287,24 @@ A row gives the class as found, the cause, the fix and the run that carried it, 
      - every register behind ``grant_port`` captures two cycles after it changes, with a multicycle exception and a bench assertion (being prepared)
      - 
      - open
+   * - partition
+     - setup, configuration write inputs, and clock-pin slew of the link registers
+     - -18.3 ps on 21 endpoints, 64.7 ps at TT on 10 pins (port-signoff-15)
+     - sign-off's extraction and port references read 29 ps, and 7 ps of slew, worse than the flow's sessions, so the ECO saw nothing to repair
+     - ECO clock step at TT and margins of 30 ps setup and 5 ps hold
+     - :doc:`2026-12-24-port-route-12`
+     - -8.7 ps on 5 endpoints, 64.2 ps on 9 pins (port-signoff-16); open
+   * - tile
+     - registers without a clock
+     - 15 ring registers (tile-signoff-9)
+     - the tree builder cloned three bank read gates and left the clones' clock pins unconnected
+     - the clock stage connects such a clone to its original's clock net and stops on an undriven gate
+     - :doc:`2026-12-24-tile-route-14`
+     - on no layout yet
+   * - tile
+     - ECO routing
+     - 7,586 markers after 20 passes (tile-route-14, first round)
+     - 1,836 rerouted nets, the slew buffers' detours among them, meet in the band's middle
+     - not yet
+     - :doc:`2026-12-24-tile-route-14`
+     - open
