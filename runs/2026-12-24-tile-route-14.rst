@@ -42,7 +42,7 @@ Its figures were not kept in ``runs/signoff.csv``, because the netlist has the f
 
 The tree builder cloned the gated read clocks' gates of banks 3, 4 and 5 (their registers lie up to 74 um apart) and left each clone's clock pin unconnected, so the 15 ring registers on the clones have no clock.
 The clock stage now connects such a clone to its original's clock net and stops on any clock gate without a driven clock; shown on this run's ``4_1_tree`` database, not yet on a layout.
-Bench, coverage, placement, grid, macros, ``sdc`` and exceptions pass, and the clock-pin slew that tile-signoff-8 failed on ``read_ring_cell[62]`` is met.
+Bench, coverage, placement, grid, macros, DRC, ``sdc`` and exceptions pass; ``levels`` fails because the partition's GDS has no passing run of its own, and the clock-pin slew that tile-signoff-8 failed on ``read_ring_cell[62]`` is met.
 
 .. list-table::
    :header-rows: 1
