@@ -52,6 +52,19 @@ proc read_spef_corners {file} {
   }
 }
 
+# Constraints on an extracted layout, in sign-off's order: the parasitics,
+# then the SDC, whose port budgets take the registers' mean clock arrival
+# (at_mean_arrival) as it stands when the SDC is read, then the parasitics
+# again for the loads that the SDC set. Read ahead of the parasitics, the
+# SDC took its reference register from unannotated wires: the partition's
+# ECO read the configuration inputs' setup at +19.7 ps where sign-off read
+# -8.7 ps (port-route-12, port-signoff-16).
+proc apply_timing_extracted {sdc spef} {
+  read_spef_corners $spef
+  apply_timing $sdc
+  read_spef_corners $spef
+}
+
 # a constraint that matches nothing is an error, not a warning
 proc read_sdc_strict {sdc} {
   utl::teeStringBegin

@@ -47,10 +47,9 @@ switch $step {
   }
 }
 load_stage $out_dir/$input.odb $macro_libs [list $corner]
-apply_timing $sdc
 # the extraction named the nets so
 rename_instance_nets
-read_spef_corners $out_dir/5_2_route.spef
+apply_timing_extracted $sdc $out_dir/5_2_route.spef
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set block [ord::get_db_block]
 if {$step eq "clock"} {
@@ -234,8 +233,88 @@ proc upsize_clock_drivers {} {
   return $sized
 }
 
+# clock: a net of more than split_sinks registers whose clock pins pass the
+# limit is split in two by position along its longer spread, each half on a
+# buffer of the driver's master at the half's centre, both fed from the
+# driver's input net. On port-route-12 BUFx16f in place of BUFx12f took
+# 0.4 ps off tx_clk_link's 64.6 ps on its 68 link registers: the wire along
+# the edge, not the drive, sets that slew. The forwarded clock's gate stays
+# in the half on its side of the split, so that it leaves with its data.
+set split_sinks 32
+set moved_clock_buffers {}
+proc split_clock_nets {} {
+  global clock_slew_limit split_sinks moved_clock_buffers block
+  set nets {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew <= $clock_slew_limit} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict set nets [$net getName] $net
+  }
+  set split 0
+  dict for {name net} $nets {
+    set sinks [input_iterms $net]
+    set registers [lsearch -all -inline -not -glob [lmap iterm $sinks {[[$iterm getInst] getMaster] getName}] ICG*]
+    if {[llength $registers] <= $split_sinks} continue
+    set driver [[$net getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    if {![string match BUF* $master]} {
+      puts "eco: clock: $name is driven by $master, not a buffer, and is not split"
+      continue
+    }
+    set points {}
+    foreach iterm $sinks {
+      lappend points [list $iterm {*}[iterm_center_xy $iterm]]
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set points [lsort -integer -index $axis $points]
+    set half [expr {[llength $points] / 2}]
+    set first [lmap point [lrange $points 0 [expr {$half - 1}]] {lindex $point 0}]
+    set second [lmap point [lrange $points $half end] {lindex $point 0}]
+    set input [[$driver findITerm A] getNet]
+    # the driver keeps the first half and moves to its centre
+    foreach iterm $second {
+      $iterm disconnect
+    }
+    lassign [iterms_center $first] x y
+    $driver setLocation [expr {$x - [[$driver getMaster] getWidth] / 2}] [expr {$y - [[$driver getMaster] getHeight] / 2}]
+    lappend moved_clock_buffers $driver
+    set buffer [add_clock_buffer $block ${name}_split $master $input {} [iterms_center $second]]
+    foreach iterm $second {
+      $iterm connect [[$buffer findITerm Y] getNet]
+    }
+    puts "eco: clock: $name split, [llength $first] pins on [$driver getName] and [llength $second] on [$buffer getName] ($master)"
+    incr split
+  }
+  return $split
+}
+
+proc iterm_center_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    return [inst_center [$iterm getInst]]
+  }
+  return [list $x $y]
+}
+
+proc clock_pins_over_limit {} {
+  global clock_slew_limit
+  set count 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $clock_slew_limit} {
+      incr count
+    }
+  }
+  return $count
+}
+
 if {$step eq "clock"} {
-  set need_cells [expr {[upsize_clock_drivers] > 0}]
+  source flow/lib/clock.tcl
+  set over [clock_pins_over_limit]
+  puts "eco: clock: $over register clock pins over $clock_slew_limit ps at $corner"
+  set need_cells [expr {$over > 0}]
 } elseif {$step eq "setup"} {
   check_swapped_setup
   set slew_misses [sta::max_slew_violation_count]
@@ -253,6 +332,12 @@ if {$need_cells} {
   remove_fillers
   global_route -start_incremental
   switch $step {
+    clock {
+      # A split net has no parasitics until it is routed again, so the
+      # upsizing after the split judges the other nets alone.
+      split_clock_nets
+      upsize_clock_drivers
+    }
     shift {
       repair_timing -hold -hold_margin 0 -setup_margin 0 -max_buffer_percent 1
     }
@@ -272,7 +357,7 @@ if {$need_cells} {
   set placed {}
   foreach inst [$block getInsts] {
     if {[dict exists $existing [$inst getName]] && [dict get $existing [$inst getName]] eq [footprint $inst]
-        && [$inst getPlacementStatus] eq "PLACED"} {
+        && [$inst getPlacementStatus] eq "PLACED" && $inst ni $moved_clock_buffers} {
       $inst setPlacementStatus LOCKED
       lappend placed $inst
     }
@@ -303,6 +388,8 @@ foreach inst [$block getInsts] {
   } elseif {[dict get $existing [$inst getName]] ne [footprint $inst]} {
     lappend added $inst
     incr resized
+  } elseif {$inst in $moved_clock_buffers} {
+    lappend added $inst
   }
 }
 puts "eco: $step: $resized cells resized to another footprint"

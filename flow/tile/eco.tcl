@@ -25,10 +25,7 @@ if {$round == 1} {
 }
 load_stage $out_dir/$eco_input.odb $macro_libs
 rename_instance_nets
-apply_timing $func_sdc
-foreach corner {ss ff} {
-  read_spef -corner $corner $out_dir/$eco_parasitics.spef
-}
+apply_timing_extracted $func_sdc $out_dir/$eco_parasitics.spef
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set block [ord::get_db_block]
 report_timing_summary ${eco_stage}_before

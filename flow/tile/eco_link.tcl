@@ -10,8 +10,7 @@ source flow/lib/database.tcl
 set ::clock_tree_built 1
 load_stage $out_dir/5_3_eco_shift.odb $macro_libs [list ff]
 rename_instance_nets
-apply_timing $func_sdc
-read_spef_corners $out_dir/5_2_route.spef
+apply_timing_extracted $func_sdc $out_dir/5_2_route.spef
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set block [ord::get_db_block]
 

@@ -13,8 +13,7 @@ set ::clock_tree_built 1
 load_stage $out_dir/5_2_route.odb $macro_libs
 # the extraction named the nets so
 rename_instance_nets
-apply_timing constraints/tile_shift.sdc
-read_spef_corners $out_dir/5_2_route.spef
+apply_timing_extracted constraints/tile_shift.sdc $out_dir/5_2_route.spef
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set block [ord::get_db_block]
 report_timing_summary 5_3_eco_shift_before
