@@ -236,6 +236,33 @@ if {$incremental} {
 }
 route_parasitics 5_1_grt_final
 
+# A second repair on the full route after the repairs, under incremental
+# global routing, for the slew and setup misses of the nets that this route
+# took round the band. Left to the ECO after detailed routing, they were 526
+# pins over the slew limit and -163.7 ps at SS (u_bank6.read_depth into the
+# egress data, whose register drove 60 fF once its net was detoured), and the
+# ECO's first round rerouted 1,836 nets and stalled at 7,586 markers in the
+# band's middle (tile-route-14). Changed nets are timed on placement
+# estimates until the incremental route, unchanged ones on this route's
+# parasitics; hold is left to the ECO, whose hold steps read extraction.
+if {!$incremental && [info exists global_route_second_repair] && $global_route_second_repair} {
+  puts "5_1_grt: [slew_violations] pins over the slew limit before the second repair"
+  report_timing_summary 5_1_grt_second_before
+  set clock_cells [held_clock_cells]
+  set fixed_clock_cells [fix_held_clock_cells]
+  global_route -start_incremental
+  unset_case_analysis [get_ports {scan_in[*]}]
+  repair_design -slew_margin 20 -cap_margin 10
+  set_case_analysis 0 [get_ports {scan_in[*]}]
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
+  detailed_placement -max_displacement {60 60}
+  free_held_clock_cells $fixed_clock_cells
+  release_changed_clock_nets $clock_cells
+  global_route -end_incremental -congestion_report_file $out_dir/5_1_congestion_second.rpt
+  restore_held_clock_guides $clock_guides
+  route_parasitics 5_1_grt_second
+}
+
 # slew on the final route, for the ECO
 if {!$incremental} {
   puts "5_1_grt: [slew_violations] pins over the slew limit on the final global route"

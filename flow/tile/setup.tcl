@@ -60,6 +60,7 @@ set clock_min_layer M6
 # extraction adds.
 set global_route_repairs {setup hold}
 set global_route_full_after_repair 1
+set global_route_second_repair 1
 # The tile's full global routes (the skew stage's and the routing stage's
 # two) stop after 25 congestion iterations, with up to 50 congested cells
 # left to detailed routing. Without the trunks' wide rule the skew stage's
