@@ -49,6 +49,9 @@ switch $step {
 load_stage $out_dir/$input.odb $macro_libs [list $corner]
 # the extraction named the nets so
 rename_instance_nets
+# Nets that an earlier step made, which the routed extraction does not
+# name, are timed as ideal wires until the setup step routes them: placement
+# estimates under the extraction stopped repair_timing (EST-0104).
 apply_timing_extracted $sdc $out_dir/5_2_route.spef
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set block [ord::get_db_block]
@@ -274,14 +277,28 @@ proc split_clock_nets {} {
     set first [lmap point [lrange $points 0 [expr {$half - 1}]] {lindex $point 0}]
     set second [lmap point [lrange $points $half end] {lindex $point 0}]
     set input [[$driver findITerm A] getNet]
-    # the driver keeps the first half and moves to its centre
+    # The driver keeps the first half on a net of a new name and moves to
+    # its centre; the second half gets a new buffer. Under new names both
+    # halves take no parasitics from the routed extraction, whose net held
+    # all the pins, and both are ideal wires until they are routed again
+    # (with the whole net's wire on the half with the forwarded clock's
+    # gate, the next steps read that clock 25 ps late against its data).
     foreach iterm $second {
       $iterm disconnect
     }
+    [$driver findITerm Y] disconnect
+    set first_net [odb::dbNet_create $block ${name}_a]
+    $first_net setSigType CLOCK
+    [$driver findITerm Y] connect $first_net
+    foreach iterm $first {
+      $iterm disconnect
+      $iterm connect $first_net
+    }
+    odb::dbNet_destroy $net
     lassign [iterms_center $first] x y
     $driver setLocation [expr {$x - [[$driver getMaster] getWidth] / 2}] [expr {$y - [[$driver getMaster] getHeight] / 2}]
     lappend moved_clock_buffers $driver
-    set buffer [add_clock_buffer $block ${name}_split $master $input {} [iterms_center $second]]
+    set buffer [add_clock_buffer $block ${name}_b $master $input {} [iterms_center $second]]
     foreach iterm $second {
       $iterm connect [[$buffer findITerm Y] getNet]
     }
