@@ -560,6 +560,16 @@ The sign-off runs' own figures are kept in ``runs/signoff.csv``.
      - 0 markers after detailed routing, 371 after the ECO's routing (358 under the clock rule), sign-off routing and DRC pass
      - 4,415 um2, 25,436 cells
      - :doc:`2026-12-24-port-route-12`
+   * - port-route-12, ECO with the clock split
+     - partition, current RTL
+     - ECO, final, sign-off
+     - +10.1 ps (port-signoff-18)
+     - 0
+     - +1.5 ps output hold at FF (port-signoff-18)
+     - not recorded
+     - 432 markers after the ECO's routing; sign-off routing, DRC and LVS pass
+     - 4,415 um2, 25,447 cells
+     - :doc:`2026-12-24-port-route-12-split`
    * - tile-route-14
      - tile, fifth configuration phase, mended free list
      - detailed route; ECO round 1 stopped

@@ -294,6 +294,13 @@ A row gives the class as found, the cause, the fix and the run that carried it, 
      - ECO clock step at TT and margins of 30 ps setup and 5 ps hold
      - :doc:`2026-12-24-port-route-12`
      - -8.7 ps on 5 endpoints, 64.2 ps on 9 pins (port-signoff-16); open
+   * - partition
+     - the same two items after the margins
+     - -8.7 ps on 5 endpoints, 64.2 ps on 9 pins (port-signoff-16)
+     - the ECO read its SDC before the extraction, so the port budgets' reference register came from unannotated wires; the link registers' slew is the wire along the edge, which a larger buffer did not shorten
+     - every ECO session reads extraction, SDC and extraction again, as sign-off does; the clock step splits a clock net of more than 32 registers over the limit across two buffers
+     - :doc:`2026-12-24-port-route-12-split`
+     - +10.1 ps, 40.2 ps; SIGNOFF PASS (port-signoff-18)
    * - tile
      - registers without a clock
      - 15 ring registers (tile-signoff-9)

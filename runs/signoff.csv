@@ -5,20 +5,20 @@ port,bench_idle_start_ns,425.6
 port,bench_latency_max_ns,56.24
 port,bench_latency_min_ns,42.02
 port,bench_link_busy_pct,99.17
-port,cell_area_um2,4414.97
+port,cell_area_um2,4415.29
 port,core_area_um2,6760.45
 port,die_area_um2,7121.57
 port,excepted_endpoints,6672
 port,exceptions,20
-port,hold_slack_ns,0.001045
+port,hold_slack_ns,0.001491
 port,max_delays_ns,0.941
 port,multicycles,-1
 port,period_ns,0.941
-port,power_mw,6.98133
-port,setup_slack_ns,-0.008672
+port,power_mw,6.99613
+port,setup_slack_ns,0.010133
 port,synth_cells,23465
 port,timed_endpoints,26079
-port,wire_length_um,132905
+port,wire_length_um,133037
 tile,bench_core_gbps,544.1
 tile,bench_idle_end_ns,1084.3
 tile,bench_idle_start_ns,425.6
