@@ -580,3 +580,23 @@ The sign-off runs' own figures are kept in ``runs/signoff.csv``.
      - 3 markers after 20 passes; 7,586 after the ECO's first round
      - 29,468 cells synthesized
      - :doc:`2026-12-24-tile-route-14`
+   * - tile-route-15
+     - tile, clone repair in the clock stage, second repair at global route
+     - detailed route, stopped in its 17th pass
+     - -10.9 ps at global route
+     - not recorded
+     - +6.5 ps at global route
+     - 0 (both full routes)
+     - 629 markers after 16 passes
+     - 183 cells more than the first repair
+     - :doc:`2026-12-24-tile-route-15`
+   * - tile-route-15b
+     - tile-route-15 without the second repair
+     - first pass of detailed routing, stopped
+     - -80.9 ps at global route
+     - not recorded
+     - +6.9 ps at global route
+     - 0
+     - 29,039 markers after the first pass (36,083 in tile-route-15)
+     - as tile-route-15's first repair
+     - :doc:`2026-12-24-tile-route-15`

@@ -315,3 +315,17 @@ A row gives the class as found, the cause, the fix and the run that carried it, 
      - not yet
      - :doc:`2026-12-24-tile-route-14`
      - open
+   * - tile
+     - slew and setup left to the ECO by the routing stage's full re-route
+     - 526 pins over the slew limit, -163.7 ps at SS on the final global route (tile-route-14)
+     - the full route after the repairs re-deals the detours, and nothing repaired after it
+     - a second repair after the full re-route, under incremental global routing
+     - :doc:`2026-12-24-tile-route-15`
+     - 83 pins, -10.9 ps at global route; the incremental route added about 7,000 markers to detailed routing's first pass (36,083 against 29,039 in tile-route-15b), which converged too slowly to finish; open
+   * - tile
+     - registers without a clock
+     - 15 ring registers (tile-signoff-9)
+     - cloned read gates without a clock
+     - the clock stage's clone repair
+     - :doc:`2026-12-24-tile-route-15`
+     - the three clones take their originals' clock nets in tile-route-15's clock stage; no routed layout yet

@@ -9,7 +9,8 @@ The tile is two levels: the port partition `port_partition`, hardened once and p
 The partition is signed off on the current RTL (port-signoff-18, SIGNOFF PASS); the tile is not.
 The current RTL releases each side of a crossing FIFO that reads the other side's pointer two edges after the other side's reset synchronizer (`reset_follow`), opens no cell on a header that fails its check, and writes a free-list pack straight into the head cache while the pointer memory is empty; the testbench has runs for each of these that fail on the RTL before them.
 The partition on that RTL was built by `make` in a clean folder (port-route-12). Its ECO reads the SDC between two reads of the extraction, as sign-off does, and splits the link registers' clock net over two buffers. After that ECO it passes sign-off (port-signoff-18): setup +10.1 ps at SS, output hold +1.5 ps at FF, clock-pin slew 40.2 ps at TT.
-The tile on it (tile-route-14) was signed off on its detailed route without an ECO (tile-signoff-9), because the ECO's first round stopped at 7,586 routing markers in the band's middle; the tree builder had also left three cloned bank read gates without a clock, which the clock stage now repairs, on no layout yet.
+The tile on it (tile-route-14) was signed off on its detailed route without an ECO (tile-signoff-9), because the ECO's first round stopped at 7,586 routing markers in the band's middle; the tree builder had also left three cloned bank read gates without a clock.
+The next tile run (tile-route-15) repaired the clones in its clock stage. It also repaired slew and setup a second time after the global routing stage's full re-route, which reached detailed routing at -10.9 ps against -163.7 ps. The incremental route of that second repair added about 7,000 markers to detailed routing's first pass (tile-route-15b without it: 29,039 against 36,083). The detailed routing was still at 629 markers after 16 passes and was stopped, so tile-signoff-9 is still the tile's last sign-off.
 Every open item is in [signoff/pending](signoff/pending), and the closure table is [runs/closure.rst](runs/closure.rst).
 
 ## Targets
@@ -49,7 +50,7 @@ Figures name the run or test that produced them, on this branch's commits from `
 
 Closed here: the specification and interface ([doc/](doc/index.rst)), with the link's idle words and credit refresh and the outcome wherever simultaneous requests meet; the review tables, the revision's cases V1 to V5, its review W1 to W4 and the lowered-limit fault D10 among them; the link credit protocol (with the new send rule) and the queue-manager pipeline checked in Murphi (`make model`); the RTL of both levels with its leaf and root clock gates; the self-checking testbench with random register starts and the new link checks; scan stitching with its shift simulation; the partition's flow with registers kept through synthesis, the capture registers on the receive tree, a shift-mode hold stage and the ECO stage in the chain, and the partition's sign-off: SIGNOFF PASS on the current RTL (port-signoff-18, port-route-12 after the ECO with the clock split), and before the RTL's last changes on the partition that `make` builds from a clean checkout (port-signoff-8) and on port-route-7 after its ECO (port-signoff-7); the tile's supply connection and port buffers at every stage, its clock stage on globally routed clock nets, and its ECO stage; the hand-off views with their check against flat timing; the integration notes; and the project's own scripts for the four-state simulation, the scan shift, the hold-buffer and SLVT shares, the floorplan and outline, flat timing and the clock targets, idle power and the views.
 
-Open, with each miss in [signoff/pending](signoff/pending): the tile's sign-off (tile-signoff-9 on tile-route-14 without an ECO: setup -168.0 ps, slew on 634 pins, hold in both modes before the ECO's hold steps, one short, and 15 registers without a clock behind cloned gates, which the clock stage now repairs); an ECO whose routing converges in the band's middle (tile-route-14's first round stopped at 7,586 markers after rerouting 1,836 nets); 15 to 18 ps of the bank clocks' schedule; flat timing across the boundary and in `shift`; idle power (22.3% in the partition, 23.73% at the tile with its partitions, after three attempts); the earliest output arrivals of the block views; and release 1.0.
+Open, with each miss in [signoff/pending](signoff/pending): the tile's sign-off (tile-signoff-9 on tile-route-14 without an ECO: setup -168.0 ps, slew on 634 pins, hold in both modes before the ECO's hold steps, one short, and 15 registers without a clock behind cloned gates, which the clock stage now repairs); an ECO whose routing converges in the band's middle (tile-route-14's first round stopped at 7,586 markers after rerouting 1,836 nets), and a routing stage whose second repair leaves detailed routing as tractable as a single repair (tile-route-15 and 15b); 15 to 18 ps of the bank clocks' schedule; flat timing across the boundary and in `shift`; idle power (22.3% in the partition, 23.73% at the tile with its partitions, after three attempts); the earliest output arrivals of the block views; and release 1.0.
 
 ## Use
 
