@@ -36,6 +36,7 @@ Its late passes took 28 to 37 minutes each, while tile-route-14 averaged 4.5 min
 Both runs' final global routes have no overflow, and this run's demand is lower on every layer but M6 (28.6% against 27.5%).
 The run was stopped by its id in its 17th pass at the session's end, without a routed database; the ECO, the final stage and sign-off were not run.
 The tile's last sign-off stays tile-signoff-9, and its rows in signoff/pending are unchanged.
+No layout picture goes with this record, since no routed database was written.
 
 The second repair's incremental route (tile-route-15b)
 ------------------------------------------------------
